@@ -10,27 +10,27 @@ verify the block from it.
 Ports
 -----
 
-============================  =====  =========  ==========  ===============================================
-Port                          Width  Direction  Clock       Function
-============================  =====  =========  ==========  ===============================================
-``core_clk``                  1      in                     Core clock, 1.0625 GHz
-``core_rst_n``                1      in         (async)     Core reset, active low
-``rx_clk``                    1      in                     Host-side SerDes recovered clock, 903.125 MHz
-``rx_rst_n``                  1      in         (async)     RX reset, active low
-``rx_data``                   64     in         ``rx_clk``  Received line bits, ``rx_data[0]`` first
-``tx_clk``                    1      in                     Line-side transmit clock, 903.125 MHz
-``tx_rst_n``                  1      in         (async)     TX reset, active low
-``tx_data``                   64     out        ``tx_clk``  Transmitted line bits, ``tx_data[0]`` first
-``ring_clk``                  1      in                     Register ring clock, 100 MHz
-``ring_rst_n``                1      in         (async)     Ring reset, active low
-``ring_in_valid``             1      in         ``ring_clk``  Ring word present on ``ring_in_data``
-``ring_in_data``              44     in         ``ring_clk``  Ring word from the previous node
-``ring_out_valid``            1      out        ``ring_clk``  Ring word present on ``ring_out_data``
-``ring_out_data``             44     out        ``ring_clk``  Ring word to the next node
-``scan_en``                   1      in                     Scan shift enable, 0 in functional mode
-``scan_in``                   16     in         per chain   Scan chain inputs
-``scan_out``                  16     out        per chain   Scan chain outputs
-============================  =====  =========  ==========  ===============================================
+====================  =====  =========  ============  =============================================
+Port                  Width  Direction  Clock         Function
+====================  =====  =========  ============  =============================================
+``core_clk``          1      in                       Core clock, 1.0625 GHz
+``core_rst_n``        1      in         (async)       Core reset, active low
+``rx_clk``            1      in                       Host-side SerDes recovered clock, 903.125 MHz
+``rx_rst_n``          1      in         (async)       RX reset, active low
+``rx_data``           64     in         ``rx_clk``    Received line bits, ``rx_data[0]`` first
+``tx_clk``            1      in                       Line-side transmit clock, 903.125 MHz
+``tx_rst_n``          1      in         (async)       TX reset, active low
+``tx_data``           64     out        ``tx_clk``    Transmitted line bits, ``tx_data[0]`` first
+``ring_clk``          1      in                       Register ring clock, 100 MHz
+``ring_rst_n``        1      in         (async)       Ring reset, active low
+``ring_in_valid``     1      in         ``ring_clk``  Ring word present on ``ring_in_data``
+``ring_in_data``      44     in         ``ring_clk``  Ring word from the previous node
+``ring_out_valid``    1      out        ``ring_clk``  Ring word present on ``ring_out_data``
+``ring_out_data``     44     out        ``ring_clk``  Ring word to the next node
+``scan_en``           1      in                       Scan shift enable, 0 in functional mode
+``scan_in``           16     in         per chain     Scan chain inputs
+``scan_out``          16     out        per chain     Scan chain outputs
+====================  =====  =========  ============  =============================================
 
 Scan chains 0 to 12 are clocked by ``core_clk``, chain 13 by ``rx_clk``,
 chain 14 by ``tx_clk`` and chain 15 by ``ring_clk``. In RTL simulation the
@@ -90,29 +90,28 @@ starts.
 The rate-matching and error marking work on descrambled 66b blocks. In this
 design a block is a 66-bit vector whose bits 1 to 0 are the sync header.
 
-=================  ===============================  ===========================
-Sync bits [1:0]    Block                            Meaning
-=================  ===============================  ===========================
-``2'b10``          data block                       frame contents
-``2'b01``          control block                    type in payload bits 7 to 0
-``2'b00``, ``2'b11``  invalid                       marks an uncorrectable codeword
-=================  ===============================  ===========================
+========================  ==============  ===============================
+Sync bits [1:0]           Block           Meaning
+========================  ==============  ===============================
+``2'b10``                 data block      frame contents
+``2'b01``                 control block   type in payload bits 7 to 0
+``2'b00``, ``2'b11``      invalid         marks an uncorrectable codeword
+========================  ==============  ===============================
 
 Control block types:
 
-===========================  =========================================================
-Block type                   Meaning
-===========================  =========================================================
-``8'h1e``                    eight 7-bit control codes in payload bits 63 to 8
-``8'h78``                    start of frame (SOF)
-``8'h87`` ``8'h99``          end of frame (EOF) with 0 to 7 data bytes
-``8'haa`` ``8'hb4``
-``8'hcc`` ``8'hd2``
-``8'he1`` ``8'hff``
-``8'h4b``                    ordered set, for example a primitive signal such as R_RDY
-``8'h2d`` ``8'h33``          other ordered set and start types
-``8'h55`` ``8'h66``
-===========================  =========================================================
+=================================  ==========================================================
+Block type                         Meaning
+=================================  ==========================================================
+``8'h1e``                          eight 7-bit control codes in payload bits 63 to 8
+``8'h78``                          start of frame (SOF)
+``8'h87``, ``8'h99``, ``8'haa``,   end of frame (EOF) with 0 to 7 data bytes
+``8'hb4``, ``8'hcc``, ``8'hd2``,
+``8'he1``, ``8'hff``
+``8'h4b``                          ordered set, for example a primitive signal such as R_RDY
+``8'h2d``, ``8'h33``, ``8'h55``,   other ordered set and start types
+``8'h66``
+=================================  ==========================================================
 
 An idle block is a control block of type ``8'h1e`` whose eight control codes
 are all the idle code ``7'h00``. It carries two fill words. An error block
@@ -183,15 +182,15 @@ Register ring
 
 A ring word is 44 bits:
 
-=========  ==========  ==================================================
-Bits       Field       Meaning
-=========  ==========  ==================================================
-43 to 40   ``hop``     nodes still to pass before the target
-39 to 38   ``kind``    ``00`` read request, ``01`` write request,
-                       ``10`` read response, ``11`` write response
-37 to 32   ``address`` register address
-31 to 0    ``data``    write data, or read data in a response
-=========  ==========  ==================================================
+=========  =============  ==================================================
+Bits       Field          Meaning
+=========  =============  ==================================================
+43 to 40   ``hop``        nodes still to pass before the target
+39 to 38   ``kind``       ``00`` read request, ``01`` write request,
+                          ``10`` read response, ``11`` write response
+37 to 32   ``address``    register address
+31 to 0    ``data``       write data, or read data in a response
+=========  =============  ==================================================
 
 A word on ``ring_in_data`` with ``ring_in_valid`` high in ring cycle n
 leaves on ``ring_out_data`` in cycle n + 1. A request with a nonzero ``hop``
@@ -224,7 +223,7 @@ Unused bits read 0. Other addresses read 0 and ignore writes. A write to a
 read-only register is answered with its value and has no other effect.
 The counters count codewords framed while locked, saturate at 2^32 - 1 and
 are cleared only by a core reset. The status and counters are snapshots that
-the core sends to the ring side continually; a read returns the latest
+the core sends to the ring side continually. A read returns the latest
 snapshot that the ring side holds when the read is answered, so a snapshot
 that lands in the same ring cycle as a read is seen by the next read. A
 snapshot is at most 1 us old.
@@ -249,20 +248,26 @@ two-flop chain and used as a synchronous reset. Each reset must be held low
 for at least 50 ns, which is five ring cycles, so that every partner domain
 sees it. A reset of one domain leaves the others running.
 
-=============  ==================================================================
-Reset          Effect
-=============  ==================================================================
-``rx_rst_n``   flushes the RX FIFO on both sides, sends the lock unit to hunt
-               and ends a codeword in progress as uncorrectable
-``core_rst_n`` resets the core, flushes both FIFOs, clears the counters and
-               returns the configuration in use to the reset values
-``tx_rst_n``   flushes the TX FIFO and holds ``tx_data`` at zero; the core
-               holds its TX path in restart and discards RX blocks; on release
-               the TX path starts a new codeword with 16 idle blocks and admits
-               RX blocks again from the next gap between frames
-``ring_rst_n`` resets the ring registers; the core returns to the reset values
-               until the ring side sends the whole set again
-=============  ==================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Reset
+     - Effect
+   * - ``rx_rst_n``
+     - Flushes the RX FIFO on both sides, sends the lock unit to hunt and ends
+       a codeword in progress as uncorrectable.
+   * - ``core_rst_n``
+     - Resets the core, flushes both FIFOs, clears the counters and returns
+       the configuration in use to the reset values.
+   * - ``tx_rst_n``
+     - Flushes the TX FIFO and holds ``tx_data`` at zero. The core holds its
+       TX path in restart and discards RX blocks. On release the TX path
+       starts a new codeword with 16 idle blocks and admits RX blocks again
+       from the next gap between frames.
+   * - ``ring_rst_n``
+     - Resets the ring registers. The core returns to the reset values until
+       the ring side sends the whole set again.
 
 While a domain is in reset its ports accept nothing, ``tx_data`` is all zeros
 and ``ring_out_valid`` is low.
@@ -270,12 +275,12 @@ and ``ring_out_valid`` is low.
 Order of events
 ---------------
 
-==========================================  ===============================================
+==========================================  ===================================================
 Events that can meet                        Outcome
-==========================================  ===============================================
-Ring write and counter snapshot             independent; the write has no effect on counters
+==========================================  ===================================================
+Ring write and counter snapshot             independent, and the write has no effect on counters
 Ring write during a configuration transfer  new value read back at once, sent by the next transfer
 Insertion and deletion decision             insertion wins
 Slip and verdict at one codeword boundary   the verdict acts at that boundary
 Reset of a partner during a transfer        the transfer is repeated after the reset ends
-==========================================  ===============================================
+==========================================  ===================================================

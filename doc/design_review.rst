@@ -1,0 +1,138 @@
+Oshogbo-RTM design review
+=========================
+
+The plan was reviewed against the block implementation specification before
+any design work, and again after it was fixed. Each finding below is a case
+that was worked through the plan and failed. Findings R1 to R8 come from the
+first review and R9 to R12 from the second. Every high and medium finding is
+covered by a named bench run or sign-off run, and no limit was relaxed to close
+one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - R1
+     - 16 random symbol errors give a degree-15 locator, so only the count of
+       its roots shows the failure. The in-step Chien search has that count at
+       about t0 + 239, when some 57 of the codeword's 80 blocks have been
+       encoded again with valid parity, and none of them is marked.
+     - high
+     - A separate root count at 32 positions a cycle gives the verdict at
+       about t0 + 154. Each block carries its codeword's tag and is marked as
+       it is read from the elastic buffer, which the first block leaves no
+       earlier than about t0 + 157 at the lowest fill.
+     - ``test=errors``
+   * - R2
+     - A verdict arrives about 55 cycles after its codeword ends, when the next
+       codeword is already framed at the old offset. That codeword's verdict
+       slips a second time, the framing walks past the true offset, and the
+       hunt never ends.
+     - high
+     - Slips only at codeword boundaries, an alignment epoch in every tag, and
+       verdicts from before the latest slip ignored. Each offset costs two
+       codewords, and the worst-case hunt is about 1.02 ms plus ``lock_good``
+       codewords.
+     - ``test=lock``
+   * - R3
+     - Back-to-back 2,148-byte frames with six-word gaps and rx_clk 200 ppm
+       above tx_clk. With three idle blocks kept in every gap nothing can be
+       deleted, and the 48 blocks of headroom fill in about 282 us.
+     - high
+     - One idle block (two fill words, the receiver's minimum) is kept in each
+       gap. Only idle blocks are deleted, never R_RDY or another ordered set,
+       so two blocks can go from each minimum gap.
+     - ``test=backtoback``
+   * - R4
+     - In ``shift`` the ring period is 5.0 ns, equal to the 5.0 ns ring port
+       delay. A ring output misses by about 0.17 ns and an input by about
+       0.10 ns.
+     - medium
+     - The ring ports get half the period in ``shift`` (2.5 ns), the same
+       share as in ``func``. RX and TX keep their absolute budgets in both
+       modes.
+     - sign-off timing in ``shift`` at SS and FF
+   * - R5
+     - With a toggle request, a ring reset after an even number of writes
+       leaves the core on the written values while the ring reads back its
+       reset values. After an odd number the core takes the reset values. A
+       core reset alone fails the same way.
+     - medium
+     - Request and acknowledge, with each side seeing the other's reset. The
+       core uses the reset values until the first whole transfer after either
+       side leaves reset, and the ring side sends the whole set after every
+       write and after either reset.
+     - ``test=config``
+   * - R6
+     - Each crossing moves one 64-bit word a core cycle, so a codeword needs at
+       least 85 cycles at the ports and the stated 68 cannot be carried
+       through them.
+     - medium
+     - Three rates are stated: the line's 100 cycles, the ports' 85, and the
+       decoder's ceil(544/P), which is the stated 68 at P = 8 and is shown at
+       the decoder's input.
+     - unit bench ``rtm_decoder`` at P = 6 to 10, and ``test=capacity``
+       (``FIGURE codeword_cycles`` at most 91)
+   * - R7
+     - A core_clk tree of RVT buffers and ICGx1 gates across about 175 um
+       comes to about 370 ps of insertion delay at SS, over the 350 ps limit.
+     - medium
+     - LVT flops and clock buffers, clock wires on M5 and above, the
+       ``core_clk`` pin at the centre of the south edge, and clock gates high
+       in the tree. Late offsets stay inside the limit.
+     - ``make signoff``, insertion and skew at SS on the clock-tree and routed
+       databases
+   * - R8
+     - 941 ps less 28 ps of uncertainty, about 95 ps of scan flop
+       clock-to-output, 36 ps of setup and 15 ps of clock OCV, divided by 1.05,
+       leaves about 730 ps for logic and not the 820 ps that was planned.
+     - low
+     - The loops are budgeted against 730 ps.
+     - placed timing at SS in CI, and sign-off timing in ``func`` at SS
+   * - R9
+     - tx_clk is 200 ppm fast and every gap meets the same codeword phase. A
+       decision on the fill at that moment sees the top of the swing and never
+       inserts, the fill sinks below 8, and blocks of an uncorrectable
+       codeword leave before their verdict.
+     - high
+     - The decisions use the lowest fill over the last whole codeword.
+       ``eb_low`` resets to 8 and a write below 8 stores 8.
+     - ``test=errors``
+   * - R10
+     - One EOF is lost, for example inside an uncorrectable codeword, and the
+       link then goes idle. The unit stays in the frame state, so it never
+       deletes or inserts, and the elastic buffer overflows or runs empty.
+     - medium
+     - An idle block also ends the frame state, and the first idle block of a
+       gap is kept.
+     - ``test=fill``
+   * - R11
+     - The all-zero word is a codeword at every alignment, so an all-zero
+       line, which a partner in TX reset sends, locks at the first offset
+       tried and is forwarded as traffic.
+     - medium
+     - A codeword with 15 or fewer nonzero symbols is uncorrectable.
+     - ``test=lock``
+   * - R12
+     - A TX reset alone stops the reads of the elastic buffer while the writes
+       go on, so the buffer overruns, and nothing defines how the TX path
+       starts again.
+     - high
+     - The TX path is held in restart and RX blocks are discarded. On release
+       a new codeword starts with 16 idle blocks, and RX blocks are admitted
+       again from the next gap.
+     - ``test=resets``
+
+These cases were checked and held: the rates (85 words, 68, 91 and 55 beats),
+the codeword buffer's depth against its live beats, the elastic buffer's
+banking and swing, the message boundary inside beat 64, the 44-bit ring word,
+the periods, the macro area and the 202 by 101 um outline, the pins on every
+edge, the RX and TX port budgets at both corners, the SRAM read paths, the
+hold-buffer and SLVT shares, the static drop and the latency sum. The first
+review also asked for a stated start threshold for the TX FIFO, which
+*Oshogbo-RTM design specification*, section TX path, now gives.

@@ -1,0 +1,829 @@
+Oshogbo-RTM design specification
+================================
+
+Oshogbo-RTM is one direction of one 64GFC retimer lane. It takes RS(544,514)
+codewords from the host-side SerDes, finds their boundary, corrects up to 15
+symbol errors in each, matches the 66b block stream to the line-side clock by
+deleting or inserting fill words, and encodes the stream again for the
+line-side SerDes. The chip places eight copies. The block is one flat level,
+``oshogbo_rtm``, built in the ASAP7 PDK at a 1.0625 GHz core clock, with about
+50,000 instances and ten SRAM macros.
+
+The rules that can be seen at the ports and registers (line format, 257b and
+66b blocks, lock, fill words, the ring word, the register map and the effect
+of each reset) are given in *Oshogbo-RTM interface* and are not repeated here.
+Chip-level rules are in *Oshogbo-RTM integration notes*. A limit called the
+specification's is one of the block implementation specification.
+
+Data flow
+---------
+
+Data flows from west to east through the units below. Each unit is one module
+in its own file. The symbols per core cycle, ``SYMBOLS_PER_CYCLE`` (P), is a
+parameter of the package and is planned at 8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 24 12 42
+
+   * - Unit
+     - Module
+     - Clock
+     - Function
+   * - RX capture
+     - ``rtm_rx_capture``
+     - rx_clk
+     - registers ``rx_data`` and writes the RX FIFO
+   * - RX FIFO
+     - ``rtm_async_fifo``
+     - rx_clk, core_clk
+     - one 64x64 macro with Gray pointers
+   * - Gearbox and lock
+     - ``rtm_gearbox_lock``
+     - core_clk
+     - frames codewords at a bit offset, gives P symbols a beat with a tag,
+       slips and locks on the verdicts
+   * - Syndromes
+     - ``rtm_syndromes``
+     - core_clk
+     - 30 syndromes in P-parallel Horner form, double-buffered, and the count
+       of nonzero symbols
+   * - Key-equation solver
+     - ``rtm_key_equation``
+     - core_clk
+     - reformulated inversionless Berlekamp-Massey, 46 cells, one iteration a
+       cycle
+   * - Root count
+     - ``rtm_root_count``
+     - core_clk
+     - counts the locator's roots at 32 or more positions a cycle and gives the
+       verdict
+   * - Chien search and Forney
+     - ``rtm_chien_forney``
+     - core_clk
+     - P roots and error values a beat, in step with the buffer read
+   * - Codeword buffer and corrector
+     - ``rtm_codeword_buffer``
+     - core_clk
+     - four 128x64 macros as a constant delay line, correction XOR
+   * - RX transcoder
+     - ``rtm_rx_transcoder``
+     - core_clk
+     - descrambles and unpacks each 257b block into four 66b blocks, two a
+       cycle, each tagged with its codeword
+   * - Fill-word unit
+     - ``rtm_fill_word``
+     - core_clk
+     - tracks frames and gaps, deletes or inserts idle blocks
+   * - Elastic buffer
+     - ``rtm_elastic_buffer``
+     - core_clk
+     - four 32x46 macros, 64 blocks, marks the blocks of an uncorrectable
+       codeword as they are read
+   * - TX transcoder
+     - ``rtm_tx_transcoder``
+     - core_clk
+     - four 66b blocks to one 257b block, error blocks for invalid headers,
+       scrambler
+   * - RS encoder
+     - ``rtm_rs_encoder``
+     - core_clk
+     - P-parallel systematic encoder
+   * - TX gearbox
+     - ``rtm_tx_gearbox``
+     - core_clk
+     - P symbols a beat to 64-bit words, each codeword from bit 0 of a word
+   * - TX FIFO
+     - ``rtm_async_fifo``
+     - core_clk, tx_clk
+     - one 64x64 macro with Gray pointers
+   * - TX output
+     - ``rtm_tx_output``
+     - tx_clk
+     - start threshold, registers ``tx_data``
+   * - Ring node
+     - ``rtm_ring_node``
+     - ring_clk
+     - forwards and answers ring words, holds the configuration
+   * - Crossings to the ring
+     - ``rtm_config_sync``, ``rtm_snapshot_sync``
+     - ring_clk, core_clk
+     - configuration to the core, counter and status snapshots to the ring
+   * - Counters
+     - ``rtm_counters``
+     - core_clk
+     - saturating counters of corrections, verdicts and rate matching
+
+The decoder units are grouped under ``rtm_decoder``. Macros are reached only
+through ``rtm_regfile_128x64``, ``rtm_regfile_64x64`` and ``rtm_regfile_32x46``,
+clock gates only through ``rtm_clock_gate`` and synchronizers only through
+``rtm_sync`` and ``rtm_reset_sync``.
+
+The units add up to about 73,000 cells at P = 8 before clock tree, hold and
+repair. The solver (about 20,000) and the root count (about 13,000) do not
+scale with P, while the syndromes, the Chien search and the encoder do. P is
+set within 6 to 10 at the first synthesis to come nearest the planned 50,000
+instances. If the count is still off with P set, the planned size is corrected
+and nothing is padded or cut. All cell counts are estimates.
+
+Rates
+-----
+
+A codeword is 544 symbols of 10 bits, or 5,440 bits, which is exactly 85 words
+of 64 bits. The line runs at 57.8 Gb/s (64 bits at 903.125 MHz), so a
+codeword takes 94.12 ns, which is exactly 100 core_clk cycles. Three rates
+follow from this.
+
+* The line delivers one codeword every 100 core cycles. Every budget in this
+  document is at this rate unless it says otherwise.
+* Each FIFO moves at most one word a core cycle, so the ports carry at most
+  one codeword every 85 core cycles.
+* The decoder takes P symbols a cycle and accepts one codeword every
+  ceil(544/P) cycles. At P = 8 this is the 68 cycles that the block
+  implementation specification states.
+
+The payload of a codeword is 514 symbols (5,140 bits), which hold twenty 257b
+blocks and so 80 blocks of 66b. The block stream averages 0.8 blocks a core
+cycle at the line rate and 0.94 at the port rate.
+
+=====  ================  ===============  ==============  =========================
+P      Beats a           Symbols in the   Beat holding    Core cycles a codeword
+       codeword          last beat        symbol 513      at full input rate
+=====  ================  ===============  ==============  =========================
+6      91                4                85              91 (decoder binds)
+7      78                5                73              85 (ports bind)
+8      68                8                64              85 (ports bind)
+9      61                4                57              85 (ports bind)
+10     55                4                51              85 (ports bind)
+=====  ================  ===============  ==============  =========================
+
+Beats are counted from 0. Every codeword starts on a fresh beat, so a partial
+last beat is never filled from the next codeword. If you set P to 6, the
+decoder binds at 91 cycles, above the ports' 85, and the capacity run is then
+made at that ratio. Because 514 is a multiple of no P in the range, the last
+message symbol (symbol 513) always falls inside a beat, and the encoder
+switches from message to parity within that beat.
+
+Framing and lock
+----------------
+
+The gearbox cuts the word stream into codewords of 5,440 bits at its current
+bit offset and gives every framed codeword a tag of ``TAG_BITS`` = 6 bits. The
+tag travels with the codeword's beats, its 66b blocks and its verdict. It holds
+a 3-bit sequence number, the alignment epoch, the lock state at framing, and an
+invalid bit. The invalid bit marks a codeword cut short by an RX or core reset,
+or one with 15 or fewer nonzero symbols, which the syndrome unit counts as the
+codeword passes. It can rise on a later beat, so every unit samples the tag at
+the last beat.
+
+A verdict comes back about 55 cycles after its codeword's last beat (see
+`Verdict timing`_), when the next codeword is already framed at the same
+offset. A slip is therefore applied only at a codeword boundary, and it toggles
+the epoch. A verdict whose epoch differs from the current one belongs to a
+codeword framed before the latest slip and is ignored. An RX reset toggles the
+epoch too, so no verdict from before the reset counts.
+
+The lock rules are in *Oshogbo-RTM interface*, section Lock. These details
+complete them.
+
+* In hunt, a counting uncorrectable verdict clears the good count and slips.
+  A counting correctable verdict adds one to the good count.
+* While locked, an uncorrectable verdict adds one to the bad count and a
+  correctable verdict clears it. The verdict that brings the bad count to
+  ``lock_bad`` returns the unit to hunt without a slip, and the next counting
+  uncorrectable verdict slips.
+* An invalid codeword counts as uncorrectable.
+
+Each offset costs two codewords in hunt, 188.2 ns at the line rate. The worst
+case tries all 5,440 offsets, 5,440 x 188.2 ns = 1.024 ms, and then needs
+``lock_good`` correctable codewords at the true offset and the last one's
+verdict. The worst-case hunt is therefore about 1.02 ms plus ``lock_good``
+codewords. From k bits before the true offset, lock is asserted at most
+2k + ``lock_good`` codewords plus 55 cycles after the first framed codeword
+starts. The bench allows one codeword more than this.
+
+Decoder
+-------
+
+The syndromes are accumulated in P-parallel Horner form. The input term is
+computed a cycle ahead, so each accumulator loop holds one constant multiplier.
+They are double-buffered, so a codeword's syndromes are held for the solver
+while the next codeword accumulates, and they close 2 cycles after the last
+beat.
+
+The solver runs 30 iterations, one a cycle, and must deliver the locator and
+evaluator within 32 cycles of the syndromes closing. Otherwise the decoder
+delay D grows past the latency budget.
+
+The root count evaluates the locator at 32 or more positions a cycle over the
+544 positions, which takes 17 cycles at 32, and gives the verdict about 20
+cycles after the locator is ready. A codeword is uncorrectable when the
+locator's degree is above 15, when the number of roots among the 544 positions
+differs from the degree, or when its tag is invalid. The verdict also carries
+the number of corrected symbols (0 to 15) for the counters.
+
+The Chien search and Forney unit gives P error values a beat, in step with the
+buffer read, ``CHIEN_FORNEY_LATENCY`` = 4 cycles after the read of that beat.
+It finds the last root only at the codeword's end, long after the first blocks
+have gone on, so it cannot give the verdict.
+
+The codeword buffer is a delay line. A beat entering the decoder leaves it
+corrected exactly D cycles later, so the corrected stream keeps the input's
+cadence and the elastic buffer sees no bursts from the decoder. D is planned at
+140 cycles. The symbols of an uncorrectable codeword may still carry the
+corrector's changes, since every block of that codeword is marked.
+
+Verdict timing
+--------------
+
+Every block of an uncorrectable codeword must be marked before it leaves the
+elastic buffer. Each 66b block carries its codeword's tag, the elastic buffer
+keeps the verdicts of the codewords that it holds, and the sync header of each
+block of an uncorrectable codeword is replaced by ``SYNC_CORRUPT`` (``2'b11``)
+as the block is read. The verdict must therefore reach the read side before the
+codeword's first block is read.
+
+Take t0 as the cycle in which a codeword's first beat enters the decoder, at
+the line rate. These figures are planned and do not depend on P.
+
+=====================================================  ===========
+Event                                                  Cycle
+=====================================================  ===========
+last beat enters the decoder                           t0 + 99
+syndromes closed                                       t0 + 102
+locator ready                                          t0 + 134
+first beat leaves the decoder corrected                t0 + 140
+first 66b block written into the elastic buffer        t0 + 147
+verdict                                                t0 + 154
+first block read, with 8 blocks of fill                t0 + 157
+=====================================================  ===========
+
+A block that is written when the buffer holds F blocks leaves about F / 0.8
+cycles later, so the first block leaves at about t0 + 147 + 1.25 F.
+
+==============  =====================  ====================
+Lowest fill F   First block read       Margin on verdict
+==============  =====================  ====================
+10              t0 + 159.5             5.5 cycles
+8               t0 + 157               3 cycles
+7               t0 + 155.75            1.75 cycles
+6               t0 + 154.5             0.5 cycle
+==============  =====================  ====================
+
+The decisions act at most once a codeword (see `Fill words and the elastic
+buffer`_), so the fill can stay one block below ``eb_low`` for a codeword or a
+frame before an insertion lands. With ``eb_low`` at 8 the fill that counts is
+therefore 7, which still leaves the verdict about 1.75 cycles ahead. A setting
+of 7 would allow 6 and half a cycle, which is less than the pairing of the
+reads alone. This is why 8 is both the reset value and the legal minimum of
+``eb_low``. The figures use the mean read rate, and reads come in pairs, so
+they hold to about a cycle. Because the margin is this small, the bench checks
+every block of every uncorrectable codeword at the lowest fill.
+
+At the port rate the codeword arrives in 85 cycles and its verdict comes about
+15 cycles sooner, so the line rate is the worst case. A shallower nominal fill
+would need a faster root count.
+
+Three safeguards cover cases outside these rules. A block whose verdict has
+not arrived when it is read is marked as uncorrectable, and an assertion
+reports it. A read from a buffer that holds fewer than two blocks gives idle
+blocks, and a write that would overflow the buffer is dropped.
+
+Fill words and the elastic buffer
+---------------------------------
+
+The fill-word unit follows the frames. A SOF block starts a frame, and an EOF
+block or an idle block ends it, so one lost EOF cannot stop rate matching on an
+idle link. In a gap the first idle block is always kept. The rules at the ports
+are in *Oshogbo-RTM interface*, section Fill words and the elastic buffer.
+
+The fill of the elastic buffer is counted at the write side. At the end of each
+codeword of the write stream, the unit takes the lowest fill seen during that
+codeword and arms one action for the next codeword. It arms an insertion when
+that fill is below ``eb_low`` and a deletion when it is above ``eb_high``, and
+the insertion when both hold. The action is spent at the first idle block
+where it is allowed and is dropped if the codeword ends first. At most one
+block is therefore inserted or deleted in a codeword. This gives up to 1 block
+in 80, far above the 1 block in 5,000 that 200 ppm needs, and the loop cannot
+overshoot, since its measure is only renewed once a codeword. The decision is
+registered a cycle ahead of the write enable.
+
+With the longest frames (2,148 bytes, about 269 blocks) and six-word gaps
+(three idle blocks), a gap comes every 3.4 codewords, and its two later idle
+blocks may be deleted. At 200 ppm the fill moves one block in about 62
+codewords, so even one deletion a gap is some 18 times what rate matching
+needs.
+
+The fill swings within each codeword for two reasons. The write stream carries
+no blocks while the 30 parity symbols pass, 5.5 of every 100 cycles, so
+against an even stream of 0.8 blocks a cycle it runs up to 80 x 30 / 544 = 4.4
+blocks ahead and then falls back. Blocks also come four at a time from each
+257b block, which adds up to 4 more. The read stream has the same shape at the
+TX clock, and the two shapes slide past each other, so in the worst phase the
+fill swings about 8.4 blocks either way of its mean, and in the best phase the
+swings cancel.
+
+Decisions on the instantaneous fill would depend on where in the codeword the
+gaps fall. With tx_clk 200 ppm fast and gaps that all meet the same codeword
+phase, every decision could see the top of the swing and never insert while the
+bottom sinks below 8. The lowest fill over a whole codeword sees the bottom in
+every phase.
+
+The decisions hold the lowest fill between ``eb_low`` and ``eb_high`` (8 and
+10 after reset). The nominal fill, the mean in the worst phase with the lowest
+fill at 8, is therefore 16 blocks, which the latency budget uses. The highest
+fill is about ``eb_high`` + 1 + 16.8, which is 28 blocks with the reset values.
+With ``eb_low`` at 8, the minimum of 10 for ``eb_high`` keeps the band two
+blocks wide, so that the lowest fill can vary by a block between codewords
+without an action. The table shows what happens when you write the thresholds.
+
+====================================  ==========================================
+Setting                               Effect
+====================================  ==========================================
+``eb_low`` below 8                    stored as 8, for the verdict margin
+``eb_high`` below 10                  stored as 10
+``eb_high`` above 13                  worst-phase latency can exceed 200 cycles
+``eb_low`` or ``eb_high`` above 46    the elastic buffer can overflow
+====================================  ==========================================
+
+RX blocks are admitted only from codewords framed while locked, and only from
+an idle block onwards, so forwarding always begins in a gap. While no RX block
+is admitted (in hunt, while the RX domain is in reset, or before the first gap
+after lock), RX blocks are not written, and the unit writes idle blocks of its
+own, up to two a cycle, to hold the fill at the nominal 16. The TX side
+therefore keeps sending valid codewords when nothing arrives, and the fill is
+at 16 when forwarding begins. The unit's own blocks are not insertions and are
+not counted.
+
+While the TX domain is in reset, the core holds the TX transcoder, the encoder
+and the TX gearbox in restart, empties the elastic buffer and writes no RX
+blocks. Verdicts, lock and the counters go on. When the reset ends, the
+fill-word unit fills the buffer with 16 idle blocks of its own and the TX path
+starts a new codeword with them. RX blocks are admitted again from the next
+gap, so the part of a frame that the restart cut is never forwarded.
+
+TX path
+-------
+
+The TX transcoder reads four blocks for each 257b block, two a cycle. It
+replaces every block whose sync header is invalid by an error block, so every
+block of an uncorrectable codeword arrives on ``tx_data`` as an error block,
+and it then scrambles bits 1 to 256. The encoder is systematic and passes the
+514 message symbols through one register while its parity loop absorbs P
+symbols a cycle. The TX gearbox packs the beats into 85 words a codeword and
+starts each codeword at bit 0 of a word.
+
+The TX FIFO is read one word every tx_clk cycle once it has started. The tx
+side starts when its own view of the occupancy reaches ``TX_FIFO_START`` = 4
+words, and the core writes only while its own view is below
+``TX_FIFO_TARGET`` = 6. Each side sees the other's pointer two to three of its
+own cycles late. The core's view therefore runs about 2.5 words above the true
+occupancy, and holding it near 6 keeps 3.5 to 4 words in the FIFO. That covers
+the core's reaction time (the read pointer's synchronizer, the level compare
+and the gearbox write, about 4 core cycles or 3.4 words). The start threshold
+makes the tx side begin only once this cover is in place, so it does not start
+and then run empty while the TX path fills at the start of a codeword. The
+occupancy costs about 4.7 core cycles of latency.
+
+Register ring and configuration
+-------------------------------
+
+The ring word and the register map are in *Oshogbo-RTM interface*, section
+Register ring. The node forwards or answers each word with one ring_clk cycle
+of delay. It holds the four configuration registers and the latest snapshot of
+the status and counters.
+
+The configuration crosses to the core as a whole set of ``CONFIG_BITS`` = 20
+bits (``lock_good`` in bits 3:0, ``lock_bad`` in 7:4, ``eb_low`` in 13:8 and
+``eb_high`` in 19:14). The ring side holds the set stable and raises a request,
+and the core synchronizes it, captures the set and acknowledges. The ring side
+sends the set again after every write and after either side leaves reset. Both
+sides see the other's reset through a two-flop synchronizer. The core uses the
+reset values, with status bit 1 (configuration applied) low, until the first
+whole transfer after either side leaves reset. A transfer takes a few ring
+cycles, well inside the 1 us that the interface allows.
+
+The counters run on core_clk. The codeword and symbol counters count codewords
+framed while locked. The two block counters count the insertions and deletions
+that the decisions make, which happen only in admitted traffic. The core holds
+a snapshot of the counters and status stable and toggles a flag, which the ring
+side synchronizes before it captures the snapshot. A snapshot is renewed at
+least every microsecond.
+
+Clocks, resets and crossings
+----------------------------
+
+Every clock is asynchronous to every other.
+
+==========  ===============  ==========  ===============  ================================
+Clock       ``func``         ``shift``   Uncertainty,     Registers
+            period           period      setup and hold
+==========  ===============  ==========  ===============  ================================
+core_clk    0.9411 ns        5.0 ns      28 ps, 8 ps      nearly all
+rx_clk      1.1071 ns        5.0 ns      33 ps, 8 ps      RX capture, RX FIFO write side
+tx_clk      1.1071 ns        5.0 ns      33 ps, 8 ps      TX FIFO read side, TX output
+ring_clk    10.0 ns          5.0 ns      33 ps, 8 ps      ring node, ring side of the
+                                                          crossings
+==========  ===============  ==========  ===============  ================================
+
+rx_clk and tx_clk are timed at 903.125 MHz plus 150 ppm, which covers the
+line-side PLL's 100 ppm. The following crossings exist, and nothing else
+crosses.
+
+=========================================  ==========================================
+Crossing                                   Scheme
+=========================================  ==========================================
+RX and TX FIFO pointers                    Gray code, two-flop synchronizer
+FIFO words                                 read through the macro, qualified by the
+                                           synchronized pointer
+configuration, ring_clk to core_clk        set held stable, request and acknowledge
+                                           synchronized, whole set captured
+counters and status, core_clk to ring_clk  snapshot held stable, toggle
+                                           synchronized, whole snapshot captured
+reset state of a partner domain            two-flop synchronizer
+=========================================  ==========================================
+
+Each domain has its own active-low reset port, which ``rtm_reset_sync``
+synchronizes in that domain with two flops and which then acts as a
+synchronous, active-high ``rst``. Only control registers are reset. The scan
+flops of ASAP7 have no asynchronous reset, so none is used.
+
+The effect of each reset alone is in *Oshogbo-RTM interface*, section Resets.
+The design behind it follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Reset
+     - What the design does
+   * - ``rx_rst_n``
+     - Resets RX capture and the RX FIFO's write side. The core sees it through
+       its synchronizer (status bit 2), flushes the read side, sets the invalid
+       bit of the codeword in progress, toggles the epoch and sends the lock
+       unit to hunt. The fill-word unit then keeps the TX side fed with idle
+       blocks of its own.
+   * - ``core_rst_n``
+     - Resets every core unit and the counters. Both FIFOs see it through
+       their synchronizers and flush on both sides, so ``rx_data`` is dropped
+       and ``tx_data`` is zero. The configuration returns to the reset values
+       until the ring side sends the set again. After release the lock unit
+       hunts, the elastic buffer fills with idle blocks and the first word on
+       ``tx_data`` starts a codeword.
+   * - ``tx_rst_n``
+     - Resets the TX FIFO's read side and TX output. The core sees it
+       (status bit 3) and restarts the TX path as described in
+       `Fill words and the elastic buffer`_.
+   * - ``ring_rst_n``
+     - Resets the ring registers and drops ``ring_out_valid``. Words on
+       ``ring_in_data`` are lost while it lasts. The core sees the ring's reset
+       and uses the reset values until the next whole transfer, which then
+       carries the reset values.
+
+Every reset must be held low for at least 50 ns, which is five ring_clk
+periods. The longest period among the partners is ring_clk's 10 ns. A domain's
+own synchronizer can shorten the pulse by up to one of its own periods, so the
+internal reset of the ring domain lasts at least 40 ns and that of any other
+domain longer. A partner samples it with a two-flop synchronizer, and only the
+first and last of its sampling edges can go metastable, so even the ring
+domain sees a core reset on at least two whole cycles. The handshakes need one
+cycle to restart, and every control register is reset in one cycle. Each clock
+must run while its reset is low.
+
+A domain leaves reset two edges after its port is sampled high, so it runs
+normally from the third rising edge at which the port is sampled high. A word
+on ``rx_data`` or ``ring_in_data`` at that edge is the first that is accepted,
+and words at the two edges before it are dropped. A partner sees the release
+two of its own cycles later.
+
+Latency budget
+--------------
+
+Latency is counted from the rx_clk edge that captures the first bit of a 66b
+block on ``rx_data`` to the tx_clk edge that launches that bit on ``tx_data``,
+in core_clk periods of 0.9411 ns. The bound is the specification's 200 core
+cycles (188 ns) with the elastic buffer at its nominal fill. The workload run
+measures it in steady state with the reset values of ``eb_low`` and
+``eb_high``, and prints the mean as ``FIGURE latency_cycles``.
+
+Every figure below is planned. The RTL has confirmed none of them yet, and each
+unit's bench reports its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 58
+
+   * - Stage
+     - Cycles
+     - Where the figure comes from
+   * - RX capture, FIFO write, pointer synchronizer, read, nominal occupancy
+     - 9
+     - capture and macro write, one rx_clk cycle each (2.4), the write
+       pointer's launch register and two-flop synchronizer (about 3), macro
+       read and output register (2), about one word waiting (1.2)
+   * - Gearbox
+     - 2
+     - word register, then the symbol select by the bit offset
+   * - Decoder delay D
+     - 140
+     - the whole codeword must arrive at the line rate (100), syndromes close
+       (2), solver (32), Chien search and Forney to the first error value
+       (5, which is ``CHIEN_FORNEY_LATENCY`` and the buffer's output register),
+       correction XOR (1)
+   * - RX transcoder and fill-word unit
+     - 5
+     - descramble, unpack and restore the block type, the fill decision, and
+       the write register
+   * - Elastic buffer
+     - 22
+     - 16 blocks of nominal fill at 0.8 blocks a cycle (20), macro write and
+       read (2)
+   * - TX transcoder, encoder, TX gearbox
+     - 5
+     - transcoder and scrambler (2), encoder (1), gearbox (2)
+   * - TX FIFO and TX output
+     - 8
+     - about four words waiting at 1.18 core cycles a word (4.7), macro read
+       and output register (2.4), rounded up
+   * - Total
+     - 191
+     - 9 cycles below the bound
+
+If you change a unit, no stage may grow unless another shrinks. The elastic
+buffer cannot be made deeper by fill, and the root count runs beside the delay
+line and adds nothing. In the worst phase with the lowest fill at
+``eb_high`` + 1 = 11, the mean fill is about 19.4 blocks and the latency about
+195 cycles.
+
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 34 20
+
+   * - Item
+     - Size
+     - Need
+     - Margin
+   * - Codeword buffer depth
+     - 256 beats (3.76 codewords at P = 8)
+     - D times the beat rate: 95 beats at P = 8 at the line rate, 112 at the
+       port rate, 140 at P = 6 at the 91-cycle ratio
+     - 116 beats or more
+   * - Codeword buffer row
+     - 64 bits a macro
+     - ceil(P/2) symbols, 50 bits at P = 10
+     - 14 bits
+   * - Elastic buffer depth
+     - 64 blocks
+     - about 28 blocks with the reset values
+     - 36 blocks
+   * - Elastic buffer entry
+     - 92 bits (two 46-bit macros)
+     - 66-bit block and its tags
+     - 26 bits for frame and error tags
+   * - Elastic swing
+     - about 8.4 blocks either way in the worst phase
+     - a lowest fill of at least 8 blocks
+     - none, which sets the nominal fill at 16
+   * - RX FIFO
+     - 64 words
+     - about 4 words (the core reads up to one word a cycle against 0.85)
+     - 60 words
+   * - TX FIFO
+     - 64 words
+     - up to 6 words
+     - 58 words
+   * - Solver
+     - 32 cycles
+     - 30 iterations
+     - 2 cycles
+   * - Verdict
+     - t0 + 154
+     - before the first block is read, t0 + 157 at a fill of 8
+     - 3 cycles at a fill of 8, 1.75 at 7
+   * - Latency
+     - 200 cycles
+     - 191 cycles
+     - 9 cycles
+
+The codeword buffer has two banks of two macros. A beat fills one bank row,
+with ceil(P/2) symbols in each macro. The elastic buffer has two banks of two
+macros, and a block takes one bank row across both macros, so two blocks are
+written and two are read in each cycle. The FIFOs use few of their 64 words,
+and 64x64 is the smallest 64-bit-wide macro in the kit.
+
+Memories
+--------
+
+=================  ======================  =====  ===========  ==========  ============
+Group              Macro                   Count  Write clock  Read clock  Size (um)
+=================  ======================  =====  ===========  ==========  ============
+RX FIFO            ``fakeregfile_64x64``   1      rx_clk       core_clk    8.36 x 28.0
+codeword buffer    ``fakeregfile_128x64``  4      core_clk     core_clk    8.36 x 33.6
+elastic buffer     ``fakeregfile_32x46``   4      core_clk     core_clk    6.08 x 16.8
+TX FIFO            ``fakeregfile_64x64``   1      core_clk     tx_clk      8.36 x 28.0
+=================  ======================  =====  ===========  ==========  ============
+
+The macros take 2,000 um2 in all. The kit ships these macros with a behavioural
+model whose ports differ from the LEF, so the project keeps its own model of
+each, with a read latency of one cycle, and every cycle count in this document
+assumes that latency. The Liberty views are typical only, so the macros are
+timed with a 10% derate and every timing figure that rests on them is an
+estimate. The typical clock-to-output is 218 ps (240 ps derated) and the setup
+is 50 ps (55 ps derated). Each macro clock pin loads its tree with 25 fF.
+
+Timing plan
+-----------
+
+The period is 941 ps at SS, 0.63 V and 100 C. Less 28 ps of uncertainty, about
+95 ps of scan flop clock-to-output, 36 ps of setup and 15 ps of clock OCV on
+the unshared tree, and divided by 1.05 for the derate on the logic itself,
+about 730 ps are left for logic. That is 12 to 15 levels of 2-input gates,
+with an XOR2 at 35 to 45 ps.
+
+These loops must close in one cycle and are written as shallow XOR networks
+from the start.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Loop
+     - Plan
+   * - Encoder parity feedback
+     - look-ahead form, with the feedback symbols taken from the top P parity
+       symbols and the inputs, then one constant-multiplier layer, about nine
+       XOR levels in all, placed as one compact region
+   * - Solver iteration
+     - one GF multiply and one XOR a cell, with the discrepancy and its
+       control broadcast through a planned buffer tree
+   * - Syndrome accumulators
+     - the input term is computed a cycle ahead, so the loop holds one
+       constant multiplier
+   * - Fill decision to the elastic write enable
+     - the decision is registered a cycle ahead from the fill count
+
+Every SRAM output is registered before logic. The codeword buffer's read into
+the corrector and the elastic buffer's read into the TX transcoder start from
+macro clock pins and are the first candidates for scheduled skew.
+
+Each crossing path gets a maximum delay of one core_clk period (0.9411 ns)
+with its clock latency ignored, and its hold check is removed, in both modes.
+The reset ports get the same bound to their first synchronizer flop. The port
+budgets, drivers and loads are in *Oshogbo-RTM integration notes*, section
+Port budgets.
+
+Flops and clock buffers are LVT, which the insertion bound needs. Logic is RVT
+and LVT, and SLVT goes only to critical paths, at most 25% of cells.
+
+Floorplan
+---------
+
+Standard cells after scan are estimated at 7,800 um2 and the macros take
+2,000 um2. At the specification's 48% starting utilization the core needs
+9,800 / 0.48 = 20,400 um2, and a 2:1 outline gives a core of about 202 by
+101 um. When you freeze the RTL, repeat this sum with the cell area of the
+frozen RTL's scan-inserted netlist and fix the outline from it. The keep-out
+for the chip's process and voltage monitor is a square a quarter of the core's
+height on a side (about 25 um, 640 um2) in the south-west corner. It is a hard
+placement and routing blockage on every layer that the block uses, so the
+cells and macros fill about 49.5% of the rest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Region, west to east
+     - Contents
+   * - West edge, north of the keep-out
+     - RX capture, RX FIFO with its pins facing east, gearbox and lock
+   * - West third
+     - syndromes
+   * - Centre, north half
+     - key-equation solver
+   * - Centre, south edge
+     - codeword buffer as two columns of two, pins facing the corrector
+   * - Centre-east
+     - Chien search, Forney, corrector, RX transcoder
+   * - East third, south edge
+     - fill-word unit and elastic buffer, pins facing the TX transcoder
+   * - East third
+     - TX transcoder and encoder
+   * - East edge
+     - TX gearbox, TX FIFO with its pins facing west, TX output
+   * - North, near the centre
+     - ring node, beside the ring pins
+
+RX pins are on the west edge north of the keep-out, TX pins on the east edge,
+the ring pins on the north edge near the centre, and ``core_clk``,
+``core_rst_n`` and the scan pins on the south edge with ``core_clk`` at its
+centre. The west edge leaves about 76 um for 66 RX pins. Macros keep R0 or MY
+so that their M4 pins stay on track, and each has a halo for hold buffers at
+its pins. The floorplan script finds the units by query and places them with
+soft guides where the placer must be led.
+
+Signals route on M1 to M7. The block's grid uses M1 and M2 rails, M5 and M6
+straps, and M7 straps that are the block's supply pins. M8 and M9 belong to
+the chip.
+
+Clock trees and scan
+--------------------
+
+Each clock has its own tree. Insertion delay must be at most 350 ps on
+core_clk, rx_clk and tx_clk at SS, and skew among unscheduled flops at most
+80 ps. An RVT tree with ICGx1 gates across the 200 um die comes to about 370 ps
+at SS, so the core_clk tree uses LVT buffers, clock wires on M5 and above, the
+``core_clk`` pin at the centre of the south edge, and clock gates high in the
+tree. Scheduled offsets, at the SRAM clock pins and loop registers, stay within
+plus or minus 150 ps, and each group lands within 40 ps of its plan. A late
+offset must still keep its sinks under 350 ps. The skew schedule lists each
+group with its planned offset, its reason and its routed offset. Hold buffers
+stay under 8% of standard-cell area.
+
+Clock gates sit in the decoder units, the elastic buffer and the encoder. The
+decoder idles for 32 of every 100 cycles at P = 8. Each gate is an ICGx1 behind
+``rtm_clock_gate``, with its test enable tied to ``scan_en``.
+
+There are ``SCAN_CHAINS`` = 16 chains. Chains 0 to 12 are on core_clk, 13 on
+rx_clk, 14 on tx_clk and 15 on ring_clk, so no chain crosses a clock domain and
+no lockup latch is needed. Each chain has at most 1,000 flops. The ``shift``
+mode holds ``scan_en`` at 1 and runs every clock at 200 MHz, and ``func`` holds
+it at 0. Scan flops are swapped in and stitched after placement, and the RTL
+holds ``scan_out`` low.
+
+Power
+-----
+
+For IR analysis each 128x64 macro is taken at 2.0 mW, each 64x64 at 1.2 mW and
+each 32x46 at 0.8 mW, 13.6 mW in all. These are the specification's figures
+and not the Liberty's. The cells' power comes from the workload run's activity
+on the final netlist, which has not been run yet. The static drop must stay
+within 2% on each rail, counted from the block's M7 pins, which is 14 mV at
+the typical corner's 0.7 V. The chip's own drop down to those pins comes on
+top and is the chip's to budget.
+
+Verification plan
+-----------------
+
+A Python reference model (``rtm_model``) gives the expected output of the
+line format, the decoder, lock and the fill-word decisions, and has its own
+tests. You test a unit alone with ``tb/unit/run.sh NAME P``, and every unit
+bench must pass at every P from 6 to 10. The decoder's bench feeds a beat
+every cycle and shows one codeword accepted every ceil(544/P) cycles at the
+decoder's input.
+
+The top-level testbench is written from this document and the interface,
+independently of the RTL. It checks ``tx_data`` and the ring against the
+reference model. Its runs are planned as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - What it does
+   * - ``test=workload``
+     - sustained traffic at the line rate with 200 ppm between rx_clk and
+       tx_clk. It prints ``FIGURE latency_cycles`` and gives the activity for
+       power.
+   * - ``test=capacity``
+     - core_clk at the SerDes rate (at the 91-cycle ratio at P = 6). It prints
+       ``FIGURE codeword_cycles``, which must be at most 91.
+   * - ``test=errors``
+     - codewords with 0 to 20 random symbol errors at the lowest fill, with
+       tx_clk 200 ppm fast and the gaps at one codeword phase. Every block of
+       every uncorrectable codeword must arrive as an error block, and the
+       latency must stay within 200 cycles.
+   * - ``test=lock``
+     - lock from 1, 2 and 3 bits before the true offset with ``lock_good`` of
+       2 and 3, loss of lock after ``lock_bad``, and an all-zero line, which
+       must never lock.
+   * - ``test=backtoback``
+     - back-to-back 2,148-byte frames with six-word gaps, rx_clk 200 ppm fast
+       and ``eb_high`` near the nominal fill. The fill must stay bounded and no
+       frame block may be lost.
+   * - ``test=fill``
+     - fill words at the ppm and gap limits, a lost EOF on an idle link, and
+       ordered sets (R_RDY) in gaps, which are never deleted.
+   * - ``test=resets``
+     - each reset alone in mid-traffic, all together, at 50 ns, from a random
+       start, in each cycle of a transfer between clocks, and an access in the
+       first cycle after each reset ends. A TX reset alone must end with whole
+       codewords on ``tx_data`` and whole frames behind the next gap.
+   * - ``test=config``
+     - ring reads and writes, and a ring reset alone and a core reset alone
+       after an even and an odd number of writes, checking the thresholds that
+       lock and the fill-word unit obey against the values read back.
+
+The installed ``signoff`` command judges the block with the configuration for
+``oshogbo_rtm``. The project's own scripts cover the scan shift through every
+chain, a four-state reset simulation in Icarus, utilization, keep-out, pin
+sides, macro orientation and routing layers, insertion delay and skew, the skew
+schedule, the SLVT share and the hold-buffer share.
+
+None of these runs has been made yet. Every figure in this document is
+planned, and the figures that rest on the macros' typical-only models (macro
+timing and the slack of the paths through macros) remain estimates after the
+runs.

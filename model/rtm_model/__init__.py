@@ -1,0 +1,1 @@
+"""Oshogbo-RTM reference model"""
