@@ -127,10 +127,13 @@ has fewer roots among the 544 positions than its degree, or when 15 or fewer
 of its received symbols are nonzero. The last rule keeps an all-zero line,
 which a partner held in TX reset sends, from being taken as valid traffic.
 
-Every 66b block of an uncorrectable codeword leaves the elastic buffer with
-the sync header ``2'b11``. The TX transcoder replaces each block with an
-invalid sync header by an error block, so on ``tx_data`` every block of an
-uncorrectable codeword arrives as an error block.
+Every 66b block of an uncorrectable codeword leaves the elastic buffer with the
+sync header ``2'b11``. The descrambler runs across codeword boundaries, so
+errors in the last 58 message bits of a codeword also reach the first 257b
+block of the next. The first four 66b blocks of a codeword therefore leave with
+``2'b11`` too when the codeword before it was uncorrectable. The TX transcoder
+replaces each block with an invalid sync header by an error block, so on
+``tx_data`` every block of an uncorrectable codeword arrives as an error block.
 
 Lock
 ----
@@ -161,10 +164,15 @@ inserted only right after an idle block in a gap. Nothing else is deleted or
 inserted.
 
 The decisions use the lowest fill of the elastic buffer seen over the last
-whole codeword of the write stream. An idle block is inserted when that fill
-is below ``eb_low`` and deleted when it is above ``eb_high``. Insertion wins
-when both hold. The elastic buffer holds 64 blocks, and its nominal fill is
-16.
+whole codeword of the write stream. An idle block is inserted when that fill is
+at or below ``eb_low`` and deleted when it is above ``eb_high``. Insertion wins
+when both hold. RX blocks arrive in pairs and are read in pairs, so the fill
+moves in steps of two. With up to 200 ppm between rx_clk and tx_clk, once the
+fill has reached ``eb_low`` it can touch ``eb_low`` - 1 before an insertion
+lands, and it never goes lower. The legal minimum of ``eb_low`` is therefore 9,
+so that the fill never goes below 8 and the uncorrectable verdict is known
+before a codeword's first block leaves. The elastic buffer holds 64 blocks,
+and its nominal fill is 16.
 
 TX path
 -------
@@ -208,8 +216,8 @@ Address    Register                     Access  Reset    Function
 =========  ===========================  ======  =======  ==========================================
 ``0x00``   ``lock_good``                RW      3        bits 3:0, a write of 0 stores 1
 ``0x01``   ``lock_bad``                 RW      3        bits 3:0, a write of 0 stores 1
-``0x02``   ``eb_low``                   RW      8        bits 5:0, a write below 8 stores 8
-``0x03``   ``eb_high``                  RW      10       bits 5:0, a write below 10 stores 10
+``0x02``   ``eb_low``                   RW      9        bits 5:0, a write below 9 stores 9
+``0x03``   ``eb_high``                  RW      11       bits 5:0, a write below 11 stores 11
 ``0x04``   ``status``                   RO      0        bit 0 locked, bit 1 configuration applied,
                                                          bit 2 RX in reset, bit 3 TX in reset
 ``0x08``   ``corrected_symbols``        RO      0        symbols corrected

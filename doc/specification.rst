@@ -270,15 +270,17 @@ Lowest fill F   First block read       Margin on verdict
 6               t0 + 154.5             0.5 cycle
 ==============  =====================  ====================
 
-The decisions act at most once a codeword (see `Fill words and the elastic
-buffer`_), so the fill can stay one block below ``eb_low`` for a codeword or a
-frame before an insertion lands. With ``eb_low`` at 8 the fill that counts is
-therefore 7, which still leaves the verdict about 1.75 cycles ahead. A setting
-of 7 would allow 6 and half a cycle, which is less than the pairing of the
-reads alone. This is why 8 is both the reset value and the legal minimum of
-``eb_low``. The figures use the mean read rate, and reads come in pairs, so
-they hold to about a cycle. Because the margin is this small, the bench checks
-every block of every uncorrectable codeword at the lowest fill.
+An insertion is armed once the lowest fill of a codeword is at or below
+``eb_low`` (see `Fill words and the elastic buffer`_). RX blocks arrive in
+pairs and are read in pairs, so the fill moves in steps of two, and from one
+block above ``eb_low`` it can step to one block below before the insertion
+lands. With ``eb_low`` at 8 the fill that counts is therefore 7, which still
+leaves the verdict about 1.75 cycles ahead. A setting of 7 would allow 6 and
+half a cycle, which is less than the pairing of the reads alone. This is why 8
+is both the reset value and the legal minimum of ``eb_low``. The figures use
+the mean read rate, and reads come in pairs, so they hold to about a cycle.
+Because the margin is this small, the bench checks every block of every
+uncorrectable codeword at the lowest fill.
 
 At the port rate the codeword arrives in 85 cycles and its verdict comes about
 15 cycles sooner, so the line rate is the worst case. A shallower nominal fill
@@ -300,13 +302,13 @@ are in *Oshogbo-RTM interface*, section Fill words and the elastic buffer.
 The fill of the elastic buffer is counted at the write side. At the end of each
 codeword of the write stream, the unit takes the lowest fill seen during that
 codeword and arms one action for the next codeword. It arms an insertion when
-that fill is below ``eb_low`` and a deletion when it is above ``eb_high``, and
-the insertion when both hold. The action is spent at the first idle block
-where it is allowed and is dropped if the codeword ends first. At most one
-block is therefore inserted or deleted in a codeword. This gives up to 1 block
-in 80, far above the 1 block in 5,000 that 200 ppm needs, and the loop cannot
-overshoot, since its measure is only renewed once a codeword. The decision is
-registered a cycle ahead of the write enable.
+that fill is at or below ``eb_low`` and a deletion when it is above
+``eb_high``, and the insertion when both hold. The action is spent at the first
+idle block where it is allowed and is dropped if the codeword ends first. At
+most one block is therefore inserted or deleted in a codeword. This gives up to
+1 block in 80, far above the 1 block in 5,000 that 200 ppm needs, and the loop
+cannot overshoot, since its measure is only renewed once a codeword. The
+decision is registered a cycle ahead of the write enable.
 
 With the longest frames (2,148 bytes, about 269 blocks) and six-word gaps
 (three idle blocks), a gap comes every 3.4 codewords, and its two later idle
