@@ -181,7 +181,7 @@ The TX side reads four 66b blocks from the elastic buffer for each 257b
 block, transcodes, scrambles and encodes them, and writes 85 words a
 codeword into the TX FIFO. The TX FIFO starts to send once it holds
 ``TX_FIFO_START`` = 4 words, and the core writes a word only while its own
-view of the occupancy is below 6 words. If the FIFO runs empty it sends
+view of the occupancy is below 7 words. If the FIFO runs empty it sends
 zeros and waits for 4 words again. After a TX reset or a core reset, the
 first word that ``tx_data`` carries is the first word of a codeword.
 

@@ -595,8 +595,8 @@ Sizes and margins
      - 60 words
    * - TX FIFO
      - 64 words
-     - up to 6 words
-     - 58 words
+     - up to 7 words
+     - 57 words
    * - Solver
      - 32 cycles
      - 30 iterations
