@@ -1,0 +1,121 @@
+{
+  "top": "oshogbo_rtm",
+  "files": [
+    "rtl/rtm_pkg.sv",
+    "rtl/oshogbo_rtm.sv",
+    "rtl/rtm_async_fifo.sv",
+    "rtl/rtm_chien_forney.sv",
+    "rtl/rtm_clock_gate.sv",
+    "rtl/rtm_codeword_buffer.sv",
+    "rtl/rtm_config_sync.sv",
+    "rtl/rtm_counters.sv",
+    "rtl/rtm_decoder.sv",
+    "rtl/rtm_elastic_buffer.sv",
+    "rtl/rtm_fill_word.sv",
+    "rtl/rtm_gearbox_lock.sv",
+    "rtl/rtm_key_equation.sv",
+    "rtl/rtm_regfile_128x64.sv",
+    "rtl/rtm_regfile_32x46.sv",
+    "rtl/rtm_regfile_64x64.sv",
+    "rtl/rtm_reset_sync.sv",
+    "rtl/rtm_ring_node.sv",
+    "rtl/rtm_root_count.sv",
+    "rtl/rtm_rs_encoder.sv",
+    "rtl/rtm_rx_capture.sv",
+    "rtl/rtm_rx_transcoder.sv",
+    "rtl/rtm_snapshot_sync.sv",
+    "rtl/rtm_sync.sv",
+    "rtl/rtm_syndromes.sv",
+    "rtl/rtm_tx_gearbox.sv",
+    "rtl/rtm_tx_output.sv",
+    "rtl/rtm_tx_transcoder.sv"
+  ],
+  "inc": [],
+  "defines": {},
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.9411,
+      "target_ns": 0.9411
+    },
+    {
+      "port": "rx_clk",
+      "period_ns": 1.1071,
+      "target_ns": 1.1071
+    },
+    {
+      "port": "tx_clk",
+      "period_ns": 1.1071,
+      "target_ns": 1.1071
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "rx_rst_n",
+      "active": "low",
+      "sync": true
+    },
+    {
+      "port": "tx_rst_n",
+      "active": "low",
+      "sync": true
+    },
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "oshogbo_rtm_tb",
+    "files": [
+      "tb/rtm_line_pkg.sv",
+      "tb/oshogbo_rtm_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=capacity",
+      "+test=errors",
+      "+test=lock",
+      "+test=config",
+      "+test=resets",
+      "+test=review"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/rtm_model/rs.py",
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeregfile_32x46",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_codeword_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,117 @@
+#!/usr/bin/env bash
+# Oshogbo-RTM flow stages
+
+set -euo pipefail
+
+flow_dir=$(cd "$(dirname "${BASH_SOURCE[0]}")" && pwd)
+root=$(cd "$flow_dir/.." && pwd)
+work=${RTM_WORK:-$root/build/flow}
+cpus=${RTM_CPUS:-0-3}
+symbols=${RTM_SYMBOLS_PER_CYCLE:-6}
+rtl_dir=${RTM_RTL_DIR:-$root/rtl}
+results=$work/results/asap7/oshogbo_rtm/base
+
+# Keep SLVT out of mapping, so that only repair places it where timing needs it
+dont_use_synth="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL"
+dont_use_layout="*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*"
+
+usage() {
+  echo "usage: flow/orfs.sh STAGE..." >&2
+  echo "stages: synth floorplan global_place place cts grt route finish" >&2
+  exit 2
+}
+
+orfs() {
+  local dont_use=$1
+  shift
+  (cd "$root" && taskset -c "$cpus" make --no-print-directory -f "$FLOW_HOME/Makefile" \
+    DESIGN_CONFIG="$flow_dir/config.mk" WORK_HOME="$work" NUM_CORES=4 \
+    RTM_ROOT="$root" RTM_RTL_DIR="$rtl_dir" RTM_SYMBOLS_PER_CYCLE="$symbols" \
+    DONT_USE_CELLS="$dont_use" "$@")
+}
+
+# List the content hash of every input of a stage
+fingerprint() {
+  local stage=$1 dont_use=$2
+  shift 2
+  {
+    echo "stage $stage"
+    echo "symbols_per_cycle $symbols"
+    echo "dont_use $dont_use"
+    openroad -version 2>/dev/null | head -1
+    yosys -V
+    sha256sum "$@"
+  }
+}
+
+run_stage() {
+  local stage=$1 dont_use=$2 database=$3 targets=$4
+  shift 4
+  local stamp=$results/$database.inputs
+  mkdir -p "$results"
+
+  local current
+  current=$(fingerprint "$stage" "$dont_use" "$@")
+  if [[ -f $results/$database && -f $stamp ]] && [[ $current == "$(cat "$stamp")" ]]; then
+    echo "== $stage: inputs unchanged, keeping $database"
+    return 0
+  fi
+
+  echo "== $stage: running ORFS on cpus $cpus"
+  rm -f "$stamp"
+  local start=$SECONDS
+  # shellcheck disable=SC2086
+  orfs "$dont_use" $targets
+  [[ -f $results/$database ]] || { echo "== $stage: $database was not written" >&2; exit 1; }
+  echo "$current" >"$stamp"
+  echo "== $stage: done in $((SECONDS - start)) s"
+}
+
+[[ $# -gt 0 ]] || usage
+[[ -n ${FLOW_HOME:-} ]] || { echo "FLOW_HOME is not set" >&2; exit 2; }
+
+for stage in "$@"; do
+  case $stage in
+    synth)
+      run_stage synth "$dont_use_synth" 1_synth.odb \
+        "do-yosys-canonicalize do-yosys do-1_synth" \
+        "$rtl_dir"/*.sv "$root"/constraints/*.sdc "$flow_dir/oshogbo_rtm.sdc" "$flow_dir/scan_flops.v" "$flow_dir/config.mk"
+      ;;
+    floorplan)
+      run_stage floorplan "$dont_use_layout" 2_floorplan.odb "do-floorplan" \
+        "$results/1_synth.odb" "$results/1_synth.sdc" "$flow_dir/config.mk" \
+        "$flow_dir"/{outline,scan_swap,keepout,macros,pdn,check_supply}.tcl
+      ;;
+    global_place)
+      run_stage global_place "$dont_use_layout" 3_3_place_gp.odb \
+        "do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp" \
+        "$results/2_floorplan.odb" "$results/2_floorplan.sdc" "$flow_dir/config.mk" \
+        "$flow_dir"/{scan_stitch,pins,check_setup}.tcl
+      ;;
+    place)
+      run_stage place "$dont_use_layout" 3_place.odb \
+        "do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc" \
+        "$results/3_3_place_gp.odb" "$flow_dir/config.mk"
+      ;;
+    cts)
+      run_stage cts "$dont_use_layout" 4_cts.odb "do-cts" \
+        "$results/3_place.odb" "$results/3_place.sdc" "$flow_dir/config.mk" "$root"/constraints/*.sdc "$flow_dir"/*.tcl
+      ;;
+    grt)
+      run_stage grt "$dont_use_layout" 5_1_grt.odb "do-5_1_grt" \
+        "$results/4_cts.odb" "$flow_dir/config.mk" "$flow_dir"/*.tcl
+      ;;
+    route)
+      run_stage route "$dont_use_layout" 5_route.odb \
+        "do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc" \
+        "$results/5_1_grt.odb" "$flow_dir/config.mk" "$flow_dir"/*.tcl
+      ;;
+    finish)
+      run_stage finish "$dont_use_layout" 6_final.odb "do-finish do-gds" \
+        "$results/5_route.odb" "$flow_dir/config.mk" "$flow_dir"/*.tcl
+      ;;
+    *)
+      usage
+      ;;
+  esac
+done

@@ -1,0 +1,28 @@
+# Power grid
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid
+# M7 straps are the block's supply pins, and the chip's M8 feeds them, so the
+# grid stops at M7.
+define_pdn_grid -name core_grid -voltage_domains CORE -pins M7
+add_pdn_stripe -grid core_grid -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core_grid -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core_grid -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.7
+add_pdn_connect -grid core_grid -layers {M1 M2}
+add_pdn_connect -grid core_grid -layers {M2 M5}
+add_pdn_connect -grid core_grid -layers {M5 M6}
+
+# Space the V6 cuts 80 nm apart, since the default array puts them 34 nm apart
+# and the DRC deck wants 45 nm.
+add_pdn_connect -grid core_grid -layers {M6 M7} -cut_pitch {0.08 0.08}
+
+# Register file grid
+define_pdn_grid -name macro_grid -voltage_domains CORE -macro -orient {R0 MY} \
+  -halo {1.0 1.0 1.0 1.0} -cells {fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46}
+add_pdn_connect -grid macro_grid -layers {M4 M5}
