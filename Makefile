@@ -7,12 +7,28 @@ RESULTS := build/flow/results/asap7/oshogbo_rtm/base
 UNITS := $(patsubst tb/unit/%_tb.sv,%,$(wildcard tb/unit/*_tb.sv))
 export RTM_SYMBOLS_PER_CYCLE := $(SYMBOLS_PER_CYCLE)
 
-.PHONY: test lock bench mutants coverage unit sizes model vectors \
-        synth floorplan place cts route final early check-floorplan \
+.PHONY: test sources layout lock bench mutants coverage unit sizes model vectors \
+        synth floorplan global-place place cts route final early check-floorplan \
         signoff clean
 
-# Landing checks
-test: bench model unit place early check-floorplan
+# Landing checks: the source checks run while the flow places the design
+test:
+	@mkdir -p build
+	@echo "test: placing the design in the background, log in build/layout.log"
+	@$(MAKE) --no-print-directory layout > build/layout.log 2>&1 & layout_job=$$!; \
+	  $(MAKE) --no-print-directory sources; sources_status=$$?; \
+	  wait $$layout_job; layout_status=$$?; \
+	  tail -40 build/layout.log; \
+	  passed=0; failed=0; \
+	  for status in $$sources_status $$layout_status; do \
+	    if [ $$status -eq 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	  done; \
+	  echo "test: $$passed passed, $$failed failed"; \
+	  test $$failed -eq 0
+
+sources: bench mutants coverage model unit
+
+layout: early check-floorplan
 
 # Sign-off command groups that need only the sources
 lock:
@@ -29,7 +45,9 @@ coverage:
 
 # Unit benches at one size, and the decoder and encoder at every size
 unit:
-	@set -e; for unit in $(UNITS); do tb/unit/run.sh $$unit $(SYMBOLS_PER_CYCLE); done
+	@mkdir -p build/unit
+	@echo $(UNITS) | tr ' ' '\n' | xargs -P 4 -I NAME tb/unit/run.sh NAME $(SYMBOLS_PER_CYCLE) > build/unit/all.log 2>&1; \
+	  status=$$?; grep -E '^unit ' build/unit/all.log; exit $$status
 
 sizes:
 	@set -e; for symbols in 6 7 8 9 10; do \
@@ -52,8 +70,11 @@ synth:
 floorplan: synth
 	$(FLOW) floorplan
 
-place: floorplan
-	$(FLOW) global_place place
+global-place: floorplan
+	$(FLOW) global_place
+
+place: global-place
+	$(FLOW) place
 
 cts: place
 	$(FLOW) cts
@@ -64,11 +85,11 @@ route: cts
 final: route
 	$(FLOW) finish
 
-early: place
-	signoff run $(CONFIG) --early $(RESULTS)/3_place.odb --out build/signoff/early
+early: global-place
+	signoff run $(CONFIG) --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/early
 
-check-floorplan: place
-	scripts/check_floorplan $(RESULTS)/3_place.odb
+check-floorplan: global-place
+	scripts/check_floorplan $(RESULTS)/3_3_place_gp.odb
 
 # Whole sign-off from a clean build
 signoff: final

@@ -5,8 +5,8 @@ The plan was reviewed against the block implementation specification before
 any design work, and again after it was fixed. Each finding below is a case
 that was worked through the plan and failed. Findings R1 to R8 come from the
 first review and R9 to R12 from the second. Every high and medium finding is
-covered by a named bench run or sign-off run, and no limit was relaxed to close
-one.
+covered by a named top-level run, unit bench or sign-off run, and no limit was
+relaxed to close one.
 
 .. list-table::
    :header-rows: 1
@@ -24,10 +24,12 @@ one.
        encoded again with valid parity, and none of them is marked.
      - high
      - A separate root count at 32 positions a cycle gives the verdict at
-       about t0 + 154. Each block carries its codeword's tag and is marked as
-       it is read from the elastic buffer, which the first block leaves no
-       earlier than about t0 + 157 at the lowest fill.
-     - ``test=errors``
+       t0 + 155 (decoder bench). Each block carries its codeword's tag and is
+       marked as it is read from the elastic buffer, which marks the first
+       block no earlier than about t0 + 159.6 at the lowest fill of 8. The
+       first four blocks of the next codeword are marked too, since the
+       descrambler carries the errors into them.
+     - ``test=errors``, and the fill-word unit bench
    * - R2
      - A verdict arrives about 55 cycles after its codeword ends, when the next
        codeword is already framed at the old offset. That codeword's verdict
@@ -47,7 +49,11 @@ one.
      - One idle block (two fill words, the receiver's minimum) is kept in each
        gap. Only idle blocks are deleted, never R_RDY or another ordered set,
        so two blocks can go from each minimum gap.
-     - ``test=backtoback``
+     - ``test=workload`` in part (40 us with rx_clk 200 ppm fast, 70% maximum
+       frames and three-block gaps, deletions required). No top-level run
+       lasts the 282 us. The fill-word unit bench runs the same traffic with
+       the RX side 2,000 ppm fast for 200 codewords, as much drift as about
+       190 us at 200 ppm, and requires deletions and a bounded fill.
    * - R4
      - In ``shift`` the ring period is 5.0 ns, equal to the 5.0 ns ring port
        delay. A ring output misses by about 0.17 ns and an input by about
@@ -75,9 +81,9 @@ one.
      - medium
      - Three rates are stated: the line's 100 cycles, the ports' 85, and the
        decoder's ceil(544/P), which is the stated 68 at P = 8 and is shown at
-       the decoder's input.
+       the decoder's input. P is set to 6, so the decoder binds at 91.
      - unit bench ``rtm_decoder`` at P = 6 to 10, and ``test=capacity``
-       (``FIGURE codeword_cycles`` at most 91)
+       (``FIGURE codeword_cycles`` at most 91, 91 at P = 6)
    * - R7
      - A core_clk tree of RVT buffers and ICGx1 gates across about 175 um
        comes to about 370 ps of insertion delay at SS, over the 350 ps limit.
@@ -100,9 +106,11 @@ one.
        inserts, the fill sinks below 8, and blocks of an uncorrectable
        codeword leave before their verdict.
      - high
-     - The decisions use the lowest fill over the last whole codeword.
-       ``eb_low`` resets to 8 and a write below 8 stores 8.
-     - ``test=errors``
+     - The decisions use the lowest fill over the last whole codeword, and an
+       insertion is armed at or below ``eb_low``. The fill moves in pairs and
+       can touch ``eb_low`` - 1, so ``eb_low`` resets to 9 and a write below 9
+       stores 9, which keeps the fill at 8 or more.
+     - ``test=errors``, and the fill-word unit bench at 200 ppm
    * - R10
      - One EOF is lost, for example inside an uncorrectable codeword, and the
        link then goes idle. The unit stays in the frame state, so it never
@@ -110,14 +118,15 @@ one.
      - medium
      - An idle block also ends the frame state, and the first idle block of a
        gap is kept.
-     - ``test=fill``
+     - ``test=review``, and the fill-word unit bench with lost EOFs
    * - R11
      - The all-zero word is a codeword at every alignment, so an all-zero
        line, which a partner in TX reset sends, locks at the first offset
        tried and is forwarded as traffic.
      - medium
-     - A codeword with 15 or fewer nonzero symbols is uncorrectable.
-     - ``test=lock``
+     - A codeword with 15 or fewer nonzero symbols is uncorrectable. The
+       syndrome unit counts them and sets the tag's invalid bit.
+     - ``test=review``
    * - R12
      - A TX reset alone stops the reads of the elastic buffer while the writes
        go on, so the buffer overruns, and nothing defines how the TX path
@@ -126,13 +135,17 @@ one.
      - The TX path is held in restart and RX blocks are discarded. On release
        a new codeword starts with 16 idle blocks, and RX blocks are admitted
        again from the next gap.
-     - ``test=resets``
+     - ``test=resets``, and the TX path unit bench with nine TX, core and
+       combined resets
 
-These cases were checked and held: the rates (85 words, 68, 91 and 55 beats),
-the codeword buffer's depth against its live beats, the elastic buffer's
-banking and swing, the message boundary inside beat 64, the 44-bit ring word,
-the periods, the macro area and the 202 by 101 um outline, the pins on every
-edge, the RX and TX port budgets at both corners, the SRAM read paths, the
-hold-buffer and SLVT shares, the static drop and the latency sum. The first
-review also asked for a stated start threshold for the TX FIFO, which
-*Oshogbo-RTM design specification*, section TX path, now gives.
+These cases were checked against the plan at P = 8 and held: the rates (85
+words, 68, 91 and 55 beats), the codeword buffer's depth against its live
+beats, the elastic buffer's banking and swing, the message boundary inside
+beat 64, the 44-bit ring word, the periods, the macro area and the 202 by
+101 um outline, the pins on every edge, the RX and TX port budgets at both
+corners, the SRAM read paths, the hold-buffer and SLVT shares, the static drop
+and the latency sum. With P set to 6 the boundary falls inside beat 85, and
+*Oshogbo-RTM design specification* derives the rates (section Rates), the
+outline (section Floorplan) and the latency (section Latency budget) again.
+The first review also asked for a stated start threshold for the TX FIFO,
+which the specification, section TX path, now gives.

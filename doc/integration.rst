@@ -2,12 +2,13 @@ Oshogbo-RTM integration notes
 =============================
 
 ``oshogbo_rtm`` is one direction of one 64GFC retimer lane, delivered as a hard
-block with a core of about 202 by 101 um, long east-west. The chip places eight
-copies. Data enters on the west edge from the host-side SerDes and leaves on
-the east edge to the line-side SerDes, the register ring attaches on the north
-edge, and the core clock, core reset and scan ports are on the south edge. The
-port-level behaviour is in *Oshogbo-RTM interface*, and the reasons behind the
-figures here are in *Oshogbo-RTM design specification*.
+block with a die of about 244 by 122 um, long east-west. The outline is fixed
+when the RTL is frozen, and until then it follows the netlist. The chip places
+eight copies. Data enters on the west edge from the host-side SerDes and leaves
+on the east edge to the line-side SerDes, the register ring attaches on the
+north edge, and the core clock, core reset and scan ports are on the south
+edge. The port-level behaviour is in *Oshogbo-RTM interface*, and the reasons
+behind the figures here are in *Oshogbo-RTM design specification*.
 
 Pins
 ----
@@ -154,8 +155,8 @@ final netlist, which has not been made yet.
 Keep-out
 --------
 
-The south-west corner holds a square keep-out about 25 um on a side, a quarter
-of the core's height, for the port's process and voltage monitor. The block
+The south-west corner holds a square keep-out about 31 um on a side, a quarter
+of the die's height, for the port's process and voltage monitor. The block
 places no cell, wire or strap in it on M1 to M7. The monitor, its supply and
 its wiring are the chip's, and you may route above M7 over it.
 

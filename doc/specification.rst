@@ -6,8 +6,8 @@ codewords from the host-side SerDes, finds their boundary, corrects up to 15
 symbol errors in each, matches the 66b block stream to the line-side clock by
 deleting or inserting fill words, and encodes the stream again for the
 line-side SerDes. The chip places eight copies. The block is one flat level,
-``oshogbo_rtm``, built in the ASAP7 PDK at a 1.0625 GHz core clock, with about
-50,000 instances and ten SRAM macros.
+``oshogbo_rtm``, built in the ASAP7 PDK at a 1.0625 GHz core clock with ten
+SRAM macros. It is planned at about 50,000 instances.
 
 The rules that can be seen at the ports and registers (line format, 257b and
 66b blocks, lock, fill words, the ring word, the register map and the effect
@@ -20,7 +20,8 @@ Data flow
 
 Data flows from west to east through the units below. Each unit is one module
 in its own file. The symbols per core cycle, ``SYMBOLS_PER_CYCLE`` (P), is a
-parameter of the package and is planned at 8.
+parameter of the package and is set to 6. Every unit must also work at any P
+from 6 to 10.
 
 .. list-table::
    :header-rows: 1
@@ -56,7 +57,7 @@ parameter of the package and is planned at 8.
    * - Root count
      - ``rtm_root_count``
      - core_clk
-     - counts the locator's roots at 32 or more positions a cycle and gives the
+     - counts the locator's roots at 32 positions a cycle and gives the
        verdict
    * - Chien search and Forney
      - ``rtm_chien_forney``
@@ -119,12 +120,25 @@ through ``rtm_regfile_128x64``, ``rtm_regfile_64x64`` and ``rtm_regfile_32x46``,
 clock gates only through ``rtm_clock_gate`` and synchronizers only through
 ``rtm_sync`` and ``rtm_reset_sync``.
 
-The units add up to about 73,000 cells at P = 8 before clock tree, hold and
-repair. The solver (about 20,000) and the root count (about 13,000) do not
-scale with P, while the syndromes, the Chien search and the encoder do. P is
-set within 6 to 10 at the first synthesis to come nearest the planned 50,000
-instances. If the count is still off with P set, the planned size is corrected
-and nothing is padded or cut. All cell counts are estimates.
+The plan put the units at about 73,000 cells at P = 8 before clock tree, hold
+and repair. The solver (about 20,000) and the root count (about 13,000) do not
+scale with P, while the syndromes, the Chien search and the encoder do. The
+table gives the cells after synthesis at the first synthesis and again once
+every unit was in place.
+
+=====  ===============  ==========================
+P      First synthesis  With every unit in place
+=====  ===============  ==========================
+8      92,210           86,674
+6      80,554           79,817
+=====  ===============  ==========================
+
+P = 6 comes nearest the planned 50,000 instances both times, so P is set to 6
+and the decoder takes 91 cycles a codeword, which the block implementation
+specification accepts. The count stays well above 50,000, because the solver,
+the root count and the Chien search are each at or above their estimates and
+do not shrink with P. The planned size is therefore corrected to about 80,000
+cells, and nothing is padded or cut. All cell counts are estimates.
 
 Rates
 -----
@@ -139,12 +153,13 @@ follow from this.
 * Each FIFO moves at most one word a core cycle, so the ports carry at most
   one codeword every 85 core cycles.
 * The decoder takes P symbols a cycle and accepts one codeword every
-  ceil(544/P) cycles. At P = 8 this is the 68 cycles that the block
-  implementation specification states.
+  ceil(544/P) cycles. The block implementation specification states 68 cycles
+  at P = 8 and accepts 91 at P = 6. At P = 6 the decoder therefore binds at
+  91, and 91 is the capacity goal.
 
 The payload of a codeword is 514 symbols (5,140 bits), which hold twenty 257b
 blocks and so 80 blocks of 66b. The block stream averages 0.8 blocks a core
-cycle at the line rate and 0.94 at the port rate.
+cycle at the line rate and 0.88 at the 91-cycle ratio.
 
 =====  ================  ===============  ==============  =========================
 P      Beats a           Symbols in the   Beat holding    Core cycles a codeword
@@ -158,11 +173,13 @@ P      Beats a           Symbols in the   Beat holding    Core cycles a codeword
 =====  ================  ===============  ==============  =========================
 
 Beats are counted from 0. Every codeword starts on a fresh beat, so a partial
-last beat is never filled from the next codeword. If you set P to 6, the
-decoder binds at 91 cycles, above the ports' 85, and the capacity run is then
-made at that ratio. Because 514 is a multiple of no P in the range, the last
-message symbol (symbol 513) always falls inside a beat, and the encoder
-switches from message to parity within that beat.
+last beat is never filled from the next codeword. At P = 6 a codeword is 91
+beats, the last holding 4 symbols. The decoder binds at 91 cycles, above the
+ports' 85, so the capacity run sets core_clk to 85/91 of the SerDes rate
+(1.0341 ns) and must print ``FIGURE codeword_cycles 91``. Because 514 is a
+multiple of no P in the range, the last message symbol (symbol 513) always
+falls inside a beat, and the encoder switches from message to parity within
+that beat, which is beat 85 at P = 6 (symbols 510 to 515).
 
 Framing and lock
 ----------------
@@ -213,14 +230,15 @@ beat.
 
 The solver runs 30 iterations, one a cycle, and must deliver the locator and
 evaluator within 32 cycles of the syndromes closing. Otherwise the decoder
-delay D grows past the latency budget.
+delay D grows past the latency budget. As built it takes exactly the 32
+cycles, with the load and the result register around the iterations.
 
-The root count evaluates the locator at 32 or more positions a cycle over the
-544 positions, which takes 17 cycles at 32, and gives the verdict about 20
-cycles after the locator is ready. A codeword is uncorrectable when the
-locator's degree is above 15, when the number of roots among the 544 positions
-differs from the degree, or when its tag is invalid. The verdict also carries
-the number of corrected symbols (0 to 15) for the counters.
+The root count evaluates the locator at 32 positions a cycle over the 544
+positions, which takes 17 cycles, and gives the verdict 21 cycles after the
+solver is done. A codeword is uncorrectable when the locator's degree is above
+15, when the number of roots among the 544 positions differs from the degree,
+or when its tag is invalid. The verdict also carries the number of corrected
+symbols (0 to 15) for the counters.
 
 The Chien search and Forney unit gives P error values a beat, in step with the
 buffer read, ``CHIEN_FORNEY_LATENCY`` = 4 cycles after the read of that beat.
@@ -228,10 +246,14 @@ It finds the last root only at the codeword's end, long after the first blocks
 have gone on, so it cannot give the verdict.
 
 The codeword buffer is a delay line. A beat entering the decoder leaves it
-corrected exactly D cycles later, so the corrected stream keeps the input's
-cadence and the elastic buffer sees no bursts from the decoder. D is planned at
-140 cycles. The symbols of an uncorrectable codeword may still carry the
-corrector's changes, since every block of that codeword is marked.
+corrected exactly D = 140 cycles later at every P, so the corrected stream
+keeps the input's cadence and the elastic buffer sees no bursts from the
+decoder. The buffer writes one row every cycle, with or without a beat, and
+reads 131 rows behind the write, so its use does not depend on P or on the
+input rate. The other 9 cycles of D are ``CHIEN_FORNEY_LATENCY`` and five
+registers (input, macro read, macro output, beat and output). The symbols of an
+uncorrectable codeword may still carry the corrector's changes, since every
+block of that codeword is marked.
 
 Verdict timing
 --------------
@@ -240,56 +262,71 @@ Every block of an uncorrectable codeword must be marked before it leaves the
 elastic buffer. Each 66b block carries its codeword's tag, the elastic buffer
 keeps the verdicts of the codewords that it holds, and the sync header of each
 block of an uncorrectable codeword is replaced by ``SYNC_CORRUPT`` (``2'b11``)
-as the block is read. The verdict must therefore reach the read side before the
-codeword's first block is read.
+as the block is read. The first four blocks of a codeword also take the verdict
+of the codeword before it, because the descrambler carries the errors of its
+last 58 bits into them. That verdict came about 100 cycles earlier, so only
+the codeword's own verdict is tight.
 
-Take t0 as the cycle in which a codeword's first beat enters the decoder, at
-the line rate. These figures are planned and do not depend on P.
+The block is marked in the elastic buffer's entry register, two cycles after
+its read request, and a verdict that arrives in that cycle still counts. The
+verdict must therefore arrive no later than two cycles after the request that
+reads the codeword's first block.
 
-=====================================================  ===========
-Event                                                  Cycle
-=====================================================  ===========
-last beat enters the decoder                           t0 + 99
-syndromes closed                                       t0 + 102
-locator ready                                          t0 + 134
-first beat leaves the decoder corrected                t0 + 140
-first 66b block written into the elastic buffer        t0 + 147
-verdict                                                t0 + 154
-first block read, with 8 blocks of fill                t0 + 157
-=====================================================  ===========
+Take t0 as the cycle in which a codeword's first beat enters the decoder, with
+its last beat at t0 + 100, the slow end of the line rate. The decoder figures
+are measured by the decoder bench at every P. The others are counted from the
+RTL at P = 6.
 
-A block that is written when the buffer holds F blocks leaves about F / 0.8
-cycles later, so the first block leaves at about t0 + 147 + 1.25 F.
+=====================================================  ===========  ====================
+Event                                                  Cycle        Source
+=====================================================  ===========  ====================
+last beat enters the decoder                           t0 + 100     decoder bench
+syndromes closed                                       t0 + 102     RTL
+locator ready                                          t0 + 134     decoder bench
+first beat leaves the decoder corrected                t0 + 140     decoder bench
+first pair of 66b blocks leaves the RX transcoder      t0 + 146     RTL (t0 + 145 at P = 8)
+first block counted in the elastic fill                t0 + 149     RTL
+verdict, latest over every codeword                    t0 + 155     decoder bench
+=====================================================  ===========  ====================
+
+At P = 6 the TX side reads blocks at up to 0.93 a cycle while the encoder
+takes a codeword's message (60 bits a cycle), and at 0.8 on average. A block
+that is counted when the buffer holds F blocks is requested about F / 0.93
+cycles later at the fastest, so the first block is marked at about
+t0 + 151 + 1.08 F.
 
 ==============  =====================  ====================
-Lowest fill F   First block read       Margin on verdict
+Lowest fill F   First block marked     Margin on verdict
 ==============  =====================  ====================
-10              t0 + 159.5             5.5 cycles
-8               t0 + 157               3 cycles
-7               t0 + 155.75            1.75 cycles
-6               t0 + 154.5             0.5 cycle
+10              t0 + 161.8             6.8 cycles
+8               t0 + 159.6             4.6 cycles
+7               t0 + 158.5             3.5 cycles
+6               t0 + 157.5             2.5 cycles
 ==============  =====================  ====================
 
 An insertion is armed once the lowest fill of a codeword is at or below
 ``eb_low`` (see `Fill words and the elastic buffer`_). RX blocks arrive in
-pairs and are read in pairs, so the fill moves in steps of two, and from one
-block above ``eb_low`` it can step to one block below before the insertion
-lands. With ``eb_low`` at 8 the fill that counts is therefore 7, which still
-leaves the verdict about 1.75 cycles ahead. A setting of 7 would allow 6 and
-half a cycle, which is less than the pairing of the reads alone. This is why 8
-is both the reset value and the legal minimum of ``eb_low``. The figures use
-the mean read rate, and reads come in pairs, so they hold to about a cycle.
-Because the margin is this small, the bench checks every block of every
-uncorrectable codeword at the lowest fill.
+pairs and are read in pairs, so the fill moves in steps of two, and it can
+touch ``eb_low`` - 1 before the insertion lands. The fill-word bench shows this
+floor with tx_clk 200 ppm fast, and so does the reference model's
+rate-matching test. The reset value and legal minimum of ``eb_low`` are 9, so
+the fill stays at 8 or more and the verdict is about 4.5 cycles ahead. The
+figures hold to about a cycle, since reads come in pairs. The errors run checks
+every block of every uncorrectable codeword with tx_clk 200 ppm fast, which
+holds the fill at its floor, and the elastic buffer's assertion (below) did not
+fire in any top-level run.
 
-At the port rate the codeword arrives in 85 cycles and its verdict comes about
-15 cycles sooner, so the line rate is the worst case. A shallower nominal fill
-would need a faster root count.
+At the 91-cycle ratio of the capacity run the codeword arrives in 91 cycles
+and its verdict comes about 9 cycles sooner, so the line rate is the worst
+case. A shallower nominal fill would need a faster root count.
 
 Three safeguards cover cases outside these rules. A block whose verdict has
 not arrived when it is read is marked as uncorrectable, and an assertion
 reports it. A read from a buffer that holds fewer than two blocks gives idle
-blocks, and a write that would overflow the buffer is dropped.
+blocks, and a write that would overflow the buffer is dropped. The buffer keeps
+one verdict for each of the eight sequence numbers and clears the entry four
+numbers ahead whenever a verdict arrives, so an entry is free again long before
+its number comes round.
 
 Fill words and the elastic buffer
 ---------------------------------
@@ -331,20 +368,23 @@ phase, every decision could see the top of the swing and never insert while the
 bottom sinks below 8. The lowest fill over a whole codeword sees the bottom in
 every phase.
 
-The decisions hold the lowest fill between ``eb_low`` and ``eb_high`` (8 and
-10 after reset). The nominal fill, the mean in the worst phase with the lowest
-fill at 8, is therefore 16 blocks, which the latency budget uses. The highest
-fill is about ``eb_high`` + 1 + 16.8, which is 28 blocks with the reset values.
-With ``eb_low`` at 8, the minimum of 10 for ``eb_high`` keeps the band two
-blocks wide, so that the lowest fill can vary by a block between codewords
-without an action. The table shows what happens when you write the thresholds.
+Because the fill moves in pairs, the decisions hold the lowest fill between
+``eb_low`` - 1 and ``eb_high`` + 1, which is 8 and 12 with the reset values.
+The nominal fill, the mean in the worst phase with the lowest fill at 8, is
+therefore 16 blocks, which the latency budget uses. The highest fill is about
+``eb_high`` + 1 + 16.8, which is 29 blocks with the reset values. With
+``eb_low`` at 9, the minimum of 11 for ``eb_high`` keeps the band two blocks
+wide, so that the lowest fill can vary by a block between codewords without an
+action. The table shows what happens when you write the thresholds.
 
 ====================================  ==========================================
 Setting                               Effect
 ====================================  ==========================================
-``eb_low`` below 8                    stored as 8, for the verdict margin
-``eb_high`` below 10                  stored as 10
-``eb_high`` above 13                  worst-phase latency can exceed 200 cycles
+``eb_low`` below 9                    stored as 9, which keeps the fill at 8 or
+                                      more
+``eb_high`` below 11                  stored as 11
+``eb_high`` above 11                  about 1.25 cycles more latency in the
+                                      worst phase for each block
 ``eb_low`` or ``eb_high`` above 46    the elastic buffer can overflow
 ====================================  ==========================================
 
@@ -367,25 +407,28 @@ gap, so the part of a frame that the restart cut is never forwarded.
 TX path
 -------
 
-The TX transcoder reads four blocks for each 257b block, two a cycle. It
-replaces every block whose sync header is invalid by an error block, so every
-block of an uncorrectable codeword arrives on ``tx_data`` as an error block,
-and it then scrambles bits 1 to 256. The encoder is systematic and passes the
-514 message symbols through one register while its parity loop absorbs P
-symbols a cycle. The TX gearbox packs the beats into 85 words a codeword and
-starts each codeword at bit 0 of a word.
+The TX transcoder reads four blocks for each 257b block, two a cycle. The
+elastic buffer answers a read request 3 cycles later, since the marking is
+registered, and the transcoder gives its first message beat 4 cycles after the
+first response. It replaces every block whose sync header is invalid by an
+error block, so every block of an uncorrectable codeword arrives on
+``tx_data`` as an error block, and it then scrambles bits 1 to 256. The encoder
+is systematic and passes the 514 message symbols through one register while
+its parity loop absorbs P symbols a cycle. The TX gearbox packs the beats into
+85 words a codeword and starts each codeword at bit 0 of a word.
 
 The TX FIFO is read one word every tx_clk cycle once it has started. The tx
 side starts when its own view of the occupancy reaches ``TX_FIFO_START`` = 4
 words, and the core writes only while its own view is below
-``TX_FIFO_TARGET`` = 6. Each side sees the other's pointer two to three of its
+``TX_FIFO_TARGET`` = 7. Each side sees the other's pointer two to three of its
 own cycles late. The core's view therefore runs about 2.5 words above the true
-occupancy, and holding it near 6 keeps 3.5 to 4 words in the FIFO. That covers
+occupancy, and holding it near 7 keeps 4.5 to 5 words in the FIFO. That covers
 the core's reaction time (the read pointer's synchronizer, the level compare
-and the gearbox write, about 4 core cycles or 3.4 words). The start threshold
-makes the tx side begin only once this cover is in place, so it does not start
-and then run empty while the TX path fills at the start of a codeword. The
-occupancy costs about 4.7 core cycles of latency.
+and the gearbox write, about 4 core cycles or 3.4 words) with a word to spare.
+With a target of 6 the TX path bench underran at P = 6, so the target is 7.
+The start threshold makes the tx side begin only once the cover is in place,
+so it does not start and then run empty while the TX path fills at the start
+of a codeword. The occupancy costs about 5.9 core cycles of latency.
 
 Register ring and configuration
 -------------------------------
@@ -501,90 +544,119 @@ two of its own cycles later.
 Latency budget
 --------------
 
-Latency is counted from the rx_clk edge that captures the first bit of a 66b
-block on ``rx_data`` to the tx_clk edge that launches that bit on ``tx_data``,
-in core_clk periods of 0.9411 ns. The bound is the specification's 200 core
-cycles (188 ns) with the elastic buffer at its nominal fill. The workload run
-measures it in steady state with the reset values of ``eb_low`` and
-``eb_high``, and prints the mean as ``FIGURE latency_cycles``.
+Latency is counted for each 66b block from the rx_clk edge that captures the
+first bit of its 257b block on ``rx_data`` to the tx_clk edge that launches the
+first bit of the 257b block that carries it on ``tx_data``, in core_clk periods
+of 0.9411 ns. The bound is the specification's 200 core cycles (188 ns) with
+the elastic buffer at its nominal fill. The workload run measures it in steady
+state with the reset values of ``eb_low`` and ``eb_high``, and prints the mean
+as ``FIGURE latency_cycles``.
 
-Every figure below is planned. The RTL has confirmed none of them yet, and each
-unit's bench reports its own.
+The table gives each stage at P = 6 as planned and as built, with the source
+of the as-built figure.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 8 58
+   :widths: 30 7 9 54
 
    * - Stage
-     - Cycles
-     - Where the figure comes from
-   * - RX capture, FIFO write, pointer synchronizer, read, nominal occupancy
+     - Plan
+     - As built
+     - Source
+   * - RX capture, FIFO write, pointer synchronizer, read, occupancy
      - 9
-     - capture and macro write, one rx_clk cycle each (2.4), the write
-       pointer's launch register and two-flop synchronizer (about 3), macro
-       read and output register (2), about one word waiting (1.2)
+     - 9
+     - Planned. Capture and macro write take one rx_clk cycle each (2.4),
+       the write pointer's launch register and two-flop synchronizer about 3,
+       the macro read and output register 2, and about one word waits (1.2).
    * - Gearbox
      - 2
-     - word register, then the symbol select by the bit offset
+     - 2
+     - Planned. A word register, then the symbol select by the bit offset.
    * - Decoder delay D
      - 140
-     - the whole codeword must arrive at the line rate (100), syndromes close
-       (2), solver (32), Chien search and Forney to the first error value
-       (5, which is ``CHIEN_FORNEY_LATENCY`` and the buffer's output register),
-       correction XOR (1)
+     - 140
+     - Measured by the decoder bench at every P. It is made up of the whole
+       codeword at the line rate (100), the syndromes (2), the solver (32),
+       the Chien search and Forney with the buffer's registers (5) and the
+       correction (1).
    * - RX transcoder and fill-word unit
      - 5
-     - descramble, unpack and restore the block type, the fill decision, and
-       the write register
-   * - Elastic buffer
+     - 9
+     - Counted from the RTL. The first pair of 66b blocks comes 6 cycles
+       after the beat that starts their 257b block (5 at P = 8), and the
+       fill-word unit's two registers and the macro write add 3.
+   * - Elastic buffer at the nominal fill of 16 blocks
      - 22
-     - 16 blocks of nominal fill at 0.8 blocks a cycle (20), macro write and
-       read (2)
-   * - TX transcoder, encoder, TX gearbox
-     - 5
-     - transcoder and scrambler (2), encoder (1), gearbox (2)
-   * - TX FIFO and TX output
-     - 8
-     - about four words waiting at 1.18 core cycles a word (4.7), macro read
-       and output register (2.4), rounded up
-   * - Total
+     - 23
+     - Planned for the 16 blocks at 0.8 blocks a cycle (20). The read data
+       comes 3 cycles after the request, as the fill-word bench checks.
+   * - TX path, from a block leaving the elastic buffer to its first bit on
+       ``tx_data``
+     - 13
+     - 19.1
+     - Measured by the TX path bench at the line rate as the mean over every
+       257b block (20.7 at P = 8). It holds the TX transcoder's 4 cycles and
+       about 5 words in the TX FIFO.
+   * - Sum of the stages
      - 191
-     - 9 cycles below the bound
+     - 202
+     -
+   * - Measured end to end
+     -
+     - 193
+     - Measured by the top-level workload run at P = 6
+       (``bench_latency_cycles`` in the sign-off bench check, from commit
+       bb01f8e on). The mean is 192.8 over 33,573 blocks, each between 188.8
+       and 197.8.
+
+The measured 193 is the figure held against the bound, and it leaves 7
+cycles. The stage sum is higher for two reasons. First, the workload run does
+not hold the buffer at the nominal fill. A probe of the fill, which is not part
+of the bench, read a mean of 13.5 blocks (11 to 21) over the run's latency
+window, so at 16 the run would come to about 196. Second, the other 6 cycles
+lie in stages that no bench measures in place (the first two rows and the RX
+transcoder) or that a unit bench measures under its own traffic (the TX path),
+and their split is still open.
 
 If you change a unit, no stage may grow unless another shrinks. The elastic
 buffer cannot be made deeper by fill, and the root count runs beside the delay
-line and adds nothing. In the worst phase with the lowest fill at
-``eb_high`` + 1 = 11, the mean fill is about 19.4 blocks and the latency about
-195 cycles.
+line and adds nothing. Each block of mean fill costs 1.25 cycles. In the worst
+phase with the lowest fill at ``eb_high`` + 1 = 12, the mean fill would be
+about 20.4 blocks, which is 5.5 cycles above the nominal case. The swing that
+the probe saw was smaller than the worst-phase estimate of 8.4 blocks either
+way.
 
 Sizes and margins
 -----------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 22 34 20
+   :widths: 22 22 36 20
 
    * - Item
      - Size
      - Need
      - Margin
    * - Codeword buffer depth
-     - 256 beats (3.76 codewords at P = 8)
-     - D times the beat rate: 95 beats at P = 8 at the line rate, 112 at the
-       port rate, 140 at P = 6 at the 91-cycle ratio
-     - 116 beats or more
+     - 256 rows
+     - 131 rows between the write and the read, one row a cycle at every P
+       and rate
+     - 125 rows
    * - Codeword buffer row
      - 64 bits a macro
-     - ceil(P/2) symbols, 50 bits at P = 10
-     - 14 bits
+     - ceil(P/2) symbols and 9 bits of flags and tag in the low macro (39 bits
+       at P = 6, 59 at P = 10), the other symbols in the high one
+     - 25 bits at P = 6, 5 at P = 10
    * - Elastic buffer depth
      - 64 blocks
-     - about 28 blocks with the reset values
-     - 36 blocks
+     - about 29 blocks with the reset values
+     - 35 blocks
    * - Elastic buffer entry
      - 92 bits (two 46-bit macros)
-     - 66-bit block and its tags
-     - 26 bits for frame and error tags
+     - 71 bits: the 66-bit block, a received-codeword bit, the 3-bit sequence
+       number and a head bit for the first four blocks
+     - 21 bits
    * - Elastic swing
      - about 8.4 blocks either way in the worst phase
      - a lowest fill of at least 8 blocks
@@ -599,22 +671,25 @@ Sizes and margins
      - 57 words
    * - Solver
      - 32 cycles
-     - 30 iterations
-     - 2 cycles
+     - 30 iterations with the load and the result register, 32 cycles as
+       built
+     - none
    * - Verdict
-     - t0 + 154
-     - before the first block is read, t0 + 157 at a fill of 8
-     - 3 cycles at a fill of 8, 1.75 at 7
+     - t0 + 155
+     - before the first block is marked, t0 + 159.6 at a fill of 8
+     - 4.6 cycles at a fill of 8
    * - Latency
      - 200 cycles
-     - 191 cycles
-     - 9 cycles
+     - 193 cycles measured
+     - 7 cycles
 
-The codeword buffer has two banks of two macros. A beat fills one bank row,
-with ceil(P/2) symbols in each macro. The elastic buffer has two banks of two
-macros, and a block takes one bank row across both macros, so two blocks are
-written and two are read in each cycle. The FIFOs use few of their 64 words,
-and 64x64 is the smallest 64-bit-wide macro in the kit.
+The codeword buffer has two banks of two macros, and successive rows go to
+alternate banks. The low macro of a bank holds ceil(P/2) symbols with the
+valid, first and last flags and the tag, and the high macro holds the rest.
+The elastic buffer has two banks of two macros, and a block takes one bank row
+across both macros, so two blocks are written and two are read in each cycle.
+The FIFOs use few of their 64 words, and 64x64 is the smallest 64-bit-wide
+macro in the kit.
 
 Memories
 --------
@@ -683,15 +758,32 @@ and LVT, and SLVT goes only to critical paths, at most 25% of cells.
 Floorplan
 ---------
 
-Standard cells after scan are estimated at 7,800 um2 and the macros take
-2,000 um2. At the specification's 48% starting utilization the core needs
-9,800 / 0.48 = 20,400 um2, and a 2:1 outline gives a core of about 202 by
-101 um. When you freeze the RTL, repeat this sum with the cell area of the
-frozen RTL's scan-inserted netlist and fix the outline from it. The keep-out
-for the chip's process and voltage monitor is a square a quarter of the core's
-height on a side (about 25 um, 640 um2) in the south-west corner. It is a hard
-placement and routing blockage on every layer that the block uses, so the
-cells and macros fill about 49.5% of the rest.
+Synthesis maps every flop to a scan flop, so the standard-cell area after
+synthesis already holds the scan flops. At P = 6 it is about 11,500 um2, and
+the macros take 2,000 um2. At the specification's 48% starting utilization the
+cells and macros need 13,540 / 0.48 = 28,200 um2 outside the keep-out. The
+flow computes the outline from the netlist at every run. It grows a 2:1 core in
+steps of four rows (1.08 um) until the area outside the keep-out covers the
+need, and adds 0.54 um above and below and 1.08 um at each side for the outer
+rails, so the die is 2:1 as well. The keep-out for the chip's process and
+voltage monitor is a square a quarter of the die's height on a side in the
+south-west corner of the die. It is a hard placement and routing blockage on
+every layer that the block uses.
+
+=================================  ======================
+Figure at P = 6                    Flow floorplan
+=================================  ======================
+Standard cells after synthesis     11,538 um2
+Macros                             2,000 um2
+Core                               241.92 x 120.96 um
+Die                                244.08 x 122.04 um
+Keep-out side                      30.51 um
+Utilization outside the keep-out   47.7%
+=================================  ======================
+
+The first placement run, at P = 8 before every unit was in place, gave a die
+of 257.04 by 128.52 um in the same way. When you freeze the RTL, the outline is
+fixed from the frozen RTL's netlist.
 
 .. list-table::
    :header-rows: 1
@@ -721,7 +813,8 @@ cells and macros fill about 49.5% of the rest.
 RX pins are on the west edge north of the keep-out, TX pins on the east edge,
 the ring pins on the north edge near the centre, and ``core_clk``,
 ``core_rst_n`` and the scan pins on the south edge with ``core_clk`` at its
-centre. The west edge leaves about 76 um for 66 RX pins. Macros keep R0 or MY
+centre. At P = 6 the west edge leaves about 91 um north of the keep-out for 66
+RX pins. Macros keep R0 or MY
 so that their M4 pins stay on track, and each has a halo for hold buffers at
 its pins. The floorplan script finds the units by query and places them with
 soft guides where the placer must be led.
@@ -734,26 +827,43 @@ Clock trees and scan
 --------------------
 
 Each clock has its own tree. Insertion delay must be at most 350 ps on
-core_clk, rx_clk and tx_clk at SS, and skew among unscheduled flops at most
-80 ps. An RVT tree with ICGx1 gates across the 200 um die comes to about 370 ps
-at SS, so the core_clk tree uses LVT buffers, clock wires on M5 and above, the
-``core_clk`` pin at the centre of the south edge, and clock gates high in the
-tree. Scheduled offsets, at the SRAM clock pins and loop registers, stay within
-plus or minus 150 ps, and each group lands within 40 ps of its plan. A late
-offset must still keep its sinks under 350 ps. The skew schedule lists each
-group with its planned offset, its reason and its routed offset. Hold buffers
-stay under 8% of standard-cell area.
+core_clk, rx_clk and tx_clk at SS, and skew among unscheduled flops at most 80
+ps. An RVT tree with ICGx1 gates across a 200 um die comes to about 370 ps at
+SS, and the die at P = 6 is about 244 um wide, so the core_clk tree uses LVT
+buffers, clock wires on M5 and above, the ``core_clk`` pin at the centre of the
+south edge, and clock gates high in the tree. Scheduled offsets, at the SRAM
+clock pins and loop registers, stay within plus or minus 150 ps, and each group
+lands within 40 ps of its plan. A late offset must still keep its sinks under
+350 ps. The skew schedule lists each group with its planned offset, its reason
+and its routed offset. Hold buffers stay under 8% of standard-cell area.
 
-Clock gates sit in the decoder units, the elastic buffer and the encoder. The
-decoder idles for 32 of every 100 cycles at P = 8. Each gate is an ICGx1 behind
-``rtm_clock_gate``, with its test enable tied to ``scan_en``.
+Each clock gate is an ICGx1 behind ``rtm_clock_gate``, with its test enable
+tied to ``scan_en``. There are thirteen, seven in the locator units, three in
+the syndromes and three in the encoder.
+
+==============================  =====  =============================================
+Unit                            Gates  Registers gated
+==============================  =====  =============================================
+``rtm_key_equation``            5      the 46 cells in four groups of up to twelve,
+                                       and the result registers
+``rtm_root_count``              1      the locator terms
+``rtm_chien_forney``            1      the polynomial registers
+``rtm_syndromes``               3      the input stage, the accumulators and the
+                                       outputs
+``rtm_rs_encoder``              3      the message tail, the parity and the outputs
+==============================  =====  =============================================
+
+The solver's and the root count's gates are open only while a locator is
+computed or counted, about 32 and 18 cycles of every 100 at the line rate. The
+gates of the Chien search, the syndromes and the encoder follow their beats,
+which at P = 6 fill 91 of every 100 cycles, so they save less than at higher P.
 
 There are ``SCAN_CHAINS`` = 16 chains. Chains 0 to 12 are on core_clk, 13 on
 rx_clk, 14 on tx_clk and 15 on ring_clk, so no chain crosses a clock domain and
 no lockup latch is needed. Each chain has at most 1,000 flops. The ``shift``
 mode holds ``scan_en`` at 1 and runs every clock at 200 MHz, and ``func`` holds
-it at 0. Scan flops are swapped in and stitched after placement, and the RTL
-holds ``scan_out`` low.
+it at 0. Synthesis maps every flop to a scan flop, the chains are stitched
+after global placement, and the RTL holds ``scan_out`` low.
 
 Power
 -----
@@ -772,13 +882,30 @@ Verification plan
 A Python reference model (``rtm_model``) gives the expected output of the
 line format, the decoder, lock and the fill-word decisions, and has its own
 tests. You test a unit alone with ``tb/unit/run.sh NAME P``, and every unit
-bench must pass at every P from 6 to 10. The decoder's bench feeds a beat
-every cycle and shows one codeword accepted every ceil(544/P) cycles at the
-decoder's input.
+bench must pass at every P from 6 to 10. These unit bench figures bear on the
+budgets in this document.
+
+======================  =====================================================
+Bench                   Figures at P = 6
+======================  =====================================================
+``rtm_decoder``         ``FIGURE decoder_codeword_cycles 91`` with a beat every
+                        cycle, D = 140 and the latest verdict at t0 + 155,
+                        both at every P
+``rtm_tx_path``         mean 19.1 core cycles from a block leaving the elastic
+                        buffer to its first bit on ``tx_data`` at the line
+                        rate (20.7 at P = 8), no underrun
+``rtm_fill_word``       fill floor of ``eb_low`` - 1 with tx_clk 200 ppm fast,
+                        fill held at 2,000 ppm either way, every marked block
+                        checked
+``rtm_rs_encoder``      91 cycles a codeword at full rate
+``rtm_gearbox_lock``    one codeword every 91 cycles at full rate
+======================  =====================================================
 
 The top-level testbench is written from this document and the interface,
-independently of the RTL. It checks ``tx_data`` and the ring against the
-reference model. Its runs are planned as below.
+independently of the RTL. It checks ``tx_data`` and the ring against its own
+reference, block by block, and expects every block of an uncorrectable
+codeword, and the first four blocks of the codeword after it, to arrive as
+error blocks. Its runs are these.
 
 .. list-table::
    :header-rows: 1
@@ -787,37 +914,61 @@ reference model. Its runs are planned as below.
    * - Run
      - What it does
    * - ``test=workload``
-     - sustained traffic at the line rate with 200 ppm between rx_clk and
-       tx_clk. It prints ``FIGURE latency_cycles`` and gives the activity for
-       power.
+     - 40 us of traffic at the line rate with rx_clk 200 ppm fast, 70% of the
+       frames at the 2,148-byte maximum and every gap at three idle blocks (six
+       fill words), with the reset values of ``eb_low`` and ``eb_high``. It
+       prints ``FIGURE latency_cycles``, checks the counters, requires at least
+       one deletion and gives the activity for power.
    * - ``test=capacity``
-     - core_clk at the SerDes rate (at the 91-cycle ratio at P = 6). It prints
-       ``FIGURE codeword_cycles``, which must be at most 91.
+     - core_clk at 85/91 of the SerDes rate, every frame at the maximum. It
+       prints ``FIGURE codeword_cycles``, which must be at most 91.
    * - ``test=errors``
-     - codewords with 0 to 20 random symbol errors at the lowest fill, with
-       tx_clk 200 ppm fast and the gaps at one codeword phase. Every block of
-       every uncorrectable codeword must arrive as an error block, and the
-       latency must stay within 200 cycles.
+     - codewords with 0 to 20 random symbol errors, with tx_clk 200 ppm fast
+       so that the fill sits at its floor. The mean latency must stay within
+       200 cycles and at least one idle block must be inserted.
    * - ``test=lock``
      - lock from 1, 2 and 3 bits before the true offset with ``lock_good`` of
-       2 and 3, loss of lock after ``lock_bad``, and an all-zero line, which
-       must never lock.
-   * - ``test=backtoback``
-     - back-to-back 2,148-byte frames with six-word gaps, rx_clk 200 ppm fast
-       and ``eb_high`` near the nominal fill. The fill must stay bounded and no
-       frame block may be lost.
-   * - ``test=fill``
-     - fill words at the ppm and gap limits, a lost EOF on an idle link, and
-       ordered sets (R_RDY) in gaps, which are never deleted.
-   * - ``test=resets``
-     - each reset alone in mid-traffic, all together, at 50 ns, from a random
-       start, in each cycle of a transfer between clocks, and an access in the
-       first cycle after each reset ends. A TX reset alone must end with whole
-       codewords on ``tx_data`` and whole frames behind the next gap.
+       2, 3 and 6 and ``lock_bad`` from 1 to 5, loss of lock after
+       ``lock_bad`` uncorrectable codewords, and no loss after one fewer.
    * - ``test=config``
      - ring reads and writes, and a ring reset alone and a core reset alone
        after an even and an odd number of writes, checking the thresholds that
        lock and the fill-word unit obey against the values read back.
+   * - ``test=resets``
+     - each reset alone in mid-traffic (RX at three phases, core, TX long and
+       at 50 ns, ring with an access in its first cycle), a ring reset and a
+       core reset at each ring cycle of a configuration transfer, and all four
+       together at 50 ns from a random point.
+   * - ``test=review``
+     - a lost EOF followed by a long idle stretch, once with the fill below
+       ``eb_low`` (an insertion must follow) and once above ``eb_high`` (a
+       deletion must follow), then an all-zero line, which must never lock.
+
+No top-level run has back-to-back maximum frames at +200 ppm for longer than 40
+us. The workload run comes nearest, and it shows deletions and every block
+delivered, but without deletions its traffic would need about 280 us to fill
+the buffer. The fill-word bench covers the long case at the unit level. It runs
+265- to 269-block frames and three-block gaps with the RX side 2,000 ppm fast
+for 200 codewords, as much drift as about 190 us at 200 ppm, and requires
+deletions and a fill held at 32 or less.
+
+Every top-level run passed in the sign-off bench check at P = 6.
+
+=================  ======  ===========================================================
+Run                Result  Figures
+=================  ======  ===========================================================
+``test=workload``  pass    ``FIGURE latency_cycles 193``, 10 idle blocks deleted,
+                           39,030 blocks matched
+``test=capacity``  pass    ``FIGURE codeword_cycles 91``, 212 codewords end to end
+``test=errors``    pass    mean latency 192.4, 109 uncorrectable and 321 corrected
+                           codewords, 5 idle blocks inserted
+``test=lock``      pass
+``test=config``    pass
+``test=resets``    pass    28,997 blocks matched across the resets
+``test=review``    pass    lost EOF: 1,162 idle blocks received for 1,146 sent with the
+                           fill low, 1,134 for 1,148 with it high, and no lock on the
+                           all-zero line
+=================  ======  ===========================================================
 
 The installed ``signoff`` command judges the block with the configuration for
 ``oshogbo_rtm``. The project's own scripts cover the scan shift through every
@@ -825,7 +976,7 @@ chain, a four-state reset simulation in Icarus, utilization, keep-out, pin
 sides, macro orientation and routing layers, insertion delay and skew, the skew
 schedule, the SLVT share and the hold-buffer share.
 
-None of these runs has been made yet. Every figure in this document is
-planned, and the figures that rest on the macros' typical-only models (macro
-timing and the slack of the paths through macros) remain estimates after the
-runs.
+The layout has been run only through global placement, so every timing and
+power figure for the layout in this document is still planned or estimated. The
+figures that rest on the macros' typical-only models (macro timing and the
+slack of the paths through macros) remain estimates after the layout runs.

@@ -2,10 +2,10 @@
 
 from . import transcode
 
-EB_LOW_DEFAULT = 8
-EB_HIGH_DEFAULT = 10
-EB_LOW_MINIMUM = 8
-EB_HIGH_MINIMUM = 10
+EB_LOW_DEFAULT = 9
+EB_HIGH_DEFAULT = 11
+EB_LOW_MINIMUM = 9
+EB_HIGH_MINIMUM = 11
 ELASTIC_DEPTH = 64
 NOMINAL_FILL = 16
 
@@ -36,7 +36,7 @@ class FillWordUnit:
         """Arm one action for the next codeword from the lowest fill of this one."""
         self.action = None
         if self.lowest_fill is not None:
-            if self.lowest_fill < self.eb_low:
+            if self.lowest_fill <= self.eb_low:
                 self.action = INSERT
             elif self.lowest_fill > self.eb_high:
                 self.action = DELETE

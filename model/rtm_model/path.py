@@ -25,6 +25,11 @@ class Transmitter:
         return words
 
 
+# The descrambler carries the last 58 bits of a codeword into the first 257b
+# block of the next, so those four blocks also take the earlier verdict.
+SPOILED_BLOCKS = 4
+
+
 @dataclass
 class ReceivedCodeword:
     index: int
@@ -32,12 +37,16 @@ class ReceivedCodeword:
     tag: FrameTag
     result: rs.DecodeResult
     blocks: list
+    after_uncorrectable: bool = False
 
     @property
     def marked(self):
         """Blocks with the headers that they leave the elastic buffer with."""
         if self.result.uncorrectable:
             return [transcode.mark_corrupt(block) for block in self.blocks]
+        if self.after_uncorrectable:
+            return ([transcode.mark_corrupt(block) for block in self.blocks[:SPOILED_BLOCKS]]
+                    + self.blocks[SPOILED_BLOCKS:])
         return list(self.blocks)
 
 
@@ -50,6 +59,7 @@ class Receiver:
         self.count = 0
         self.current = None
         self.pending_verdict = None
+        self.previous_uncorrectable = False
 
     def push(self, words):
         """Take 64-bit words and return the codewords that they complete."""
@@ -84,7 +94,8 @@ class Receiver:
         for value in line.message_to_transcoded(symbols):
             blocks.extend(transcode.decode(self.descrambler.block(value)))
 
-        received = ReceivedCodeword(self.count, start, tag, result, blocks)
+        received = ReceivedCodeword(self.count, start, tag, result, blocks, self.previous_uncorrectable)
+        self.previous_uncorrectable = result.uncorrectable
         self.count += 1
         self.pending_verdict = (tag, result.uncorrectable)
         return received

@@ -15,9 +15,9 @@ IDLE = transcode.IDLE_BLOCK
 
 def armed(action):
     """Return an admitted unit, in a gap, with the action armed."""
-    unit = FillWordUnit(eb_low=8, eb_high=10)
+    unit = FillWordUnit()
     unit.write_block(IDLE)
-    unit.sample_fill({fill.INSERT: 4, fill.DELETE: 30, None: 9}[action])
+    unit.sample_fill({fill.INSERT: 4, fill.DELETE: 30, None: 10}[action])
     unit.end_codeword()
     return unit
 
@@ -29,37 +29,40 @@ def write(unit, blocks):
     return written
 
 
-def rate_match(ppm, codewords, eb_high=10):
+def rate_match(ppm, codewords, eb_high=fill.EB_HIGH_DEFAULT):
     """Write back-to-back long frames at the RX rate and read them at the TX rate."""
     rng = random.Random(80)
-    unit = FillWordUnit(eb_low=8, eb_high=eb_high)
+    unit = FillWordUnit(eb_high=eb_high)
     source = [IDLE] * 3
     while len(source) < 80 * codewords:
         source += traffic.frame(rng, 267) + [IDLE] * 3
     source = source[:80 * codewords]
 
-    # A codeword is 85 word times, of which the first 80 carry a block
+    # A codeword is 85 word times. Both sides move a pair of blocks in every
+    # other word time of the first 80, each at its own rate.
     buffer_fill = fill.NOMINAL_FILL
     written = []
     rx_time = 0.0
     rx_step = 1.0 / (1.0 + ppm * 1e-6)
-    tx_time = 0.0
-    fills = []
+    tx_time = 0
+    lowest = highest = buffer_fill
     for index in range(codewords):
         for slot in range(85):
             while tx_time < rx_time:
-                if tx_time % 85 < 80:
-                    buffer_fill -= 1
+                if tx_time % 85 < 80 and tx_time % 85 % 2 == 0:
+                    buffer_fill -= 2
                 tx_time += 1
-            if slot < 80:
+            if slot < 80 and slot % 2 == 0:
                 unit.sample_fill(buffer_fill)
-                blocks = unit.write_block(source[80 * index + slot])
-                written.extend(blocks)
-                buffer_fill += len(blocks)
-                fills.append(buffer_fill)
+                lowest = min(lowest, buffer_fill)
+                for block in source[80 * index + slot:80 * index + slot + 2]:
+                    blocks = unit.write_block(block)
+                    written.extend(blocks)
+                    buffer_fill += len(blocks)
+                highest = max(highest, buffer_fill)
             rx_time += rx_step
         unit.end_codeword()
-    return unit, source, written, fills
+    return unit, source, written, (lowest, highest)
 
 
 class FillWordTest(unittest.TestCase):
@@ -102,17 +105,25 @@ class FillWordTest(unittest.TestCase):
         self.assertEqual(write(unit, blocks), blocks[:-1])
 
     def test_decision_uses_lowest_fill_of_last_codeword(self):
-        unit = FillWordUnit(eb_low=8, eb_high=10)
+        unit = FillWordUnit()
         unit.write_codeword([IDLE] * 80, fill=30)
         self.assertEqual(unit.action, fill.DELETE)
-        for level in (30, 12, 9, 25):
+        for level in (30, 12, 10, 25):
             unit.sample_fill(level)
         unit.end_codeword()
         self.assertIsNone(unit.action)
-        for level in (30, 7):
+        for level in (30, 9):
             unit.sample_fill(level)
         unit.end_codeword()
         self.assertEqual(unit.action, fill.INSERT)
+
+    def test_insertion_at_eb_low_and_deletion_above_eb_high(self):
+        unit = FillWordUnit()
+        for level, action in ((fill.EB_LOW_DEFAULT, fill.INSERT), (fill.EB_LOW_DEFAULT + 1, None),
+                              (fill.EB_HIGH_DEFAULT, None), (fill.EB_HIGH_DEFAULT + 1, fill.DELETE)):
+            unit.sample_fill(level)
+            unit.end_codeword()
+            self.assertEqual(unit.action, action, level)
 
     def test_insertion_wins(self):
         unit = FillWordUnit(eb_low=20, eb_high=10)
@@ -122,7 +133,10 @@ class FillWordTest(unittest.TestCase):
 
     def test_register_minimums(self):
         unit = FillWordUnit(eb_low=3, eb_high=0)
-        self.assertEqual((unit.eb_low, unit.eb_high), (8, 10))
+        self.assertEqual((unit.eb_low, unit.eb_high), (9, 11))
+        unit = FillWordUnit(eb_low=8, eb_high=10)
+        self.assertEqual((unit.eb_low, unit.eb_high), (9, 11))
+        self.assertEqual((FillWordUnit().eb_low, FillWordUnit().eb_high), (9, 11))
 
     def test_one_action_per_codeword(self):
         unit = FillWordUnit()
@@ -153,18 +167,20 @@ class FillWordTest(unittest.TestCase):
 
     def test_rate_matching_at_200_ppm(self):
         for ppm in (200, -200):
-            unit, source, written, fills = rate_match(ppm, 1500)
+            unit, source, written, (lowest, highest) = rate_match(ppm, 1500)
+            print(f"  {ppm:+d} ppm: fill {lowest} to {highest}, "
+                  f"{unit.inserted} inserted, {unit.deleted} deleted", flush=True)
             kept = [block for block in written if block != IDLE]
             self.assertEqual(kept, [block for block in source if block != IDLE])
-            self.assertGreaterEqual(min(fills), fill.NOMINAL_FILL - 8)
-            self.assertLessEqual(max(fills), fill.NOMINAL_FILL + 8)
+            self.assertLessEqual(highest, fill.NOMINAL_FILL + 8)
             self.assertGreater(unit.deleted if ppm > 0 else unit.inserted, 10)
-            print(f"  {ppm:+d} ppm: fill {min(fills)} to {max(fills)}, "
-                  f"{unit.inserted} inserted, {unit.deleted} deleted", flush=True)
+
+        # Pairs let the fill touch eb_low - 1 before an insertion lands, and no lower
+        self.assertEqual(lowest, fill.EB_LOW_DEFAULT - 1)
 
         # Without deletions the same traffic overflows
-        _, _, _, fills = rate_match(200, 4000, eb_high=63)
-        self.assertGreater(max(fills), fill.ELASTIC_DEPTH)
+        _, _, _, (_, highest) = rate_match(200, 4000, eb_high=63)
+        self.assertGreater(highest, fill.ELASTIC_DEPTH)
 
 
 if __name__ == "__main__":

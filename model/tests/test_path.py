@@ -51,7 +51,11 @@ class PathTest(unittest.TestCase):
         bad = codewords[4]
         self.assertTrue(bad.tag.locked and bad.result.uncorrectable)
         self.assertTrue(all(transcode.sync_of(block) == transcode.SYNC_CORRUPT for block in bad.marked))
+        self.assertTrue(codewords[5].after_uncorrectable)
+        self.assertEqual([transcode.sync_of(block) for block in codewords[5].marked[:4]],
+                         [transcode.SYNC_CORRUPT] * 4)
         self.assertEqual(codewords[5].marked[4:], blocks[404:480])
+        self.assertEqual(codewords[3].marked, blocks[240:320])
 
     def test_descrambler_carries_errors_into_next_codeword(self):
         # Errors in the last six message symbols reach the first 257b block of the next codeword
@@ -67,6 +71,11 @@ class PathTest(unittest.TestCase):
         self.assertFalse(codewords[1].result.uncorrectable)
         self.assertNotEqual(codewords[1].blocks[:4], blocks[80:84])
         self.assertEqual(codewords[1].blocks[4:], blocks[84:])
+
+        # The spoiled blocks leave marked, and the rest of the codeword does not
+        marked = codewords[1].marked
+        self.assertTrue(all(transcode.sync_of(block) == transcode.SYNC_CORRUPT for block in marked[:4]))
+        self.assertEqual(marked[4:], blocks[84:])
 
     def test_command_line(self):
         print("  running python3 -m rtm_model stream and decode", flush=True)
