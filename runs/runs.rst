@@ -1,0 +1,23 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack is at the
+slow corner (SS, 0.63 V, 100 C) on core_clk, from the flow's own report at
+the stage reached, and rests on the typical-only register file views, so it
+is an estimate until sign-off. A dash means that the stage did not produce
+the figure.
+
+==========================  =======  ===============  ========  ==========  ======  ========  =====  ============
+Run                         P        Stage reached    WNS (ps)  TNS (ps)    Hold    Overflow  DRC    Cell area
+==========================  =======  ===============  ========  ==========  ======  ========  =====  ============
+die_edge_rails              dev      floorplan        -         -           -       -         -      -
+placer_divergence_guides    dev      global place     -         -           -       -         -      -
+merged_synchronizers        dev      synthesis        -         -           -       -         -      -
+scan_swap_lost_exceptions   dev      floorplan        -         -           -       -         -      -
+unconstrained_resets        dev      global place     -         -           -       -         -      -
+first_full_placement        8        global place     -17.5     -43.6       -       -         -      13,036 um2
+symbols_per_cycle           6, 8     synthesis        -         -           -       -         -      11,538 um2
+==========================  =======  ===============  ========  ==========  ======  ========  =====  ============
+
+"dev" is a development netlist used to bring the hooks up while the units
+were written. Cell area is the standard-cell area after synthesis.
