@@ -17,6 +17,7 @@ scan_swap_lost_exceptions   dev      floorplan        -         -           -   
 unconstrained_resets        dev      global place     -         -           -       -         -      -
 first_full_placement        8        global place     -17.5     -43.6       -       -         -      13,036 um2
 symbols_per_cycle           6, 8     synthesis        -         -           -       -         -      11,538 um2
+placement_p6                6        detailed place   -67.0     -5,790      -       -         -      11,537 um2
 ==========================  =======  ===============  ========  ==========  ======  ========  =====  ============
 
 "dev" is a development netlist used to bring the hooks up while the units
