@@ -9,7 +9,7 @@ export RTM_SYMBOLS_PER_CYCLE := $(SYMBOLS_PER_CYCLE)
 
 .PHONY: test sources layout lock bench mutants coverage unit sizes model vectors \
         synth floorplan global-place place cts route final early check-floorplan \
-        signoff clean
+        signoff check-targets clean
 
 # Landing checks: the source checks run while the flow places the design
 test:
@@ -91,9 +91,14 @@ early: global-place
 check-floorplan: global-place
 	scripts/check_floorplan $(RESULTS)/3_3_place_gp.odb
 
-# Whole sign-off from a clean build
+# Whole sign-off from a clean build, then the project's own checks
 signoff: final
-	signoff run $(CONFIG) --out build/signoff/oshogbo_rtm
+	signoff run $(CONFIG) --out build/signoff/oshogbo_rtm; status=$$?; \
+	  scripts/check_targets || status=1; \
+	  exit $$status
+
+check-targets: final
+	scripts/check_targets
 
 clean:
-	rm -rf build/flow build/signoff build/unit
+	rm -rf build/flow build/signoff build/unit build/checks
