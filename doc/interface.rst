@@ -277,8 +277,8 @@ sees it. A reset of one domain leaves the others running.
      - Resets the ring registers. The core returns to the reset values until
        the ring side sends the whole set again.
 
-While a domain is in reset its ports accept nothing, ``tx_data`` is all zeros
-and ``ring_out_valid`` is low.
+While a domain is in reset its ports accept nothing, ``tx_data`` is all zeros,
+and ``ring_out_valid`` and ``ring_out_data`` are all zeros.
 
 Order of events
 ---------------
