@@ -19,28 +19,40 @@ are in [runs/](runs/runs.rst).
 
 ## Status
 
-The design is not signed off. The RTL is complete at six symbols a cycle and
-passes the top-level testbench, coverage and mutants. The flow runs through
-placement. Clock trees, routing, the GDS and the whole sign-off run have not
-been made yet, so every layout, timing and power target below is still open.
+The design is not signed off. The RTL is complete at six symbols a cycle
+and passes the top-level testbench, its coverage and mutant checks, and
+every unit bench. The flow runs through detailed placement, where core_clk
+still misses setup at the slow corner by 67 ps in two path groups of the RX
+front end. The clock tree is being brought up. Routing, the GDS and the
+whole sign-off run have not been made, so every layout, power and final
+timing target below is open, and `signoff/pending` lists each open check.
+RTL freeze has not been declared.
 
 ## Targets and results
 
-| Target | Requirement | Result | Run | Commit |
-| --- | --- | --- | --- | --- |
-| Latency, RX port to TX port | at most 200 core cycles | 193 (`bench_latency_cycles`) | bench, test=workload | see below |
-| Core cycles a codeword carried | at most 91 | 91 at P = 6 (`bench_codeword_cycles`) | bench, test=capacity | see below |
-| Decoder rate at its input | ceil(544/P) | 91 at P = 6 (68 at P = 8) | tb/unit rtm_decoder | see below |
-| Line and branch coverage | at least 90% | 99.5% lines, 98.6% branches | signoff coverage | see below |
-| Mutants caught | 26 of 30, 14 of 20 | passed, one survivor answered by a new lock case | signoff mutants | see below |
-| Cells | about 50,000 (ceiling 100,000) | 79,817 after synthesis | runs/symbols_per_cycle.rst | see below |
-| Setup at SS, 941 ps on core_clk | no negative slack | open (placement only) | | |
-| Insertion delay at SS | at most 350 ps | not built yet | | |
-| Skew among unscheduled flops | at most 80 ps | not built yet | | |
-| Scheduled offsets | within ±150 ps, 40 ps of plan | not built yet | | |
-| Hold buffers | under 8% of cell area | not built yet | | |
-| SLVT share | at most 25% of cells | not built yet | | |
-| Static IR drop | 2% per rail | not run yet | | |
+Source figures come from the landing checks (`make test`) on commit
+b0678c7, layout figures from `runs/placement_p6.rst` on the RTL of commit
+bb01f8e. Slack rests on the typical-only register file views, so it is an
+estimate.
+
+| Target | Requirement | Result | Run |
+| --- | --- | --- | --- |
+| Latency, RX port to TX port | at most 200 core cycles | 193 | bench, test=workload |
+| Core cycles a codeword carried | at most 91 | 91 at P = 6 | bench, test=capacity |
+| Decoder rate at its input | ceil(544/P) | 91 at P = 6, 68 at P = 8 | unit bench rtm_decoder |
+| Coverage | 90% of lines and branches | 99.5% lines, 98.6% branches | signoff coverage |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | signoff mutants |
+| Cells | about 50,000, ceiling 100,000 | 79,817 after synthesis | runs/symbols_per_cycle.rst |
+| Utilization at placement | 48% | 47.7% | runs/placement_p6.rst |
+| Setup at SS, core_clk 941 ps | no negative slack | -67.0 ps after placement | runs/placement_p6.rst |
+| Scan chains | one clock each, at most 1,000 flops | 16 chains, longest 588 | scripts/check_floorplan, scripts/scan_shift |
+| Insertion delay at SS | at most 350 ps | not measured on this design | |
+| Skew among unscheduled flops | at most 80 ps | not measured on this design | |
+| Scheduled offsets | within 150 ps, 40 ps of plan | no schedule applied | |
+| Hold buffers | under 8% of cell area | not measured on this design | |
+| SLVT share | at most 25% of cells | not measured on this design | |
+| Static IR drop | 2% per rail | not run | |
+| Control outputs known after reset | no unknown | tx_data unknown (open) | scripts/reset_xcheck |
 
 ## Tools
 
@@ -62,7 +74,9 @@ Icarus Verilog, KLayout and Python 3.
 | `make model` | the reference model's tests |
 | `make synth`, `make place` | the flow through synthesis, or through detailed placement |
 | `make early`, `make check-floorplan` | `signoff run --early` and the floorplan and scan check on the placed database |
-| `make signoff` | the whole flow to GDS and the whole sign-off run |
+| `make signoff` | the whole flow to GDS, the whole sign-off run and the project's own scripts |
+| `scripts/check_targets` | scan shift, four-state reset and clock report on the final database |
+| `scripts/layout_picture DB PNG` | the layout picture of a database |
 
 `build/` holds every generated file and is not committed. Each flow stage
 keeps its database while the content of its inputs is unchanged.
