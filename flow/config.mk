@@ -62,3 +62,20 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/check_setup.tcl
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Clock trees
+# The tree is built and repaired in the hooks. SDC_FILE is unset by the time
+# the post-tree hook runs, so the constraints go under a name of their own.
+export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export RTM_SDC_FILE = $(FLOW_DIR)/oshogbo_rtm.sdc
+
+# Repair after the tree and at global routing
+# Sign-off reads hold inside the block 4 to 6 ps worse than the flow, so
+# hold is repaired to 10 ps.
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+# Global routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl

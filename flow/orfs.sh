@@ -17,7 +17,7 @@ dont_use_layout="*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*"
 
 usage() {
   echo "usage: flow/orfs.sh STAGE..." >&2
-  echo "stages: synth floorplan global_place place cts grt route finish" >&2
+  echo "stages: synth floorplan global_place place cts grt route finish eco" >&2
   exit 2
 }
 
@@ -95,20 +95,32 @@ for stage in "$@"; do
       ;;
     cts)
       run_stage cts "$dont_use_layout" 4_cts.odb "do-cts" \
-        "$results/3_place.odb" "$results/3_place.sdc" "$flow_dir/config.mk" "$root"/constraints/*.sdc "$flow_dir"/*.tcl
+        "$results/3_place.odb" "$results/3_place.sdc" "$flow_dir/config.mk" \
+        "$root"/constraints/*.sdc "$flow_dir/oshogbo_rtm.sdc" "$flow_dir"/{cts,post_cts,skew_schedule}.tcl
       ;;
     grt)
       run_stage grt "$dont_use_layout" 5_1_grt.odb "do-5_1_grt" \
-        "$results/4_cts.odb" "$flow_dir/config.mk" "$flow_dir"/*.tcl
+        "$results/4_cts.odb" "$results/4_cts.sdc" "$flow_dir/config.mk" "$flow_dir/route.tcl"
       ;;
     route)
       run_stage route "$dont_use_layout" 5_route.odb \
         "do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc" \
-        "$results/5_1_grt.odb" "$flow_dir/config.mk" "$flow_dir"/*.tcl
+        "$results/5_1_grt.odb" "$flow_dir/config.mk"
       ;;
     finish)
       run_stage finish "$dont_use_layout" 6_final.odb "do-finish do-gds" \
-        "$results/5_route.odb" "$flow_dir/config.mk" "$flow_dir"/*.tcl
+        "$results/5_route.odb" "$flow_dir/config.mk"
+      ;;
+    eco)
+      # Repair the routed block in a variant of its own, then report and stream it
+      base=$results
+      eco_source=${RTM_ECO_SOURCE:-6_final}
+      results=$work/results/asap7/oshogbo_rtm/eco
+      run_stage eco "$dont_use_layout" 6_final.odb \
+        "FLOW_VARIANT=eco RTM_ECO_SOURCE_DIR=$base RTM_ECO_SOURCE=$eco_source \
+         run RUN_SCRIPT=$flow_dir/eco.tcl RUN_LOG_NAME_STEM=6_0_eco do-6_report do-gds" \
+        "$base/$eco_source.odb" "$base/$eco_source.sdc" "$flow_dir/config.mk" "$flow_dir/eco.tcl"
+      results=$base
       ;;
     *)
       usage

@@ -1,0 +1,70 @@
+Oshogbo-RTM skew schedule
+=========================
+
+Each of the four clocks (core_clk, rx_clk, tx_clk and ring_clk) has its own
+tree, built from LVT buffers with a BUFx24 at each root and BUFx12 or BUFx16f
+below it. The builder estimates clock wires with the resistance of M5, and
+global routing keeps clock nets on M5 to M7. The clock pins of the ten
+register files are taken off their nets before the tree is built and hung on
+the register tree afterwards, because the builder would otherwise balance
+them on a tree of their own, well ahead of the flops. Every flop that is not
+listed below is unscheduled and is balanced by the builder.
+
+Offsets
+-------
+
+An offset is the mean slow-corner arrival at a group's clock pins less the
+mean arrival of the same clock at all of its registers. The specification
+bounds every offset to plus or minus 150 ps and wants each group within 40 ps
+of its plan once routed. A late group must still keep its pins within the
+350 ps insertion bound.
+
+The register files need 50 ps of hold at every pin in their typical view, or
+55 ps with the 10% derate that the constraints give them. The placed timing
+before the tree left the register file reads at least 570 ps of setup slack
+and the writes at least 430 ps. Clocking a register file 50 ps early
+therefore removes most of the hold buffers in front of its write pins and
+costs nothing that timing needs.
+
+The FIFOs stand in the north corners of the die, at the far ends of the
+core_clk tree, where the tree offers no tap earlier than its leaves. Their
+core_clk pins are only brought back from the leaves to the mean.
+
+No loop register is scheduled. At placement no path of the listed loops
+(encoder parity, solver iteration, syndrome accumulators, fill decision) was
+within 60 ps of failing, and the worst paths lay in the gearbox and lock
+unit, whose launching and capturing registers are both in the same loop of
+bit-slip logic.
+
+Schedule
+--------
+
+=================  =============================================  =======  ==========================================  ============
+Group              Sinks                                          Planned  Reason                                      Routed
+=================  =============================================  =======  ==========================================  ============
+codeword_buffer    ``wclk`` and ``rclk`` of the four 128x64        -50 ps  write-pin hold, reads and writes have        not routed
+                   macros of the codeword buffer                           over 400 ps of setup slack
+elastic_buffer     ``wclk`` and ``rclk`` of the four 32x46         -50 ps  write-pin hold, as above                    not routed
+                   macros of the elastic buffer
+fifo_core_side     ``rclk`` of the RX FIFO and ``wclk`` of the       0 ps  no earlier tap at the north corners         not routed
+                   TX FIFO
+=================  =============================================  =======  ==========================================  ============
+
+The rx_clk and tx_clk pins of the FIFOs hang on the leaves of their own small
+trees and are not scheduled.
+
+How the schedule is applied
+---------------------------
+
+The builder ignores ``set_clock_latency`` on pins, so the post-tree hook moves
+each group itself, ahead of timing repair. While a group is later than its
+plan by more than 10 ps, its pins are moved one level up the tree, onto a
+BUFx6f of their own that stands at the driver of the higher net (so the trunk
+sees only one input pin). While a group is earlier than its plan by more than
+10 ps, a BUFx4 is put in front of it. The flow prints each group's placed
+offset after the tree is built.
+
+To change the schedule, edit the table at the top of the skew schedule script
+(``flow/skew_schedule.tcl``) and run the flow again from the clock tree stage.
+A new group needs a reason from the placed timing, and you must update the
+table above with its routed offset.

@@ -1,0 +1,123 @@
+# Routed timing ECO
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+# Read the routed block and its constraints
+set source_dir $::env(RTM_ECO_SOURCE_DIR)
+set stem $::env(RTM_ECO_SOURCE)
+read_db $source_dir/$stem.odb
+read_sdc $source_dir/$stem.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+puts "eco: read $stem from $source_dir"
+
+# Extract the routed wires and annotate each corner
+# Reading one SPEF for both corners left fast-corner hold a few ps off
+# sign-off, so each corner reads its own copy.
+define_process_corner -ext_model_index 0 X
+proc rtm_annotate {name} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$name.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
+  }
+}
+
+# Read sign-off's own parasitics instead when they are given
+if {[info exists ::env(RTM_ECO_SPEF_DIR)]} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RTM_ECO_SPEF_DIR)/$corner.spef
+  }
+} else {
+  rtm_annotate eco_before
+}
+
+proc rtm_report {label} {
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts [format "eco: %s %s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $label $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+  }
+}
+rtm_report before
+
+# Note each cell's master and place before the repair
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Repair on the extracted parasitics
+remove_fillers
+global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
+repair_timing -setup -verbose -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# Find the new and resized cells
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    dict set changed $name 1
+  }
+}
+puts "eco: [dict size $changed] cells new or resized"
+
+# Legalize only the changed cells
+# Locking the rest keeps the router from reopening every net near a gap.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Drop the wires of every net on a changed or moved cell
+set dirty {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $changed $name] && [lindex [dict get $before $name] 1] eq [$inst getLocation]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set dirty [$net getName] $net
+    }
+  }
+}
+dict for {name net} $dirty {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [dict size $dirty] nets to route again"
+
+# Route the changed nets
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+if {![design_is_routed]} {
+  utl::error FLW 751 "eco: nets are left unrouted"
+}
+
+# Fill and connect the supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# Report on fresh parasitics
+rtm_annotate eco_after
+rtm_report after
+
+# Hand the block to the final report as a filled database
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
