@@ -200,6 +200,11 @@ the epoch. A verdict whose epoch differs from the current one belongs to a
 codeword framed before the latest slip and is ignored. An RX reset toggles the
 epoch too, so no verdict from before the reset counts.
 
+The slipped bit is dropped in the cycle after the boundary, from a register,
+so that the verdict reaches only the lock registers and not the bit-count
+adders. No beat leaves the gearbox in that cycle. The pause happens only in
+hunt, and the next codeword still starts exactly one bit later.
+
 The lock rules are in *Oshogbo-RTM interface*, section Lock. These details
 complete them.
 

@@ -18,6 +18,7 @@ unconstrained_resets        dev      global place     -         -           -   
 first_full_placement        8        global place     -17.5     -43.6       -       -         -      13,036 um2
 symbols_per_cycle           6, 8     synthesis        -         -           -       -         -      11,538 um2
 placement_p6                6        detailed place   -67.0     -5,790      -       -         -      11,537 um2
+gearbox_timing              6        detailed place   -1.0      -1.0        -       -         -      11,528 um2
 first_clock_trees           6        clock tree       +2.3      0           +7.8    -         -      11,906 um2
 first_global_route          6        global route     +0.1      0           +10.0   0         -      11,919 um2
 ==========================  =======  ===============  ========  ==========  ======  ========  =====  ============
