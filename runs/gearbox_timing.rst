@@ -44,3 +44,20 @@ benches pass, and the top-level bench passes with the latency unchanged at
 placement; the routed database in ``build/flow`` still holds the earlier
 gearbox. Slack rests on the typical-only register file views and is an
 estimate.
+
+Loops of the timing plan
+------------------------
+
+``scripts/loop_report.tcl`` reports the worst endpoint of each single-cycle
+loop of the plan's timing table (design review R8) on this placement, at SS
+with placement parasitics::
+
+   loop: encoder parity feedback           304 registers  worst slack    93.8 ps at u_rs_encoder.parity[126]$_SDFF_PP0_/D
+   loop: solver iteration                  911 registers  worst slack   107.8 ps at u_decoder.u_key_equation.g_cell_group[2].delta_held[1][5]$_DFF_P_/D
+   loop: syndrome accumulators             300 registers  worst slack   259.9 ps at u_decoder.u_syndromes.accumulator[134]$_DFF_P_/SE
+   loop: fill decision to elastic write      2 registers  worst slack   394.6 ps at u_fill_word.write_valid[0]$_SDFF_PP0_/D
+
+Every loop closes in one cycle with at least 93 ps to spare. The worst
+syndrome accumulator endpoint is its scan enable, so the loop itself has
+more. The script stops with an error when a database is missing or a loop
+matches no register; it was seen to stop on a missing database.
