@@ -21,19 +21,20 @@ are in [runs/](runs/runs.rst).
 
 The design is not signed off. The RTL is complete at six symbols a cycle
 and passes the top-level testbench, its coverage and mutant checks, and
-every unit bench. The flow runs through detailed placement, where core_clk
-still misses setup at the slow corner by 67 ps in two path groups of the RX
-front end. The clock tree is being brought up. Routing, the GDS and the
-whole sign-off run have not been made, so every layout, power and final
-timing target below is open, and `signoff/pending` lists each open check.
-RTL freeze has not been declared.
+every unit bench. The flow has built the clock trees and routed the design
+globally without overflow; detailed routing, the GDS and the whole sign-off
+run have not been made, so the layout, power and final timing targets below
+are open, and `signoff/pending` lists each open check. RTL freeze has not
+been declared.
 
 ## Targets and results
 
 Source figures come from the landing checks (`make test`) on commit
-b0678c7, layout figures from `runs/placement_p6.rst` on the RTL of commit
-bb01f8e. Slack rests on the typical-only register file views, so it is an
-estimate.
+b0678c7. Placement figures come from `runs/gearbox_timing.rst` (RTL of commit
+90ad296), and the clock tree and global route figures from
+`runs/first_clock_trees.rst` and `runs/first_global_route.rst` (the same RTL
+before the gearbox change). No figure comes from a routed database yet, and
+slack rests on the typical-only register file views, so it is an estimate.
 
 | Target | Requirement | Result | Run |
 | --- | --- | --- | --- |
@@ -42,15 +43,19 @@ estimate.
 | Decoder rate at its input | ceil(544/P) | 91 at P = 6, 68 at P = 8 | unit bench rtm_decoder |
 | Coverage | 90% of lines and branches | 99.5% lines, 98.6% branches | signoff coverage |
 | Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | signoff mutants |
-| Cells | about 50,000, ceiling 100,000 | 79,817 after synthesis | runs/symbols_per_cycle.rst |
-| Utilization at placement | 48% | 47.7% | runs/placement_p6.rst |
-| Setup at SS, core_clk 941 ps | no negative slack | -67.0 ps after placement | runs/placement_p6.rst |
-| Scan chains | one clock each, at most 1,000 flops | 16 chains, longest 588 | scripts/check_floorplan, scripts/scan_shift |
-| Insertion delay at SS | at most 350 ps | not measured on this design | |
-| Skew among unscheduled flops | at most 80 ps | not measured on this design | |
-| Scheduled offsets | within 150 ps, 40 ps of plan | no schedule applied | |
-| Hold buffers | under 8% of cell area | not measured on this design | |
-| SLVT share | at most 25% of cells | not measured on this design | |
+| Cells | about 50,000, ceiling 100,000 | 80,111 after synthesis | runs/gearbox_timing.rst |
+| Utilization at placement | 48% | 47.7% | runs/gearbox_timing.rst |
+| Setup at SS after placement | within 5% of 941 ps | -1.0 ps | runs/gearbox_timing.rst |
+| Loops of the timing plan | one cycle each | 93.8 ps or more to spare | scripts/loop_report.tcl |
+| Setup at SS after the clock tree | no negative slack | +2.3 ps (+0.1 ps at global route) | runs/first_clock_trees.rst |
+| Hold at SS and FF after the clock tree | no negative slack | +7.8 ps at FF | runs/first_clock_trees.rst |
+| Insertion delay at SS | at most 350 ps | core 311, rx 86, tx 91 ps (placement parasitics) | runs/first_clock_trees.rst |
+| Skew among unscheduled flops | at most 80 ps | core 52 ps (placement parasitics) | runs/first_clock_trees.rst |
+| Scheduled offsets | within 150 ps, 40 ps of plan | -30, -13, +30 ps against -50, -50, 0 (not routed) | doc/skew_schedule.rst |
+| Hold buffers | under 8% of cell area | 1.6% | runs/first_global_route.rst |
+| SLVT share | at most 25% of cells | 0.4% | runs/first_global_route.rst |
+| Routing overflow | none | 0 at global route | runs/first_global_route.rst |
+| Scan chains | one clock each, at most 1,000 flops | 16 chains, longest 588, all shift | scripts/check_floorplan, scripts/scan_shift |
 | Static IR drop | 2% per rail | not run | |
 | Control outputs known after reset | no unknown | tx_data unknown (open) | scripts/reset_xcheck |
 
