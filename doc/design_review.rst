@@ -99,7 +99,9 @@ relaxed to close one.
        leaves about 730 ps for logic and not the 820 ps that was planned.
      - low
      - The loops are budgeted against 730 ps.
-     - placed timing at SS in CI, and sign-off timing in ``func`` at SS
+     - ``scripts/loop_report.tcl`` on the placed design at SS: the four
+       loops close with 93.8 to 394.6 ps to spare (run record Gearbox paths
+       after placement), and sign-off timing in ``func`` at SS
    * - R9
      - tx_clk is 200 ppm fast and every gap meets the same codeword phase. A
        decision on the fill at that moment sees the top of the swing and never
