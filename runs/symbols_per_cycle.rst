@@ -12,8 +12,8 @@ symbols a cycle while the syndromes, the codeword buffer and the encoder
 were still being completed, and gave 92,210 cells. Once every unit had
 landed, the same flow gave these counts::
 
-   build/lead/p8   86674 1.45E+04 cells    (SYMBOLS_PER_CYCLE = 8)
-   build/flow      79817 1.34E+04 cells    (SYMBOLS_PER_CYCLE = 6)
+   P = 8:  86674 1.45E+04 cells
+   P = 6:  79817 1.34E+04 cells
 
 =====================================  ==============  ==============
 Figure                                 P = 8           P = 6
