@@ -975,13 +975,37 @@ Run                Result  Figures
                            all-zero line
 =================  ======  ===========================================================
 
+The benches have known gaps, which you should keep in mind when you read a
+pass:
+
+* The top-level bench infers the elastic fill from the counters and the
+  latency and never observes it directly.
+* The inserted and deleted block counters get lower bounds only, and no run
+  saturates a counter.
+* Resets during an RX or TX FIFO transfer and during a counter snapshot fall
+  at random phases, not in each cycle. Only the configuration transfer is
+  swept cycle by cycle.
+* The bench assumes that framing starts at bit 0 of a word after an RX or
+  core reset, and its lock-time check allows one codeword more than the rule.
+* Idle blocks inside an uncorrectable codeword cannot be told apart from
+  insertions at the ports.
+* The first 257b block after a start or a TX or core restart is not
+  compared while the receiver's descrambler settles.
+* The bench sends only valid block types, so the TX transcoder's handling of
+  an unknown type is tested only in its unit bench.
+* The admission-at-a-gap check after a TX restart, the zero output during a
+  TX reset and the first-cycle ring checks have only been seen to pass.
+* RTL simulation cannot show a FIFO flush whose two synchronizers resolve a
+  cycle apart.
+
 The installed ``signoff`` command judges the block with the configuration for
 ``oshogbo_rtm``. The project's own scripts cover the scan shift through every
 chain, a four-state reset simulation in Icarus, utilization, keep-out, pin
 sides, macro orientation and routing layers, insertion delay and skew, the skew
 schedule, the SLVT share and the hold-buffer share.
 
-The layout has been run only through global placement, so every timing and
-power figure for the layout in this document is still planned or estimated. The
+The layout has been run through the clock trees and global routing, so every
+timing and power figure for the layout in this document is still planned or
+estimated. The
 figures that rest on the macros' typical-only models (macro timing and the
 slack of the paths through macros) remain estimates after the layout runs.
