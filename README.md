@@ -57,7 +57,7 @@ slack rests on the typical-only register file views, so it is an estimate.
 | Routing overflow | none | 0 at global route | runs/first_global_route.rst |
 | Scan chains | one clock each, at most 1,000 flops | 16 chains, longest 588, all shift | scripts/check_floorplan, scripts/scan_shift |
 | Static IR drop | 2% per rail | not run | |
-| Control outputs known after reset | no unknown | tx_data unknown (open) | scripts/reset_xcheck |
+| Control outputs known after reset | no unknown | all known on the synthesized netlist | scripts/reset_xcheck |
 
 ## Tools
 
