@@ -41,6 +41,7 @@ slack rests on the typical-only register file views, so it is an estimate.
 | Latency, RX port to TX port | at most 200 core cycles | 193 | bench, test=workload |
 | Core cycles a codeword carried | at most 91 | 91 at P = 6 | bench, test=capacity |
 | Decoder rate at its input | ceil(544/P) | 91 at P = 6, 68 at P = 8 | unit bench rtm_decoder |
+| SYMBOLS_PER_CYCLE 6 to 10 | builds and passes a short run at each | 20 of 20 runs pass (commit 90ad296) | make sizes |
 | Coverage | 90% of lines and branches | 99.5% lines, 98.6% branches | signoff coverage |
 | Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | signoff mutants |
 | Cells | about 50,000, ceiling 100,000 | 80,111 after synthesis | runs/gearbox_timing.rst |
