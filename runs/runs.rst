@@ -21,8 +21,10 @@ placement_p6                6        detailed place   -67.0     -5,790      -   
 gearbox_timing              6        detailed place   -1.0      -1.0        -       -         -      11,528 um2
 first_clock_trees           6        clock tree       +2.3      0           +7.8    -         -      11,906 um2
 first_global_route          6        global route     +0.1      0           +10.0   0         -      11,919 um2
+first_detailed_route        6        route, stopped   -         -           -       -         5,241  11,919 um2
 ==========================  =======  ===============  ========  ==========  ======  ========  =====  ============
 
 Hold is the worst hold slack over both corners (the fast corner binds).
+The DRC count of the stopped route is the router's count in its first pass.
 "dev" is a development netlist used to bring the hooks up while the units
 were written. Cell area is the standard-cell area after synthesis.
