@@ -764,31 +764,38 @@ Floorplan
 ---------
 
 Synthesis maps every flop to a scan flop, so the standard-cell area after
-synthesis already holds the scan flops. At P = 6 it is about 11,500 um2, and
-the macros take 2,000 um2. At the specification's 48% starting utilization the
-cells and macros need 13,540 / 0.48 = 28,200 um2 outside the keep-out. The
-flow computes the outline from the netlist at every run. It grows a 2:1 core in
-steps of four rows (1.08 um) until the area outside the keep-out covers the
-need, and adds 0.54 um above and below and 1.08 um at each side for the outer
-rails, so the die is 2:1 as well. The keep-out for the chip's process and
-voltage monitor is a square a quarter of the die's height on a side in the
-south-west corner of the die. It is a hard placement and routing blockage on
-every layer that the block uses.
+synthesis already holds the scan flops. The outline is fixed from the scan
+netlist of the frozen RTL (see RTL freeze below) at P = 6: 79,736 cells and
+11,538.3 um2 of standard cells after the scan swap, and 2,000.3 um2 of
+macros. At the specification's 48% starting utilization the cells and macros
+need 13,538.6 / 0.48 = 28,205 um2 of core outside the keep-out. The core is
+2:1 and grows in steps of four rows (1.08 um); 0.54 um is added above and
+below and 1.08 um at each side for the outer rails, so the die is 2:1 as
+well. The keep-out for the chip's process and voltage monitor is a square a
+quarter of the die's height on a side in the south-west corner of the die,
+and it is a hard placement and routing blockage on every layer that the block
+uses.
+
+The smallest core that covers the need is 241.92 x 120.96 um (112 rows). Its
+area is 29,262.6 um2; the keep-out's side is 122.04 / 4 = 30.51 um, and its
+part inside the core is (30.51 - 1.08) x (30.51 - 0.54) = 882.0 um2, which
+leaves 28,380.6 um2. The next smaller core, 239.76 x 119.88 um, leaves
+27,874 um2, less than the need. The die is therefore 244.08 x 122.04 um, or
+29,787.5 um2. The flow's outline hook still derives the outline from the
+netlist at every run and warns if the derived core differs from the frozen
+one.
 
 =================================  ======================
-Figure at P = 6                    Flow floorplan
+Figure at P = 6                    Frozen outline
 =================================  ======================
-Standard cells after synthesis     11,538 um2
-Macros                             2,000 um2
+Cells after synthesis              79,736
+Standard cells, scan swapped       11,538.3 um2
+Macros                             2,000.3 um2
 Core                               241.92 x 120.96 um
-Die                                244.08 x 122.04 um
+Die                                244.08 x 122.04 um (29,787.5 um2)
 Keep-out side                      30.51 um
 Utilization outside the keep-out   47.7%
 =================================  ======================
-
-The first placement run, at P = 8 before every unit was in place, gave a die
-of 257.04 by 128.52 um in the same way. When you freeze the RTL, the outline is
-fixed from the frozen RTL's netlist.
 
 .. list-table::
    :header-rows: 1
@@ -827,6 +834,16 @@ soft guides where the placer must be led.
 Signals route on M1 to M7. The block's grid uses M1 and M2 rails, M5 and M6
 straps, and M7 straps that are the block's supply pins. M8 and M9 belong to
 the chip.
+
+RTL freeze
+----------
+
+The RTL is frozen at six symbols a cycle from the commit that fixes the
+outline. The figures above come from the floorplan stage of the first full
+layout pass on that RTL (``flow/orfs.sh floorplan``). After freeze, every RTL
+change needs a reason from a report, a review or a failing test, written in
+its commit message, and a change that moves the derived outline leaves the
+frozen outline in place until the specification changes it.
 
 Clock trees and scan
 --------------------

@@ -6,7 +6,8 @@ set -euo pipefail
 flow_dir=$(cd "$(dirname "${BASH_SOURCE[0]}")" && pwd)
 root=$(cd "$flow_dir/.." && pwd)
 work=${RTM_WORK:-$root/build/flow}
-cpus=${RTM_CPUS:-0-3}
+threads=${RTM_THREADS:-8}
+cpus=${RTM_CPUS:-0-$((threads - 1))}
 symbols=${RTM_SYMBOLS_PER_CYCLE:-6}
 rtl_dir=${RTM_RTL_DIR:-$root/rtl}
 results=$work/results/asap7/oshogbo_rtm/base
@@ -25,7 +26,7 @@ orfs() {
   local dont_use=$1
   shift
   (cd "$root" && taskset -c "$cpus" make --no-print-directory -f "$FLOW_HOME/Makefile" \
-    DESIGN_CONFIG="$flow_dir/config.mk" WORK_HOME="$work" NUM_CORES=4 \
+    DESIGN_CONFIG="$flow_dir/config.mk" WORK_HOME="$work" NUM_CORES="$threads" \
     RTM_ROOT="$root" RTM_RTL_DIR="$rtl_dir" RTM_SYMBOLS_PER_CYCLE="$symbols" \
     DONT_USE_CELLS="$dont_use" "$@")
 }
@@ -37,6 +38,7 @@ fingerprint() {
   {
     echo "stage $stage"
     echo "symbols_per_cycle $symbols"
+    echo "threads $threads"
     echo "dont_use $dont_use"
     openroad -version 2>/dev/null | head -1
     yosys -V
@@ -57,7 +59,7 @@ run_stage() {
     return 0
   fi
 
-  echo "== $stage: running ORFS on cpus $cpus"
+  echo "== $stage: running ORFS with $threads threads on cpus $cpus"
   rm -f "$stamp"
   local start=$SECONDS
   # shellcheck disable=SC2086

@@ -40,8 +40,31 @@ while {1} {
   set height [expr {$height + 1.08}]
 }
 
+# Frozen outline
+# The outline was derived as above from the scan netlist of the frozen RTL
+# at six symbols a cycle, and is fixed from RTL freeze on. The derivation
+# still runs and is printed, so a netlist that drifts shows here. Other
+# symbols-per-cycle values, which are studies only, keep the derived outline.
+set frozen_core {241.92 120.96}
+set symbols 6
+if {[info exists ::env(RTM_SYMBOLS_PER_CYCLE)]} {
+  set symbols $::env(RTM_SYMBOLS_PER_CYCLE)
+}
+if {$symbols == 6} {
+  lassign $frozen_core frozen_width frozen_height
+  if {abs($frozen_width - $width) > 0.005 || abs($frozen_height - $height) > 0.005} {
+    puts [format "outline: warning: the netlist derives a %.2f x %.2f um core, the frozen one is %.2f x %.2f um" \
+      $width $height $frozen_width $frozen_height]
+  }
+  set width $frozen_width
+  set height $frozen_height
+  set side [expr {($height + 2 * $margin_y) / 4}]
+  set usable [expr {$width * $height - ($side - $margin_x) * ($side - $margin_y)}]
+}
+
 # Hand the outline to the floorplan step
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" [expr {$width + 2 * $margin_x}] [expr {$height + 2 * $margin_y}]]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y [expr {$width + $margin_x}] [expr {$height + $margin_y}]]
-puts [format "outline: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %s, keep-out %.2f um" \
-  $cell_area $macro_area $width $height $::env(DIE_AREA) $side]
+puts [format "outline: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %s, keep-out %.2f um, utilization %.1f%%" \
+  $cell_area $macro_area $width $height $::env(DIE_AREA) $side \
+  [expr {100.0 * ($cell_area + $macro_area) / $usable}]]

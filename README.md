@@ -24,8 +24,13 @@ and passes the top-level testbench, its coverage and mutant checks, and
 every unit bench. The flow has built the clock trees and routed the design
 globally without overflow; detailed routing, the GDS and the whole sign-off
 run have not been made, so the layout, power and final timing targets below
-are open, and `signoff/pending` lists each open check. RTL freeze has not
-been declared.
+are open, and `signoff/pending` lists each open check.
+
+RTL freeze is declared: the RTL in `rtl/` is frozen at six symbols a cycle,
+and the outline is fixed from its scan netlist at 244.08 x 122.04 um
+(*Oshogbo-RTM specification*, sections Floorplan and RTL freeze). Every later
+RTL change needs a reason from a report, a review or a failing test, written
+in its commit message.
 
 ## Targets and results
 
@@ -81,7 +86,7 @@ Icarus Verilog, KLayout and Python 3.
 | `make synth`, `make place` | the flow through synthesis, or through detailed placement |
 | `make early`, `make check-floorplan` | `signoff run --early` and the floorplan and scan check on the placed database |
 | `make signoff` | the whole flow to GDS, the whole sign-off run and the project's own scripts |
-| `scripts/check_targets` | scan shift, four-state reset and clock report on the final database |
+| `scripts/check_targets` | floorplan and scan check, scan shift, four-state reset and clock report on the final database |
 | `scripts/layout_picture DB PNG` | the layout picture of a database |
 
 `build/` holds every generated file and is not committed. Each flow stage
