@@ -82,8 +82,9 @@ cts: place
 route: cts
 	$(FLOW) grt route
 
+# The routed block, then the scripted timing and slew ECO on it
 final: route
-	$(FLOW) finish
+	$(FLOW) finish eco
 
 early: global-place
 	signoff run $(CONFIG) --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/early

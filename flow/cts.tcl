@@ -30,11 +30,14 @@ puts "cts: [llength $::rtm_macro_clock_pins] register file clock pins held off t
 
 # Build every tree from LVT buffers
 # BUFx12 leaves keep each leaf net short on M5, and BUFx24 at the roots drives
-# the 200 um trunks across the die.
+# the 200 um trunks across the die. Leaf clusters of up to 24 sinks within
+# 40 um gave leaf stages of 37 to 83 ps and a core_clk spread of 288 to 353 ps
+# (placement, clock wires on M5); clusters of 16 within 30 um gave 280 to
+# 330 ps, for about 300 more hold buffers.
 set ::env(CTS_ARGS) [list \
   -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
   -root_buf BUFx24_ASAP7_75t_L \
   -sink_clustering_enable \
-  -sink_clustering_size 24 \
-  -sink_clustering_max_diameter 40 \
+  -sink_clustering_size 16 \
+  -sink_clustering_max_diameter 30 \
   -repair_clock_nets]

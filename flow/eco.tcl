@@ -54,6 +54,9 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
+# The first routed block had eight pins at 331 ps of slew against Liberty's
+# 320 ps, behind long nets that placement parasitics had underestimated
+repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -verbose -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
@@ -121,3 +124,5 @@ rtm_report after
 # Hand the block to the final report as a filled database
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+# The variant has no routed stage of its own to copy the final constraints from
+orfs_write_sdc $::env(RESULTS_DIR)/6_final.sdc

@@ -61,7 +61,8 @@ proc rtm_raise {group pins step} {
     # Drive the group from a new buffer at the higher net's driver
     set name skew_${group}_tap_${step}_$index
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L] $name]
-    set output [odb::dbNet_create $block $name]
+    # A net never shares its buffer's name: Verilog allows one name for both
+    set output [odb::dbNet_create $block ${name}_net]
     $output setSigType CLOCK
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
@@ -98,7 +99,7 @@ proc rtm_delay {group pins step} {
   set index 0
   dict for {net names} $by_net {
     set name skew_${group}_${step}_$index
-    insert_buffer -net $net -load_pins $names -buffer_cell BUFx4_ASAP7_75t_L -buffer_name $name -net_name $name
+    insert_buffer -net $net -load_pins $names -buffer_cell BUFx4_ASAP7_75t_L -buffer_name $name -net_name ${name}_net
     estimate_parasitics -placement
     incr index
   }

@@ -22,6 +22,7 @@ gearbox_timing              6        detailed place   -1.0      -1.0        -   
 first_clock_trees           6        clock tree       +2.3      0           +7.8    -         -      11,906 um2
 first_global_route          6        global route     +0.1      0           +10.0   0         -      11,919 um2
 first_detailed_route        6        route, stopped   -         -           -       -         5,241  11,919 um2
+first_routed_pass           6        GDS, sign-off    -37.5     -414.6      +0.3    0         0      11,538 um2
 ==========================  =======  ===============  ========  ==========  ======  ========  =====  ============
 
 Hold is the worst hold slack over both corners (the fast corner binds).

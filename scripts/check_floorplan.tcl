@@ -142,6 +142,9 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+set wire_paths [odb::dbWirePathItr]
+set wire_path [odb::dbWirePath]
+set wire_shape [odb::dbWirePathShape]
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
@@ -152,13 +155,20 @@ foreach net [$block getNets] {
       }
     }
   }
+  # A routed net's segments and vias come from a path iterator, since odb's
+  # Tcl interface has no list of wire shapes
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {[in_keepout $shape]} {
-        fail "keep-out: wire of [$net getName] lies in it"
-        incr inside
-        break
+    $wire_paths begin $wire
+    set found 0
+    while {!$found && [$wire_paths getNextPath $wire_path]} {
+      while {[$wire_paths getNextShape $wire_shape]} {
+        if {[in_keepout [$wire_shape cget -shape]]} {
+          fail "keep-out: wire of [$net getName] lies in it"
+          incr inside
+          set found 1
+          break
+        }
       }
     }
   }

@@ -1,10 +1,15 @@
 include = "signoff/oshogbo_rtm.limits.toml"
 design = "design.json"
 
+# The final block comes from the flow's routed ECO stage (variant eco);
+# -D results=FOLDER judges a saved copy of a run
+[vars]
+results = "build/flow/results/asap7/oshogbo_rtm/eco"
+
 [files]
 synth = "build/flow/results/asap7/oshogbo_rtm/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/oshogbo_rtm/base/6_final.odb"
-gds = "build/flow/results/asap7/oshogbo_rtm/base/6_final.gds"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 [[mode]]
 name = "func"
