@@ -44,10 +44,24 @@ proc rtm_report {label} {
 }
 rtm_report before
 
-# Note each cell's master and place before the repair
+# Note each cell's master and place, and each net's pins, before the repair
+proc rtm_net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set pins_before {}
+foreach net [$block getNets] {
+  dict set pins_before [$net getName] [rtm_net_pins $net]
 }
 
 # Repair on the extracted parasitics
@@ -96,6 +110,18 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && ![$net isSpecial]} {
       dict set dirty [$net getName] $net
     }
+  }
+}
+# Repair also swaps pins and moves loads between nets without changing a
+# cell: the first ECO run left 379 nets whose old wires no longer met their
+# pins. Every net whose pins differ from before is routed again too.
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [rtm_net_pins $net]} {
+    dict set dirty $name $net
   }
 }
 dict for {name net} $dirty {

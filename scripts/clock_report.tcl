@@ -60,6 +60,15 @@ proc set_max_transition {args} {
   uplevel 1 [list rtm_set_max_transition {*}$args]
 }
 
+# Stop on a source latency, which the latency figures below leave out
+rename set_clock_latency rtm_set_clock_latency
+proc set_clock_latency {args} {
+  if {"-source" in $args} {
+    stop "the constraints set a clock source latency: set_clock_latency $args"
+  }
+  uplevel 1 [list rtm_set_clock_latency {*}$args]
+}
+
 # Read the constraints after the tree
 set ::clock_tree_built 1
 if {[catch {read_sdc $constraints} message]} {
@@ -78,7 +87,12 @@ foreach net [$block getNets] {
 }
 source $platform/setRC.tcl
 if {$routed} {
+  # Timing straight after extraction crashed in the timer (signal 11 in
+  # pinArrival on the first routed database), so the extracted parasitics
+  # go through a SPEF file as in the flow's own final report
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $::env(RTM_CLOCK_SPEF)
+  read_spef $::env(RTM_CLOCK_SPEF)
   puts "clock_report: parasitics extracted from the routing"
 } else {
   estimate_parasitics -placement
@@ -162,8 +176,11 @@ foreach clock $clocks {
   if {![llength [get_clocks -quiet $clock]]} {
     stop "the constraints define no clock $clock"
   }
-  set source [lindex [get_property [get_clocks $clock] sources] 0]
-  set source_arrival [get_property $source arrival_max_rise]
+  # The clock starts at its port at time zero, since the constraints set no
+  # source latency (checked where they are read). Asking the timer for the
+  # port's arrival crashed it on the first routed database (signal 11 in
+  # pinVertices).
+  set source_arrival 0.0
   dict set sources $clock $source_arrival
   dict set latencies $clock {}
   foreach pin [all_registers -rise_clock $clock -clock_pins] {

@@ -65,3 +65,38 @@ input_pct = [0.0, 40.0]
 name = "scan_out*"
 output_pct = [0.0, 40.0]
 load_ff = 4
+
+# Clock-domain crossings (Oshogbo-RTM specification, section Clocks and
+# crossings)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_fifo.read_gray", "u_rx_fifo.write_gray", "u_tx_fifo.read_gray", "u_tx_fifo.write_gray"]
+reason = "FIFO pointers cross in Gray code, one bit changing a step, through two-flop synchronizers (rtm_sync)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_sync.request", "u_config_sync.acknowledge", "u_snapshot_sync.request", "u_snapshot_sync.acknowledge"]
+reason = "toggle handshakes of the configuration and counter snapshot transfers, one bit each, through two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.stage[1]", "u_ring_reset.stage[1]", "u_rx_reset.stage[1]", "u_tx_reset.stage[1]"]
+reason = "a domain's synchronized reset, seen by the other side of a FIFO or transfer through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "rx_rst_n", "tx_rst_n", "ring_rst_n"]
+to = ["u_core_reset.stage", "u_rx_reset.stage", "u_tx_reset.stage", "u_ring_reset.stage"]
+reason = "each asynchronous reset port enters only its domain's two-flop reset synchronizer, asserted and released through it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_snapshot_sync.held"]
+to = ["u_snapshot_sync.ring_counters", "u_snapshot_sync.ring_status"]
+reason = "the counter snapshot is held in core_clk while the request toggle crosses; ring_clk loads it only when the synchronized toggle differs from its acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_sync.held_config"]
+to = ["u_config_sync.core_config"]
+reason = "the ring registers are held in ring_clk while the request toggle crosses; core_clk loads them only when the synchronized toggle differs from its acknowledge"
