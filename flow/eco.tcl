@@ -98,7 +98,7 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Drop the wires of every net on a changed or moved cell
+# Count the nets on a changed or moved cell, or whose pins changed
 set dirty {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -124,15 +124,22 @@ foreach net [$block getNets] {
     dict set dirty $name $net
   }
 }
-dict for {name net} $dirty {
-  if {[$net getWire] ne "NULL"} {
+puts "eco: [dict size $dirty] nets changed"
+
+# Update the guides of the changed nets, then route every signal net again
+# on its guides. Routing only the changed nets, with the other wires kept,
+# left the router with 379 broken nets and a crash on the second routed
+# block, and with over a million violations in its first pass once the
+# changed pins were added.
+global_route -end_incremental
+set rerouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
+    incr rerouted
   }
 }
-puts "eco: [dict size $dirty] nets to route again"
-
-# Route the changed nets
-global_route -end_incremental
+puts "eco: $rerouted nets to route again on their guides"
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
 if {![design_is_routed]} {
   utl::error FLW 751 "eco: nets are left unrouted"

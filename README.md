@@ -9,7 +9,7 @@ built in ASAP7 as one flat level, `oshogbo_rtm`, at a 1.0625 GHz core clock
 with ten register-file macros, in OpenROAD-flow-scripts with the project's
 own floorplan, power grid, scan and clock hooks.
 
-![Placed layout](runs/placement_p6.png)
+![Routed layout](runs/second_routed_pass.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), the
 port and register rules in [doc/interface.rst](doc/interface.rst), the
@@ -20,11 +20,13 @@ are in [runs/](runs/runs.rst).
 ## Status
 
 The design is not signed off. The RTL is complete at six symbols a cycle
-and passes the top-level testbench, its coverage and mutant checks, and
-every unit bench. The flow has built the clock trees and routed the design
-globally without overflow; detailed routing, the GDS and the whole sign-off
-run have not been made, so the layout, power and final timing targets below
-are open, and `signoff/pending` lists each open check.
+and passes the top-level testbench, its coverage and mutant checks, every
+unit bench and gate-level simulation of the final netlist. The flow takes it
+to GDS with no router or DRC violation, and a routed ECO stage repairs the
+final block. The whole sign-off run on that block still fails setup at SS by
+a few ps, static IR drop at the register files and part of the RTL match
+proof; `signoff/pending` lists each open check with its figure, and
+`runs/second_routed_pass.rst` gives the diagnosis.
 
 RTL freeze is declared: the RTL in `rtl/` is frozen at six symbols a cycle,
 and the outline is fixed from its scan netlist at 244.08 x 122.04 um
@@ -34,35 +36,35 @@ in its commit message.
 
 ## Targets and results
 
-Source figures come from the landing checks (`make test`) on commit
-b0678c7. Placement figures come from `runs/gearbox_timing.rst` (RTL of commit
-90ad296), and the clock tree and global route figures from
-`runs/first_clock_trees.rst` and `runs/first_global_route.rst` (the same RTL
-before the gearbox change). No figure comes from a routed database yet, and
-slack rests on the typical-only register file views, so it is an estimate.
+Source figures come from the whole sign-off run on the final block (ECO
+variant) of the second routed pass, `runs/second_routed_pass.rst`, on the
+frozen RTL; layout and clock figures come from the same block through
+`scripts/check_targets`. Slack and power rest on the typical-only register
+file views, so they are estimates.
 
 | Target | Requirement | Result | Run |
 | --- | --- | --- | --- |
-| Latency, RX port to TX port | at most 200 core cycles | 193 | bench, test=workload |
-| Core cycles a codeword carried | at most 91 | 91 at P = 6 | bench, test=capacity |
+| Latency, RX port to TX port | at most 200 core cycles | 193 | signoff bench, test=workload |
+| Core cycles a codeword carried | at most 91 | 91 at P = 6 | signoff bench, test=capacity |
 | Decoder rate at its input | ceil(544/P) | 91 at P = 6, 68 at P = 8 | unit bench rtm_decoder |
 | SYMBOLS_PER_CYCLE 6 to 10 | builds and passes a short run at each | 20 of 20 runs pass (commit 90ad296) | make sizes |
 | Coverage | 90% of lines and branches | 99.5% lines, 98.6% branches | signoff coverage |
 | Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | signoff mutants |
-| Cells | about 50,000, ceiling 100,000 | 80,111 after synthesis | runs/gearbox_timing.rst |
-| Utilization at placement | 48% | 47.7% | runs/gearbox_timing.rst |
-| Setup at SS after placement | within 5% of 941 ps | -1.0 ps | runs/gearbox_timing.rst |
-| Loops of the timing plan | one cycle each | 93.8 ps or more to spare | scripts/loop_report.tcl |
-| Setup at SS after the clock tree | no negative slack | +2.3 ps (+0.1 ps at global route) | runs/first_clock_trees.rst |
-| Hold at SS and FF after the clock tree | no negative slack | +7.8 ps at FF | runs/first_clock_trees.rst |
-| Insertion delay at SS | at most 350 ps | core 311, rx 86, tx 91 ps (placement parasitics) | runs/first_clock_trees.rst |
-| Skew among unscheduled flops | at most 80 ps | core 52 ps (placement parasitics) | runs/first_clock_trees.rst |
-| Scheduled offsets | within 150 ps, 40 ps of plan | -30, -13, +30 ps against -50, -50, 0 (not routed) | doc/skew_schedule.rst |
-| Hold buffers | under 8% of cell area | 1.6% | runs/first_global_route.rst |
-| SLVT share | at most 25% of cells | 0.4% | runs/first_global_route.rst |
-| Routing overflow | none | 0 at global route | runs/first_global_route.rst |
-| Scan chains | one clock each, at most 1,000 flops | 16 chains, longest 588, all shift | scripts/check_floorplan, scripts/scan_shift |
-| Static IR drop | 2% per rail | not run | |
+| Gate-level simulation | every run, random and all-ones starts | 7 of 7 runs, synthesized and final netlists | signoff gatesim |
+| Cells | about 50,000, ceiling 100,000 | 79,736 after synthesis, 73,713 logic cells | signoff size |
+| Utilization at the floorplan | 48% | 47.7% (49.4% final) | scripts/check_floorplan |
+| Die | 2:1 from 48% | 244.08 x 122.04 um, 29,787.5 um2 | flow floorplan |
+| Setup at SS | no negative slack | -14.4 ps after the ECO (-41.7 ps before) | runs/second_routed_pass.rst |
+| Hold at FF | no negative slack | +5.6 ps after the ECO | runs/second_routed_pass.rst |
+| Loops of the timing plan | one cycle each | 93.8 ps or more to spare (placement) | scripts/loop_report.tcl |
+| Insertion delay at SS | at most 350 ps | core 313.0, rx 96.7, tx 99.1 ps (before the ECO) | scripts/clock_report |
+| Skew among unscheduled flops | at most 80 ps | core 60.2 ps (before the ECO) | scripts/clock_report |
+| Scheduled offsets | within 150 ps, 40 ps of plan | -42.3, -88.4, -38.9 ps against -50, -50, 0 (before the ECO) | doc/skew_schedule.rst |
+| Hold buffers | under 8% of cell area | 1.73% (before the ECO) | scripts/clock_report |
+| SLVT share | at most 25% of cells | 0.21% (before the ECO) | scripts/clock_report |
+| Routing | no violation | 0 router violations, 0 DRC markers, LVS clean (second pass) | signoff routing, drc, lvs |
+| Scan chains | one clock each, at most 1,000 flops | 16 chains, longest 589 | scripts/check_floorplan |
+| Static IR drop | 2% per rail | 4.26% at the register files (estimate), 1.07% at cells | signoff ir |
 | Control outputs known after reset | no unknown | all known on the synthesized netlist | scripts/reset_xcheck |
 
 ## Tools
@@ -85,7 +87,7 @@ Icarus Verilog, KLayout and Python 3.
 | `make model` | the reference model's tests |
 | `make synth`, `make place` | the flow through synthesis, or through detailed placement |
 | `make early`, `make check-floorplan` | `signoff run --early` and the floorplan and scan check on the placed database |
-| `make signoff` | the whole flow to GDS, the whole sign-off run and the project's own scripts |
+| `make signoff` | the whole flow to GDS with the routed ECO, the whole sign-off run and the project's own scripts |
 | `scripts/check_targets` | floorplan and scan check, scan shift, four-state reset and clock report on the final database |
 | `scripts/layout_picture DB PNG` | the layout picture of a database |
 
