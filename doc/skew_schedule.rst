@@ -39,14 +39,19 @@ bit-slip logic.
 Schedule
 --------
 
+Routed offsets are the project's clock report on the final block of the
+second routed pass (*Oshogbo-RTM runs*, second routed pass). The elastic
+buffer lands 37.8 ps from its plan and the FIFO pins 38.8 ps, both within
+the 40 ps that the specification allows.
+
 =================  =============================================  =======  ==========================================  ============
 Group              Sinks                                          Planned  Reason                                      Routed
 =================  =============================================  =======  ==========================================  ============
-codeword_buffer    ``wclk`` and ``rclk`` of the four 128x64        -50 ps  write-pin hold, reads and writes have        not routed
+codeword_buffer    ``wclk`` and ``rclk`` of the four 128x64        -50 ps  write-pin hold, reads and writes have        -41.9 ps
                    macros of the codeword buffer                           over 400 ps of setup slack
-elastic_buffer     ``wclk`` and ``rclk`` of the four 32x46         -50 ps  write-pin hold, as above                    not routed
+elastic_buffer     ``wclk`` and ``rclk`` of the four 32x46         -50 ps  write-pin hold, as above                    -87.8 ps
                    macros of the elastic buffer
-fifo_core_side     ``rclk`` of the RX FIFO and ``wclk`` of the       0 ps  no earlier tap at the north corners         not routed
+fifo_core_side     ``rclk`` of the RX FIFO and ``wclk`` of the       0 ps  no earlier tap at the north corners         -38.8 ps
                    TX FIFO
 =================  =============================================  =======  ==========================================  ============
 

@@ -23,6 +23,8 @@ first_clock_trees           6        clock tree       +2.3      0           +7.8
 first_global_route          6        global route     +0.1      0           +10.0   0         -      11,919 um2
 first_detailed_route        6        route, stopped   -         -           -       -         5,241  11,919 um2
 first_routed_pass           6        GDS, sign-off    -37.5     -414.6      +0.3    0         0      11,538 um2
+second_routed_pass          6        route, sign-off  -41.7     -514.8      -0.8    0         0      11,538 um2
+second_pass_eco             6        ECO, sign-off    -14.4     -45.1       +5.6    0         24372  11,538 um2
 ==========================  =======  ===============  ========  ==========  ======  ========  =====  ============
 
 Hold is the worst hold slack over both corners (the fast corner binds).

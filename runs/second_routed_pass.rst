@@ -111,9 +111,28 @@ Wire length                         -              563,946 um
 
 The stage took 3,081 s at eight threads, 37 minutes of it in the full
 detailed route (peak 30.5 GB). Repair ran out of moves on two drivers
-(RSZ-0075) and setup stays 14.4 ps short at SS, so the block is not timing
-clean: the remaining paths are the root-count comparators of the decoder,
-launched from the gated branch of the clock tree and captured on the
-ungated one. The next pass should schedule those registers or move the
-root-count gate later, since repair on routed wires recovers only tens of
-ps.
+(RSZ-0075).
+
+Sign-off run on the ECO block
+-----------------------------
+
+The whole run with ``--record`` (``runs/signoff.csv``) passed bench,
+coverage, mutants, gatesim, equiv, structure, crossings, placement, macros,
+grid, parasitics, electrical, corners, clocks, power, constrained, sdc and
+exceptions. Its failures::
+
+   fail setup/func/SS: -0.014427 ns (at least 0), u_decoder.u_root_count.term[0][65]$_DFF_P_/QN
+     to u_decoder.u_root_count.root_flags[14]$_DFF_P_/D; 9 of 16913 endpoints miss, by 0.04506 ns in all
+   fail rules/Min_Area/M2: 22091 in .../routing/violations.txt
+   fail rules/Corner_Spacing/M3: 4959 in .../routing/violations.txt
+   fail rule/V1.M2.EN.2: 24372 of 'enclosure of V1 by M2 on one side : 5nm'
+   fail gds/wires: 8 wires, vias or pins of the database are missing from the GDS
+
+The flow's own route of the same block had none of these rule breaks. The
+ECO stage's ``detailed_route`` call leaves out the arguments that the flow's
+route stage passes (the via-in-pin layers among them); that is the first
+thing to mend, and the ECO must then be run again. The project's scripts on
+the ECO block all passed: core_clk insertion 313.5 ps, rx_clk 94.9 ps,
+tx_clk 98.6 ps, skew 62.4, 13.2, 13.0 and 6.7 ps, schedule groups at -41.9,
+-87.8 and -38.8 ps, hold buffers 1.87% of cell area, SLVT 0.33% of cells,
+scan shift through all 16 chains, and no unknown control output after reset.

@@ -23,9 +23,10 @@ The design is not signed off. The RTL is complete at six symbols a cycle
 and passes the top-level testbench, its coverage and mutant checks, every
 unit bench and gate-level simulation of the final netlist. The flow takes it
 to GDS with no router or DRC violation, and a routed ECO stage repairs the
-final block. The whole sign-off run on that block still fails setup at SS by
-a few ps, static IR drop at the register files and part of the RTL match
-proof; `signoff/pending` lists each open check with its figure, and
+final block. The whole sign-off run on that block still fails setup at SS
+(-14.4 ps), static IR drop at the register files and part of the RTL match
+proof, and the ECO's own reroute broke routing rules (routing, drc and lvs
+fail on the ECO block, where the flow's route before it had none); `signoff/pending` lists each open check with its figure, and
 `runs/second_routed_pass.rst` gives the diagnosis.
 
 RTL freeze is declared: the RTL in `rtl/` is frozen at six symbols a cycle,
@@ -54,18 +55,18 @@ file views, so they are estimates.
 | Cells | about 50,000, ceiling 100,000 | 79,736 after synthesis, 73,713 logic cells | signoff size |
 | Utilization at the floorplan | 48% | 47.7% (49.4% final) | scripts/check_floorplan |
 | Die | 2:1 from 48% | 244.08 x 122.04 um, 29,787.5 um2 | flow floorplan |
-| Setup at SS | no negative slack | -14.4 ps after the ECO (-41.7 ps before) | runs/second_routed_pass.rst |
-| Hold at FF | no negative slack | +5.6 ps after the ECO | runs/second_routed_pass.rst |
+| Setup at SS | no negative slack | -14.4 ps, 9 endpoints (-41.7 ps before the ECO) | signoff slack |
+| Hold at FF | no negative slack | +5.6 ps | signoff slack |
 | Loops of the timing plan | one cycle each | 93.8 ps or more to spare (placement) | scripts/loop_report.tcl |
-| Insertion delay at SS | at most 350 ps | core 313.0, rx 96.7, tx 99.1 ps (before the ECO) | scripts/clock_report |
-| Skew among unscheduled flops | at most 80 ps | core 60.2 ps (before the ECO) | scripts/clock_report |
-| Scheduled offsets | within 150 ps, 40 ps of plan | -42.3, -88.4, -38.9 ps against -50, -50, 0 (before the ECO) | doc/skew_schedule.rst |
-| Hold buffers | under 8% of cell area | 1.73% (before the ECO) | scripts/clock_report |
-| SLVT share | at most 25% of cells | 0.21% (before the ECO) | scripts/clock_report |
-| Routing | no violation | 0 router violations, 0 DRC markers, LVS clean (second pass) | signoff routing, drc, lvs |
+| Insertion delay at SS | at most 350 ps | core 313.5, rx 94.9, tx 98.6 ps | scripts/clock_report |
+| Skew among unscheduled flops | at most 80 ps | core 62.4, rx 13.2, tx 13.0, ring 6.7 ps | scripts/clock_report |
+| Scheduled offsets | within 150 ps, 40 ps of plan | -41.9, -87.8, -38.8 ps against -50, -50, 0 | doc/skew_schedule.rst |
+| Hold buffers | under 8% of cell area | 1.87% | scripts/clock_report |
+| SLVT share | at most 25% of cells | 0.33% | scripts/clock_report |
+| Routing | no violation | flow route: 0 router violations, 0 DRC markers, LVS clean; ECO block: 22,091 M2 min-area breaks, 24,372 V1.M2.EN.2 markers, 8 wires missing from the GDS | signoff routing, drc, lvs |
 | Scan chains | one clock each, at most 1,000 flops | 16 chains, longest 589 | scripts/check_floorplan |
 | Static IR drop | 2% per rail | 4.26% at the register files (estimate), 1.07% at cells | signoff ir |
-| Control outputs known after reset | no unknown | all known on the synthesized netlist | scripts/reset_xcheck |
+| Control outputs known after reset | no unknown | all known on the final netlist | scripts/reset_xcheck |
 
 ## Tools
 
