@@ -833,7 +833,11 @@ soft guides where the placer must be led.
 
 Signals route on M1 to M7. The block's grid uses M1 and M2 rails, M5 and M6
 straps, and M7 straps that are the block's supply pins. M8 and M9 belong to
-the chip.
+the chip. Each net has an M5 strap every 5.4 um, an M6 strap every 2.7 um and
+an M7 strap every 10.8 um. The register files' supply pins are M4 bars that
+run east to west, which the core's M5 pitch crosses only once or twice for
+each net, so each register file gets its own M5 straps of 0.216 um every
+1.08 um.
 
 RTL freeze
 ----------

@@ -32,6 +32,7 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export DFF_MAP_FILE = $(FLOW_DIR)/scan_flops.v
 export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 941.1
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_canonicalize.tcl
 
 # Raise the loop limit because gf_alpha_power steps up to 1,022 times per call
 export SYNTH_SLANG_ARGS = --unroll-limit=10000000

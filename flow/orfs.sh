@@ -77,7 +77,7 @@ for stage in "$@"; do
     synth)
       run_stage synth "$dont_use_synth" 1_synth.odb \
         "do-yosys-canonicalize do-yosys do-1_synth" \
-        "$rtl_dir"/*.sv "$root"/constraints/*.sdc "$flow_dir/oshogbo_rtm.sdc" "$flow_dir/scan_flops.v" "$flow_dir/config.mk"
+        "$rtl_dir"/*.sv "$root"/constraints/*.sdc "$flow_dir/oshogbo_rtm.sdc" "$flow_dir/scan_flops.v" "$flow_dir/synth_canonicalize.tcl" "$flow_dir/config.mk"
       ;;
     floorplan)
       run_stage floorplan "$dont_use_layout" 2_floorplan.odb "do-floorplan" \

@@ -12,7 +12,9 @@ define_pdn_grid -name core_grid -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core_grid -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core_grid -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+# Space the M6 straps 2.7 um apart, half the M5 pitch, because the register
+# files' current reaches the M7 pins along M6: at 5.4 um they dropped 4.3%.
+add_pdn_stripe -grid core_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
 add_pdn_stripe -grid core_grid -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.7
 add_pdn_connect -grid core_grid -layers {M1 M2}
 add_pdn_connect -grid core_grid -layers {M2 M5}
@@ -25,4 +27,8 @@ add_pdn_connect -grid core_grid -layers {M6 M7} -cut_pitch {0.08 0.08}
 # Register file grid
 define_pdn_grid -name macro_grid -voltage_domains CORE -macro -orient {R0 MY} \
   -halo {1.0 1.0 1.0 1.0} -cells {fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46}
+# Cross every register file with M5 straps 1.08 um apart, since the core's
+# 5.4 um pitch met its M4 supply pins only once or twice for each net.
+add_pdn_stripe -grid macro_grid -layer M5 -width 0.216 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid macro_grid -layers {M4 M5}
+add_pdn_connect -grid macro_grid -layers {M5 M6}

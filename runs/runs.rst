@@ -25,6 +25,8 @@ first_detailed_route        6        route, stopped   -         -           -   
 first_routed_pass           6        GDS, sign-off    -37.5     -414.6      +0.3    0         0      11,538 um2
 second_routed_pass          6        route, sign-off  -41.7     -514.8      -0.8    0         0      11,538 um2
 second_pass_eco             6        ECO, sign-off    -14.4     -45.1       +5.6    0         24372  11,538 um2
+register_names              6        synthesis        -         -           -       -         -      13,445 um2
+macro_straps                6        IR trial         -         -           -       -         -      -
 ==========================  =======  ===============  ========  ==========  ======  ========  =====  ============
 
 Hold is the worst hold slack over both corners (the fast corner binds).
