@@ -74,9 +74,11 @@ export RTM_SDC_FILE = $(FLOW_DIR)/oshogbo_rtm.sdc
 
 # Repair after the tree and at global routing
 # Sign-off reads hold inside the block 4 to 6 ps worse than the flow, so
-# hold is repaired to 10 ps.
+# hold is repaired to 10 ps. Setup is repaired to 40 ps, because the second
+# routed block read 42 ps worse than its global route on the same root-count
+# endpoints.
 export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 0
+export SETUP_SLACK_MARGIN = 40
 
 # Global routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl

@@ -13,25 +13,26 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 puts "eco: read $stem from $source_dir"
 
-# Extract the routed wires and annotate each corner
-# Reading one SPEF for both corners left fast-corner hold a few ps off
-# sign-off, so each corner reads its own copy.
-define_process_corner -ext_model_index 0 X
-proc rtm_annotate {name} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/$name.spef
+# Annotate each corner with extracted parasitics
+# extract_parasitics rewrites the routed wires in the database and drops the
+# router's patches: the first ECO block, extracted before it was written, had
+# 22,091 M2 minimum-area breaks that its router had not reported. The routed
+# block is therefore read with the parasitics that its final report extracted
+# (or sign-off's, when given), and the repaired block is written before it is
+# extracted.
+proc rtm_read_spef {files} {
   foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
+    read_spef -corner $corner [dict get $files $corner]
   }
 }
-
-# Read sign-off's own parasitics instead when they are given
 if {[info exists ::env(RTM_ECO_SPEF_DIR)]} {
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RTM_ECO_SPEF_DIR)/$corner.spef
-  }
+  rtm_read_spef [dict create slow $::env(RTM_ECO_SPEF_DIR)/slow.spef fast $::env(RTM_ECO_SPEF_DIR)/fast.spef]
 } else {
-  rtm_annotate eco_before
+  set spef $source_dir/$stem.spef
+  if {![file exists $spef]} {
+    utl::error FLW 752 "eco: $spef is missing; run the final report of the routed block first"
+  }
+  rtm_read_spef [dict create slow $spef fast $spef]
 }
 
 proc rtm_report {label} {
@@ -72,6 +73,48 @@ set_dont_use $::env(DONT_USE_CELLS)
 # 320 ps, behind long nets that placement parasitics had underestimated
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -verbose -repair_tns 100
+
+# Swap the logic on failing paths to SLVT
+# Repair stopped 14 ps short on the root-count paths of the second routed
+# block with most of their cells still RVT. A swap keeps the footprint, so no
+# cell moves. Paths within 10 ps of failing are swapped too, since the new
+# route changes their wires.
+proc rtm_swap_failing {} {
+  set db [ord::get_db]
+  set swapped 0
+  foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max 10] {
+    foreach point [get_property $path points] {
+      set iterm [sta::sta_to_db_pin [get_property $point pin]]
+      if {$iterm eq "NULL"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isSequential] || [$inst isDoNotTouch]} {
+        continue
+      }
+      set name [$master getName]
+      if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $name -> stem]} {
+        continue
+      }
+      set faster [$db findMaster ${stem}SL]
+      if {$faster eq "NULL"} {
+        continue
+      }
+      $inst swapMaster $faster
+      incr swapped
+    }
+  }
+  return $swapped
+}
+for {set round 1} {$round <= 8} {incr round} {
+  set swapped [rtm_swap_failing]
+  puts [format "eco: SLVT round %d, %d cells swapped, setup WNS %.1f ps" $round $swapped \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+  if {$swapped == 0} {
+    break
+  }
+}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 # Find the new and resized cells
@@ -150,12 +193,16 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-# Report on fresh parasitics
-rtm_annotate eco_after
-rtm_report after
-
-# Hand the block to the final report as a filled database
+# Hand the block to the final report as a filled database, written before
+# extraction rewrites its wires
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 # The variant has no routed stage of its own to copy the final constraints from
 orfs_write_sdc $::env(RESULTS_DIR)/6_final.sdc
+
+# Report on fresh parasitics; the database is not written again
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/eco_after.spef
+rtm_read_spef [dict create slow $::env(RESULTS_DIR)/eco_after.spef fast $::env(RESULTS_DIR)/eco_after.spef]
+rtm_report after
