@@ -37,8 +37,8 @@ repeatable at eight threads, and gave the same slack)::
 Figure (ECO block, second pass)     Before fix     After fix
 ==================================  =============  =============
 Router violations                   0              0
-Routing rule breaks (sign-off)      30,232         0
-DRC markers judged                  25,705         0
+Routing rule breaks (sign-off)      31,282         0
+DRC markers judged                  25,702         0
 Database wires missing from GDS     8              0
 ==================================  =============  =============
 
