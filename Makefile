@@ -84,7 +84,7 @@ route: cts
 
 # The routed block, then the scripted timing and slew ECO on it
 final: route
-	$(FLOW) finish eco
+	$(FLOW) finish eco swap
 
 early: global-place
 	signoff run $(CONFIG) --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/early

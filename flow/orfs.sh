@@ -18,7 +18,7 @@ dont_use_layout="*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*"
 
 usage() {
   echo "usage: flow/orfs.sh STAGE..." >&2
-  echo "stages: synth floorplan global_place place cts grt route finish eco" >&2
+  echo "stages: synth floorplan global_place place cts grt route finish eco swap" >&2
   exit 2
 }
 
@@ -122,6 +122,17 @@ for stage in "$@"; do
         "FLOW_VARIANT=eco RTM_ECO_SOURCE_DIR=$base RTM_ECO_SOURCE=$eco_source \
          run RUN_SCRIPT=$flow_dir/eco.tcl RUN_LOG_NAME_STEM=6_0_eco do-6_report do-gds" \
         "$base/$eco_source.odb" "$base/$eco_source.sdc" "$base/$eco_source.spef" "$flow_dir/config.mk" "$flow_dir/eco.tcl"
+      results=$base
+      ;;
+    swap)
+      # Swap the drivers of slew misses on the ECO block to SLVT, then report and stream it
+      base=$results
+      eco=$work/results/asap7/oshogbo_rtm/eco
+      results=$work/results/asap7/oshogbo_rtm/swap
+      run_stage swap "$dont_use_layout" 6_final.odb \
+        "FLOW_VARIANT=swap RTM_SWAP_SOURCE_DIR=$eco \
+         run RUN_SCRIPT=$flow_dir/swap.tcl RUN_LOG_NAME_STEM=6_0_swap do-6_report do-gds" \
+        "$eco/6_final.odb" "$eco/6_final.sdc" "$eco/6_final.spef" "$flow_dir/config.mk" "$flow_dir/swap.tcl"
       results=$base
       ;;
     *)

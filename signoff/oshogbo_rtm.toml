@@ -1,10 +1,11 @@
 include = "signoff/oshogbo_rtm.limits.toml"
 design = "design.json"
 
-# The final block comes from the flow's routed ECO stage (variant eco);
-# -D results=FOLDER judges a saved copy of a run
+# The final block comes from the flow's last stage, the threshold-voltage
+# swap on the routed ECO block (variant swap); -D results=FOLDER judges a
+# saved copy of a run
 [vars]
-results = "build/flow/results/asap7/oshogbo_rtm/eco"
+results = "build/flow/results/asap7/oshogbo_rtm/swap"
 
 [files]
 synth = "build/flow/results/asap7/oshogbo_rtm/base/1_2_yosys.v"
@@ -72,6 +73,11 @@ load_ff = 4
 scheme = "synchroniser"
 from = ["u_rx_fifo.read_gray", "u_rx_fifo.write_gray", "u_tx_fifo.read_gray", "u_tx_fifo.write_gray"]
 reason = "FIFO pointers cross in Gray code, one bit changing a step, through two-flop synchronizers (rtm_sync)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_fifo.write_pointer[6]", "u_tx_fifo.write_pointer[6]"]
+reason = "the top bit of a Gray pointer equals the binary pointer's top bit, so synthesis keeps one flop for both and bit 6 of the Gray write pointer leaves from write_pointer[6] into the same two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
