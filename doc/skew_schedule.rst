@@ -40,18 +40,21 @@ Schedule
 --------
 
 Routed offsets are the project's clock report on the final block of the
-second routed pass (*Oshogbo-RTM runs*, second routed pass). The elastic
-buffer lands 37.8 ps from its plan and the FIFO pins 38.8 ps, both within
-the 40 ps that the specification allows.
+third routed pass (*Oshogbo-RTM runs*, third routed pass). The codeword
+buffer lands 4.8 ps from its plan. The elastic buffer lands 46.2 ps from its
+plan and the FIFO pins 46.7 ps, both beyond the 40 ps that the specification
+allows. All three groups sit 8 to 13 ps earlier against the mean than in
+the second pass, which points to a later mean arrival of the flops, whose
+latest sink rose from 313.5 to 370.4 ps. These two groups are open.
 
 =================  =============================================  =======  ==========================================  ============
 Group              Sinks                                          Planned  Reason                                      Routed
 =================  =============================================  =======  ==========================================  ============
-codeword_buffer    ``wclk`` and ``rclk`` of the four 128x64        -50 ps  write-pin hold, reads and writes have        -41.9 ps
+codeword_buffer    ``wclk`` and ``rclk`` of the four 128x64        -50 ps  write-pin hold, reads and writes have        -54.8 ps
                    macros of the codeword buffer                           over 400 ps of setup slack
-elastic_buffer     ``wclk`` and ``rclk`` of the four 32x46         -50 ps  write-pin hold, as above                    -87.8 ps
+elastic_buffer     ``wclk`` and ``rclk`` of the four 32x46         -50 ps  write-pin hold, as above                    -96.2 ps
                    macros of the elastic buffer
-fifo_core_side     ``rclk`` of the RX FIFO and ``wclk`` of the       0 ps  no earlier tap at the north corners         -38.8 ps
+fifo_core_side     ``rclk`` of the RX FIFO and ``wclk`` of the       0 ps  no earlier tap at the north corners         -46.7 ps
                    TX FIFO
 =================  =============================================  =======  ==========================================  ============
 

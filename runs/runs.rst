@@ -25,9 +25,10 @@ first_detailed_route        6        route, stopped   -         -           -   
 first_routed_pass           6        GDS, sign-off    -37.5     -414.6      +0.3    0         0      11,538 um2
 second_routed_pass          6        route, sign-off  -41.7     -514.8      -0.8    0         0      11,538 um2
 second_pass_eco             6        ECO, sign-off    -14.4     -45.1       +5.6    0         24372  11,538 um2
-register_names              6        synthesis        -         -           -       -         -      13,445 um2
+register_names              6        synthesis        -         -           -       -         -      11,556 um2
 macro_straps                6        IR trial         -         -           -       -         -      -
 eco_route_patches           6        ECO, sign-off    -14.4     -45.1       +5.6    0         0      11,538 um2
+third_routed_pass           6        swap, sign-off   +8.3      0           +9.1    0         0      11,556 um2
 ==========================  =======  ===============  ========  ==========  ======  ========  =====  ============
 
 Hold is the worst hold slack over both corners (the fast corner binds).

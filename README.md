@@ -9,7 +9,7 @@ built in ASAP7 as one flat level, `oshogbo_rtm`, at a 1.0625 GHz core clock
 with ten register-file macros, in OpenROAD-flow-scripts with the project's
 own floorplan, power grid, scan and clock hooks.
 
-![Routed layout](runs/second_routed_pass.png)
+![Routed layout](runs/third_routed_pass.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), the
 port and register rules in [doc/interface.rst](doc/interface.rst), the
@@ -19,15 +19,21 @@ are in [runs/](runs/runs.rst).
 
 ## Status
 
-The design is not signed off. The RTL is complete at six symbols a cycle
-and passes the top-level testbench, its coverage and mutant checks, every
-unit bench and gate-level simulation of the final netlist. The flow takes it
-to GDS with no router or DRC violation, and a routed ECO stage repairs the
-final block. The whole sign-off run on that block still fails setup at SS
-(-14.4 ps), static IR drop at the register files and part of the RTL match
-proof, and the ECO's own reroute broke routing rules (routing, drc and lvs
-fail on the ECO block, where the flow's route before it had none); `signoff/pending` lists each open check with its figure, and
-`runs/second_routed_pass.rst` gives the diagnosis.
+The final block of the third pass is signed off by the sign-off command
+(`SIGNOFF PASS`, 29 checks, `runs/third_routed_pass.rst`). The RTL is
+complete at six symbols a cycle and passes the top-level testbench, its
+coverage and mutant checks, every unit bench and gate-level simulation of the
+final netlist. The flow takes it from synthesis to GDS, repairs the routed
+block in an ECO stage and swaps the last slew misses to SLVT on the routed
+block. Slack, power and IR drop rest on the typical-only register file views
+and are estimates.
+
+The project's own clock report still fails four targets, which stand in
+`signoff/pending` with their figures: core_clk insertion delay at SS (370.4
+ps against 350), skew among unscheduled core_clk flops (98.5 ps against 80),
+and the offsets of two schedule groups (46.2 and 46.7 ps from plan against
+40). The run record gives the figures and the leading suspect, clock wires
+that detour round the denser register file straps, which is not yet shown.
 
 RTL freeze is declared: the RTL in `rtl/` is frozen at six symbols a cycle,
 and the outline is fixed from its scan netlist at 244.08 x 122.04 um
@@ -37,11 +43,11 @@ in its commit message.
 
 ## Targets and results
 
-Source figures come from the whole sign-off run on the final block (ECO
-variant) of the second routed pass, `runs/second_routed_pass.rst`, on the
+Source figures come from the whole sign-off run on the final block (swap
+variant) of the third routed pass, `runs/third_routed_pass.rst`, on the
 frozen RTL; layout and clock figures come from the same block through
-`scripts/check_targets`. Slack and power rest on the typical-only register
-file views, so they are estimates.
+`scripts/check_targets`. Slack, power and IR drop rest on the typical-only
+register file views, so they are estimates.
 
 | Target | Requirement | Result | Run |
 | --- | --- | --- | --- |
@@ -52,20 +58,21 @@ file views, so they are estimates.
 | Coverage | 90% of lines and branches | 99.5% lines, 98.6% branches | signoff coverage |
 | Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | signoff mutants |
 | Gate-level simulation | every run, random and all-ones starts | 7 of 7 runs, synthesized and final netlists | signoff gatesim |
-| Cells | about 50,000, ceiling 100,000 | 79,736 after synthesis, 73,713 logic cells | signoff size |
-| Utilization at the floorplan | 48% | 47.7% (49.4% final) | scripts/check_floorplan |
+| Final netlist matches the RTL | by proof, random cycles where the proof is incomplete | all items pass, 240 of 25,947 points on 20,000 random cycles | signoff rtl |
+| Cells | about 50,000, ceiling 100,000 | 80,145 after synthesis, 73,805 logic cells | signoff size |
+| Utilization at the floorplan | 48% | 47% (49.4% final) | flow floorplan, scripts/check_floorplan |
 | Die | 2:1 from 48% | 244.08 x 122.04 um, 29,787.5 um2 | flow floorplan |
-| Setup at SS | no negative slack | -14.4 ps, 9 endpoints (-41.7 ps before the ECO) | signoff slack |
-| Hold at FF | no negative slack | +5.6 ps | signoff slack |
+| Setup at SS | no negative slack | +8.3 ps (+1.5 ps before the ECO) | signoff slack |
+| Hold at FF | no negative slack | +9.1 ps | signoff slack |
 | Loops of the timing plan | one cycle each | 93.8 ps or more to spare (placement) | scripts/loop_report.tcl |
-| Insertion delay at SS | at most 350 ps | core 313.5, rx 94.9, tx 98.6 ps | scripts/clock_report |
-| Skew among unscheduled flops | at most 80 ps | core 62.4, rx 13.2, tx 13.0, ring 6.7 ps | scripts/clock_report |
-| Scheduled offsets | within 150 ps, 40 ps of plan | -41.9, -87.8, -38.8 ps against -50, -50, 0 | doc/skew_schedule.rst |
-| Hold buffers | under 8% of cell area | 1.87% | scripts/clock_report |
-| SLVT share | at most 25% of cells | 0.33% | scripts/clock_report |
-| Routing | no violation | flow route: 0 router violations, 0 DRC markers, LVS clean; ECO block: 22,091 M2 min-area breaks, 24,372 V1.M2.EN.2 markers, 8 wires missing from the GDS | signoff routing, drc, lvs |
-| Scan chains | one clock each, at most 1,000 flops | 16 chains, longest 589 | scripts/check_floorplan |
-| Static IR drop | 2% per rail | 4.26% at the register files (estimate), 1.07% at cells | signoff ir |
+| Insertion delay at SS | at most 350 ps | core 370.4 (open), rx 93.7, tx 95.9 ps | scripts/clock_report |
+| Skew among unscheduled flops | at most 80 ps | core 98.5 (open), rx 11.8, tx 14.1, ring 9.3 ps | scripts/clock_report |
+| Scheduled offsets | within 150 ps, 40 ps of plan | -54.8, -96.2 (open), -46.7 (open) ps against -50, -50, 0 | doc/skew_schedule.rst |
+| Hold buffers | under 8% of cell area | 2.25% | scripts/clock_report |
+| SLVT share | at most 25% of cells | 0.82% | scripts/clock_report |
+| Routing | no violation | 0 router violations, 0 rule breaks, 0 DRC markers judged, LVS clean | signoff routing, drc, lvs |
+| Scan chains | one clock each, at most 1,000 flops | 16 chains, longest 588 | scripts/scan_shift |
+| Static IR drop | 2% per rail | 1.08% VSS, 1.03% VDD (estimate) | signoff ir |
 | Control outputs known after reset | no unknown | all known on the final netlist | scripts/reset_xcheck |
 
 ## Tools
@@ -88,7 +95,7 @@ Icarus Verilog, KLayout and Python 3.
 | `make model` | the reference model's tests |
 | `make synth`, `make place` | the flow through synthesis, or through detailed placement |
 | `make early`, `make check-floorplan` | `signoff run --early` and the floorplan and scan check on the placed database |
-| `make signoff` | the whole flow to GDS with the routed ECO, the whole sign-off run and the project's own scripts |
+| `make signoff` | the whole flow to GDS with the routed ECO and the slew swap, the whole sign-off run and the project's own scripts |
 | `scripts/check_targets` | floorplan and scan check, scan shift, four-state reset and clock report on the final database |
 | `scripts/layout_picture DB PNG` | the layout picture of a database |
 
