@@ -98,7 +98,7 @@ for stage in "$@"; do
     cts)
       run_stage cts "$dont_use_layout" 4_cts.odb "do-cts" \
         "$results/3_place.odb" "$results/3_place.sdc" "$flow_dir/config.mk" \
-        "$root"/constraints/*.sdc "$flow_dir/oshogbo_rtm.sdc" "$flow_dir"/{cts,post_cts,skew_schedule}.tcl
+        "$root"/constraints/*.sdc "$flow_dir/oshogbo_rtm.sdc" "$flow_dir"/{cts,post_cts,skew_schedule,skew_correct,route}.tcl
       ;;
     grt)
       run_stage grt "$dont_use_layout" 5_1_grt.odb "do-5_1_grt" \

@@ -75,9 +75,27 @@ puts [format "cts: %d register file clock pins hung on register leaves, the fart
   [llength $::rtm_macro_clock_pins] $farthest]
 estimate_parasitics -placement
 
-# Apply the skew schedule
+# Buffer core_clk at its pin
+# The inputs' assumed driver (BUFx4) charged the 90 um wire from the pin to
+# the tree's root by itself, 33 to 39 ps with a 90 ps slew at global route,
+# and that stage lies on every core_clk path. A BUFx24 at the pin drives the
+# wire instead.
+set clock_port [$block findBTerm core_clk]
+lassign [$clock_port getFirstPinLocation] found pin_x pin_y
+if {!$found} {
+  utl::error FLW 743 "cts: core_clk has no placed pin"
+}
+insert_buffer -net [[$clock_port getNet] getName] -buffer_cell BUFx24_ASAP7_75t_L \
+  -buffer_name core_clk_input -net_name core_clk_input_net \
+  -location [list [expr {double($pin_x) / $units}] [expr {double($pin_y) / $units + 1.0}]]
+set input_buffer [[lindex [[$clock_port getNet] getITerms] 0] getInst]
+puts "cts: core_clk buffered at its pin by [$input_buffer getName]"
+
+# Apply the skew schedule, then correct it at global route
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 source $::env(FLOW_DIR)/skew_schedule.tcl
+source $::env(FLOW_DIR)/skew_correct.tcl
 
 # Read the constraints again with the tree built
 # Port delays then count from the mean arrival at the port registers.

@@ -1,7 +1,9 @@
 # Global routing layers
 
-# Route signals on M2 to M7 and the clock trees on M5 to M7
-set_routing_layers -signal M2-M7 -clock M5-M7
+# Route signals on M2 to M7 and the clock trees on M4 to M7
+# M4 gives clock nets a second horizontal layer beside M6, which is crowded
+# where signals cross the register file columns.
+set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Reserve routing capacity by layer
 set_global_routing_layer_adjustment M2 0.5

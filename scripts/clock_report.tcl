@@ -94,6 +94,9 @@ if {$routed} {
   write_spef $::env(RTM_CLOCK_SPEF)
   read_spef $::env(RTM_CLOCK_SPEF)
   puts "clock_report: parasitics extracted from the routing"
+} elseif {[grt::have_routes]} {
+  estimate_parasitics -global_routing
+  puts "clock_report: parasitics estimated from the global routes"
 } else {
   estimate_parasitics -placement
   puts "clock_report: parasitics estimated from the placement"
