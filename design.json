@@ -93,7 +93,10 @@
       "+test=lock",
       "+test=config",
       "+test=resets",
-      "+test=review"
+      "+test=review",
+      "+test=rx_sweep",
+      "+test=tx_sweep",
+      "+test=snapshot_sweep"
     ]
   },
   "spec": "doc/specification.rst",

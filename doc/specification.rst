@@ -969,6 +969,33 @@ error blocks. Its runs are these.
      - a lost EOF followed by a long idle stretch, once with the fill below
        ``eb_low`` (an insertion must follow) and once above ``eb_high`` (a
        deletion must follow), then an all-zero line, which must never lock.
+   * - ``test=rx_sweep``
+     - an RX reset, a core reset and all four resets at 50 ns, each in core
+       cycles 0 to 6 after an rx_clk edge, which covers the crossing of the
+       word that the edge writes. Each step starts at a random point in the
+       traffic, after three codewords with random errors. The stream must come
+       back with no good block from a codeword that the reset cut or flushed.
+       An RX reset must keep the counters, apart from one more uncorrectable
+       codeword for the cut one, and a core reset must clear them. The status
+       and, after a ring reset, the configuration must read back.
+   * - ``test=tx_sweep``
+     - a TX reset, a core reset and all four resets at 50 ns, each in tx_clk
+       cycles 0 to 6 after a tx_clk edge, which covers the words in flight
+       from the core's write to ``tx_data``. ``tx_data`` must be zero from the
+       fourth tx_clk edge of a TX reset, or the tenth of a core reset, until
+       the release. The first codeword after the reset must be valid, and
+       forwarding after a TX reset must resume at a gap. Counters and status
+       are checked as in ``test=rx_sweep``.
+   * - ``test=snapshot_sweep``
+     - a ring reset in ring cycles 0 to 2 after a ring_clk edge, and a core
+       reset and all four resets 0 to 3 core cycles into each of those ring
+       cycles. A snapshot crosses every three ring cycles, so this meets every
+       cycle of its handshake. The counters are read in turn for 1 us after
+       the release. Each read must give the value from before the reset or the
+       value due after it (the core's counts after a ring reset, zero after a
+       core reset), and from 1 us on only the value due. After a ring reset or
+       a core reset alone, the old value must not come back once the new one
+       has been read.
 
 No top-level run has back-to-back maximum frames at +200 ppm for longer than 40
 us. The workload run comes nearest, and it shows deletions and every block
@@ -980,21 +1007,30 @@ deletions and a fill held at 32 or less.
 
 Every top-level run passed in the sign-off bench check at P = 6.
 
-=================  ======  ===========================================================
-Run                Result  Figures
-=================  ======  ===========================================================
-``test=workload``  pass    ``FIGURE latency_cycles 193``, 10 idle blocks deleted,
-                           39,030 blocks matched
-``test=capacity``  pass    ``FIGURE codeword_cycles 91``, 212 codewords end to end
-``test=errors``    pass    mean latency 192.4, 109 uncorrectable and 321 corrected
-                           codewords, 5 idle blocks inserted
-``test=lock``      pass
-``test=config``    pass
-``test=resets``    pass    28,997 blocks matched across the resets
-``test=review``    pass    lost EOF: 1,162 idle blocks received for 1,146 sent with the
-                           fill low, 1,134 for 1,148 with it high, and no lock on the
-                           all-zero line
-=================  ======  ===========================================================
+=======================  ======  ===========================================================
+Run                      Result  Figures
+=======================  ======  ===========================================================
+``test=workload``        pass    ``FIGURE latency_cycles 193``, 10 idle blocks deleted,
+                                 39,030 blocks matched
+``test=capacity``        pass    ``FIGURE codeword_cycles 91``, 212 codewords end to end
+``test=errors``          pass    mean latency 192.4, 109 uncorrectable and 321 corrected
+                                 codewords, 5 idle blocks inserted
+``test=lock``            pass
+``test=config``          pass
+``test=resets``          pass    28,997 blocks matched across the resets
+``test=review``          pass    lost EOF: 1,162 idle blocks received for 1,146 sent with the
+                                 fill low, 1,134 for 1,148 with it high, and no lock on the
+                                 all-zero line
+``test=rx_sweep``        pass    21 steps, 30,781 blocks matched
+``test=tx_sweep``        pass    21 steps, 32,415 blocks matched
+``test=snapshot_sweep``  pass    27 steps, 61,588 blocks matched
+=======================  ======  ===========================================================
+
+The admission check after a TX restart, the zero output during a reset and
+the ring checks in the first cycles after a reset were each seen to fail once
+with the bench option ``+fault=NAME`` (``admission``, ``tx_zero``,
+``ring_first`` and ``ring_reset``), which changes what the check sees. No run
+in the bench sets it.
 
 The benches have known gaps, which you should keep in mind when you read a
 pass:
@@ -1003,19 +1039,29 @@ pass:
   latency and never observes it directly.
 * The inserted and deleted block counters get lower bounds only, and no run
   saturates a counter.
-* Resets during an RX or TX FIFO transfer and during a counter snapshot fall
-  at random phases, not in each cycle. Only the configuration transfer is
-  swept cycle by cycle.
-* The bench assumes that framing starts at bit 0 of a word after an RX or
-  core reset, and its lock-time check allows one codeword more than the rule.
+* The sweeps step each reset by whole cycles, always a third of a period after
+  the edge, so the phase between the asynchronous clocks inside a cycle is not
+  swept. A FIFO moves a word every cycle, so a FIFO step is counted from an
+  edge that writes a word rather than from a chosen word.
+* The configuration transfer is swept with a ring reset and with a core reset,
+  each alone, but not with all four resets together.
+* After a ring reset the snapshot sweep reads the counters only once the
+  first-cycle access has been answered, a few ring cycles after the release.
+  A snapshot has landed by then, so no read sees the ring side's reset value.
+* After an RX reset the bench names the cut codeword from the fourth word
+  after the reset is asserted. A codeword that ends within those words may be
+  cut as well, and its blocks are compared leniently.
+* Every bench run starts from the bench's own initial values. Starts from
+  random and all-ones values were run in RTL only by hand, and the gate-level
+  check repeats them on the netlists.
+* The bench assumes that framing starts at bit 0 of a word after an RX or core
+  reset, and its lock-time check allows one codeword more than the rule.
 * Idle blocks inside an uncorrectable codeword cannot be told apart from
   insertions at the ports.
-* The first 257b block after a start or a TX or core restart is not
-  compared while the receiver's descrambler settles.
+* The first 257b block after a start or a TX or core restart is not compared
+  while the receiver's descrambler settles.
 * The bench sends only valid block types, so the TX transcoder's handling of
   an unknown type is tested only in its unit bench.
-* The admission-at-a-gap check after a TX restart, the zero output during a
-  TX reset and the first-cycle ring checks have only been seen to pass.
 * RTL simulation cannot show a FIFO flush whose two synchronizers resolve a
   cycle apart.
 

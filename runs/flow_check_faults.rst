@@ -23,8 +23,10 @@ placement of ``gearbox_timing.rst``::
    check_setup: clean
    [ERROR FLW-0733] macros: u_decoder.u_codeword_buffer.g_bank\[0\].u_high.u_macro is in R180, not R0 or MY
 
-The overlap, outside-the-core and keep-out cases of the macro check
-(``FLW-0732``, ``0734`` to ``0736``) were not tried on a bad input.
+The unfixed, outside-the-core, keep-out and overlap cases of the macro check
+(``FLW-0732``, ``0734`` to ``0736``) were later seen to fail on
+``tests/cases/macro_placement_fault.tcl``, with the failure lines in the run
+record Reset sweeps and checks on bad inputs.
 ``scripts/check_floorplan`` was seen to fail on a register file moved into
 the keep-out and a TX pin moved to the north edge, and on a scan chain that
 ended on a synchronizer's first stage (``first_full_placement.rst``).

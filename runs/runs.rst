@@ -29,6 +29,7 @@ register_names              6        synthesis        -         -           -   
 macro_straps                6        IR trial         -         -           -       -         -      -
 eco_route_patches           6        ECO, sign-off    -14.4     -45.1       +5.6    0         0      11,538 um2
 third_routed_pass           6        swap, sign-off   +8.3      0           +9.1    0         0      11,556 um2
+reset_sweeps                6        RTL bench        -         -           -       -         -      -
 ==========================  =======  ===============  ========  ==========  ======  ========  =====  ============
 
 Hold is the worst hold slack over both corners (the fast corner binds).
