@@ -3,8 +3,9 @@ Oshogbo-RTM skew schedule
 
 Each of the four clocks (core_clk, rx_clk, tx_clk and ring_clk) has its own
 tree, built from LVT buffers with a BUFx24 at each root and BUFx12 or BUFx16f
-below it. The builder estimates clock wires with the resistance of M5, and
-global routing keeps clock nets on M5 to M7. The clock pins of the ten
+below it. core_clk enters through a BUFx24 at its pin. The builder estimates
+clock wires with the resistance of M5, and global routing keeps clock nets
+on M4 to M7. The clock pins of the ten
 register files are taken off their nets before the tree is built and hung on
 the register tree afterwards, because the builder would otherwise balance
 them on a tree of their own, well ahead of the flops. Every flop that is not
@@ -67,10 +68,18 @@ How the schedule is applied
 The builder ignores ``set_clock_latency`` on pins, so the post-tree hook moves
 each group itself, ahead of timing repair. While a group is later than its
 plan by more than 10 ps, its pins are moved one level up the tree, onto a
-BUFx6f of their own that stands at the driver of the higher net (so the trunk
-sees only one input pin). While a group is earlier than its plan by more than
-10 ps, a BUFx4 is put in front of it. The flow prints each group's placed
-offset after the tree is built.
+BUFx16f of their own that stands at the driver of the higher net (so the
+trunk sees only one input pin). While a group is earlier than its plan by
+more than 10 ps, a BUFx4 is put in front of it.
+
+The placement estimate takes every clock wire as M5. A raised group's tap
+drives its register files over 90 to 140 um of M6 and M7, and the flops' leaf
+nets route partly on M2 to M4, so at global route the third pass's groups
+read 5 to 70 ps earlier against the flop mean than the hook had set them.
+The hook therefore routes the block globally once the groups are placed,
+reads each group again with global-route parasitics, and moves it by the same
+steps until it is within 10 ps of its plan. The flow prints each group's
+offset before and after that correction.
 
 To change the schedule, edit the table at the top of the skew schedule script
 (``flow/skew_schedule.tcl``) and run the flow again from the clock tree stage.

@@ -52,6 +52,19 @@ def def_lengths(path):
                 last = None
                 index += 2
                 continue
+            via = re.fullmatch(r"VIA(\d)(\d)", token)
+            if via and layer is not None:
+                # A via moves the path to its other layer
+                bottom, top = f"M{via.group(1)}", f"M{via.group(2)}"
+                layer = top if layer == bottom else bottom
+                index += 1
+                continue
+            if token == "RECT":
+                index += 7
+                continue
+            if token == "(" and layer is None:
+                index += 1
+                continue
             if token == "(":
                 x, y = tokens[index + 1], tokens[index + 2]
                 point = (
