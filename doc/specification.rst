@@ -833,11 +833,15 @@ soft guides where the placer must be led.
 
 Signals route on M1 to M7. The block's grid uses M1 and M2 rails, M5 and M6
 straps, and M7 straps that are the block's supply pins. M8 and M9 belong to
-the chip. Each net has an M5 strap every 5.4 um, an M6 strap every 2.7 um and
+the chip. Each net has an M5 strap every 5.4 um, an M6 strap every 5.4 um and
 an M7 strap every 10.8 um. The register files' supply pins are M4 bars that
 run east to west, which the core's M5 pitch crosses only once or twice for
 each net, so each register file gets its own M5 straps of 0.216 um every
-1.08 um.
+1.08 um. Over a register file M6 is the only horizontal layer that a clock
+net can take, so the M6 straps are not doubled there or elsewhere. The third
+pass had them every 2.7 um and dropped 1.08%, and the grid trials put the
+5.4 um pitch at about 1.6% (estimates on the typical-only register file
+views).
 
 RTL freeze
 ----------
@@ -897,7 +901,9 @@ Power
 For IR analysis each 128x64 macro is taken at 2.0 mW, each 64x64 at 1.2 mW and
 each 32x46 at 0.8 mW, 13.6 mW in all. These are the specification's figures
 and not the Liberty's. The cells' power comes from the workload run's activity
-on the final netlist, which has not been run yet. The static drop must stay
+on the final netlist. The third pass's final block drew 105.2 mW at the
+typical corner, an estimate because the register files' typical-only Liberty
+gives most of it. The static drop must stay
 within 2% on each rail, counted from the block's M7 pins, which is 14 mV at
 the typical corner's 0.7 V. The chip's own drop down to those pins comes on
 top and is the chip's to budget.
@@ -1071,8 +1077,13 @@ chain, a four-state reset simulation in Icarus, utilization, keep-out, pin
 sides, macro orientation and routing layers, insertion delay and skew, the skew
 schedule, the SLVT share and the hold-buffer share.
 
-The layout has been run through the clock trees and global routing, so every
-timing and power figure for the layout in this document is still planned or
-estimated. The
-figures that rest on the macros' typical-only models (macro timing and the
-slack of the paths through macros) remain estimates after the layout runs.
+The block has been laid out to GDS in three passes. The third pass's final
+block, built by the flow at commit cd55c5e, passed the whole sign-off run
+with setup +8.3 ps at SS, hold +9.1 ps at FF and a static drop of 1.08%, and
+failed four items of the project's clock report (run record Third routed
+pass). The flow has since changed its M6 straps, clock layers, core_clk
+input and skew schedule to close those items (run records Clock tree detours
+at the register file columns and the clock attempts that follow it). No block
+of the changed flow has been routed yet, so its figures stop at global
+route. Slack through the register files, their power and the IR drop rest on
+the typical-only register file views and remain estimates after every run.
