@@ -142,15 +142,19 @@ the chip's M8 straps run east to west across the block. Connect each M8 strap
 to every M7 strap of the same net that it crosses. Plan at least one VDD and
 one VSS strap of M8 every 10 um over the block's height, so that no point of
 an M7 strap lies more than 5 um from a feed, because the block's IR figure
-treats every M7 pin shape as fed. The strap pitch is planned and will be
-confirmed by the IR run on the routed block.
+treats every M7 pin shape as fed. Fed that way, the third pass's routed
+block dropped 1.08% on VSS and 1.03% on VDD (run record Third routed pass)
+with M6 straps every 2.7 um. The flow now places them every 5.4 um, which
+the grid trials put at about 1.6%. Both figures rest on the typical-only
+register file views and are estimates.
 
 The static drop inside the block is held to 2% of the supply (14 mV at 0.7 V)
 from the M7 pins down. Your grid's drop down to those pins comes on top of it,
 so budget it in the chip. For the macros, use 2.0 mW for each of the four
 128x64, 1.2 mW for each of the two 64x64 and 0.8 mW for each of the four
-32x46, 13.6 mW in all. The cells' power will come from the workload run on the
-final netlist, which has not been made yet.
+32x46, 13.6 mW in all. With the workload run's activity on its final netlist,
+the third pass's block drew 105.2 mW at the typical corner, an estimate that
+rests on the typical-only register file views.
 
 Keep-out
 --------

@@ -9,7 +9,7 @@ built in ASAP7 as one flat level, `oshogbo_rtm`, at a 1.0625 GHz core clock
 with ten register-file macros, in OpenROAD-flow-scripts with the project's
 own floorplan, power grid, scan and clock hooks.
 
-![Routed layout](runs/third_routed_pass.png)
+![Third pass, routed: cells shaded by unit, register files, keep-out and pin edges](runs/third_pass_units.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), the
 port and register rules in [doc/interface.rst](doc/interface.rst), the
@@ -19,21 +19,30 @@ are in [runs/](runs/runs.rst).
 
 ## Status
 
-The final block of the third pass is signed off by the sign-off command
-(`SIGNOFF PASS`, 29 checks, `runs/third_routed_pass.rst`). The RTL is
-complete at six symbols a cycle and passes the top-level testbench, its
-coverage and mutant checks, every unit bench and gate-level simulation of the
-final netlist. The flow takes it from synthesis to GDS, repairs the routed
-block in an ECO stage and swaps the last slew misses to SLVT on the routed
-block. Slack, power and IR drop rest on the typical-only register file views
-and are estimates.
+The last block signed off is the final block of the third routed pass,
+built by the flow at commit cd55c5e: the sign-off command gives `SIGNOFF
+PASS` on it (29 checks, run record Third routed pass). The RTL is complete
+at six symbols a cycle and passes the top-level testbench, its coverage and
+mutant checks, every unit bench and gate-level simulation of the final
+netlist. The flow takes it from synthesis to GDS, repairs the routed block
+in an ECO stage and swaps the last slew misses to SLVT on the routed block.
+Slack, power and IR drop rest on the typical-only register file views and
+are estimates.
 
-The project's own clock report still fails four targets, which stand in
-`signoff/pending` with their figures: core_clk insertion delay at SS (370.4
-ps against 350), skew among unscheduled core_clk flops (98.5 ps against 80),
-and the offsets of two schedule groups (46.2 and 46.7 ps from plan against
-40). The run record gives the figures and the leading suspect, clock wires
-that detour round the denser register file straps, which is not yet shown.
+The project's own clock report fails four targets on that block, which stand
+in `signoff/pending` with their figures: core_clk insertion delay at SS
+(370.4 ps against 350), skew among unscheduled core_clk flops (98.5 ps
+against 80), and the offsets of two schedule groups (46.2 and 46.7 ps from
+plan against 40). The cause is shown in the run record Clock tree detours at
+the register file columns: clock nets ran round the ends of the codeword
+buffer columns, where M6 was the only horizontal layer left to them. The
+flow on main carries the fixes that the record justifies (M6 straps every
+5.4 um, clock nets on M4 to M7, a buffer at the core_clk pin, and the skew
+schedule corrected at global route). Their first run, a release candidate
+from a clean clone, brought every group within 28 ps of plan at global
+route but still read 375.3 ps and 88.5 ps there, so it was stopped before
+detailed routing (run record Clock attempt 1). No block of the current flow
+has been routed or signed off yet.
 
 RTL freeze is declared: the RTL in `rtl/` is frozen at six symbols a cycle,
 and the outline is fixed from its scan netlist at 244.08 x 122.04 um
@@ -43,11 +52,14 @@ in its commit message.
 
 ## Targets and results
 
-Source figures come from the whole sign-off run on the final block (swap
-variant) of the third routed pass, `runs/third_routed_pass.rst`, on the
-frozen RTL; layout and clock figures come from the same block through
-`scripts/check_targets`. Slack, power and IR drop rest on the typical-only
-register file views, so they are estimates.
+Every figure below comes from the third routed pass, whose final block
+(swap variant) was built by the flow at commit cd55c5e on the frozen RTL
+(run record Third routed pass). Source figures come from the whole sign-off
+run on that block, and layout and clock figures from the same block through
+`scripts/check_targets`. The bench rows predate the three sweep runs, which
+pass in RTL (run record Reset sweeps and checks on bad inputs). Slack, power
+and IR drop rest on the typical-only register file views, so they are
+estimates.
 
 | Target | Requirement | Result | Run |
 | --- | --- | --- | --- |
@@ -97,7 +109,9 @@ Icarus Verilog, KLayout and Python 3.
 | `make early`, `make check-floorplan` | `signoff run --early` and the floorplan and scan check on the placed database |
 | `make signoff` | the whole flow to GDS with the routed ECO and the slew swap, the whole sign-off run and the project's own scripts |
 | `scripts/check_targets` | floorplan and scan check, scan shift, four-state reset and clock report on the final database |
-| `scripts/layout_picture DB PNG` | the layout picture of a database |
+| `scripts/layout_picture DB PNG` | the layout picture of a database, cells shaded by unit |
+| `scripts/clock_path DB SDC PIN...` | each clock stage from the port to the named sinks, with wire by layer |
+| `scripts/clock_picture DB PNG PIN` | the core_clk tree's wires over the straps and register files, one branch marked |
 
 `build/` holds every generated file and is not committed. Each flow stage
 keeps its database while the content of its inputs is unchanged.
