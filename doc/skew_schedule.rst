@@ -77,9 +77,11 @@ drives its register files over 90 to 140 um of M6 and M7, and the flops' leaf
 nets route partly on M2 to M4, so at global route the third pass's groups
 read 5 to 70 ps earlier against the flop mean than the hook had set them.
 The hook therefore routes the block globally once the groups are placed,
-reads each group again with global-route parasitics, and moves it by the same
-steps until it is within 10 ps of its plan. The flow prints each group's
-offset before and after that correction.
+reads each group again with global-route parasitics, and puts further BUFx4
+stages in front of a group that is still more than 10 ps early. A group that
+reads late there is only reported, because raising it destroys a net that the
+router's parasitics then no longer follow (``EST-0104``). The flow prints
+each group's offset before and after that correction.
 
 To change the schedule, edit the table at the top of the skew schedule script
 (``flow/skew_schedule.tcl``) and run the flow again from the clock tree stage.
