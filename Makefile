@@ -9,7 +9,7 @@ export RTM_SYMBOLS_PER_CYCLE := $(SYMBOLS_PER_CYCLE)
 
 .PHONY: test sources layout lock bench mutants coverage unit sizes model vectors \
         synth floorplan global-place place cts route final early check-floorplan \
-        signoff check-targets clean
+        signoff check-targets handoff handoff-check integration-data clean
 
 # Landing checks: the source checks run while the flow places the design
 test:
@@ -92,14 +92,27 @@ early: global-place
 check-floorplan: global-place
 	scripts/check_floorplan $(RESULTS)/3_3_place_gp.odb
 
-# Whole sign-off from a clean build, then the project's own checks
+# Whole sign-off from a clean build, then the project's own checks and the
+# hand-off views, timed again in plain STA against the sign-off figures
 signoff: final
 	signoff run $(CONFIG) --out build/signoff/oshogbo_rtm; status=$$?; \
 	  scripts/check_targets || status=1; \
+	  scripts/handoff || status=1; \
+	  scripts/handoff_check || status=1; \
 	  exit $$status
 
 check-targets: final
 	scripts/check_targets
 
+# Hand-off views of the final block in build/handoff
+handoff: final
+	scripts/handoff
+
+handoff-check:
+	scripts/handoff_check
+
+integration-data: final
+	scripts/integration_data
+
 clean:
-	rm -rf build/flow build/signoff build/unit build/checks
+	rm -rf build/flow build/signoff build/unit build/checks build/handoff build/integration

@@ -22,7 +22,7 @@ north  near the centre            ``ring_clk``, ``ring_rst_n``, ``ring_in_valid`
                                   ``ring_in_data[43:0]``, ``ring_out_valid``,
                                   ``ring_out_data[43:0]``
 south  centre                     ``core_clk``, ``core_rst_n``
-south  beside the centre          ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+south  east of the keep-out       ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
 =====  =========================  ================================================
 
 Exact pin positions and layers are in the LEF abstract. Signals use M1 to M7,
@@ -117,10 +117,10 @@ a port is weaker or heavier, the block must be timed again with your figures.
 =========================================  ======================  ======
 Ports                                      Driver                  Load
 =========================================  ======================  ======
-every input, the clocks and resets too     ``BUFx4_ASAP7_75t_R``
-``tx_data``                                                        5 fF
-``ring_out_valid``, ``ring_out_data``                              10 fF
-``scan_out``                                                       10 fF
+every input, the clocks and resets too     ``BUFx4_ASAP7_75t_L``
+``tx_data``                                                        4 fF
+``ring_out_valid``, ``ring_out_data``                              8 fF
+``scan_out``                                                       4 fF
 =========================================  ======================  ======
 
 Register ring
@@ -191,21 +191,26 @@ committed.
    * - LEF
      - outline, pins, the M7 supply pins, and obstructions on M1 to M7
    * - Liberty
-     - a timing abstract for each of SS, TT and FF, each written in its own
-       session with one corner loaded and from constraints without a port
-       driver. The tool would otherwise count the clock port's driving cell,
-       about 25 ps in ASAP7, into every arc, so add your own clock driver when
-       you time the chip.
+     - a timing abstract of ``func`` at SS and FF and of ``shift`` at SS, each
+       written in its own session with one corner loaded and from constraints
+       without a port driver. The tool would otherwise count the clock port's
+       driving cell, about 25 ps in ASAP7, into every arc, so add your own
+       clock driver when you time the chip. The routed insertion delay of each
+       clock appears as its clock-tree arcs.
    * - Netlist
      - the scan-inserted Verilog netlist of the final layout
    * - SPEF
      - parasitics extracted from the final layout, from the single RC set of
        ASAP7
    * - SDC
-     - the constraints of the ``func`` and ``shift`` modes
-   * - Skew schedule
-     - each scheduled clock group with its planned offset, its reason and its
-       routed offset
+     - the resolved constraints of the ``func`` and ``shift`` modes, one
+       file each, which load in a plain STA session. The ``shift`` file holds
+       ``scan_en`` at 1 on its flop loads rather than at the port, because
+       OpenSTA passes no clock edge through a clock gate whose test enable is
+       held at 1.
+
+The skew schedule, with each group's planned offset, reason and routed
+offset, is *Oshogbo-RTM skew schedule*.
 
 SRAM models
 -----------
