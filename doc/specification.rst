@@ -860,8 +860,11 @@ Each clock has its own tree. Insertion delay must be at most 350 ps on
 core_clk, rx_clk and tx_clk at SS, and skew among unscheduled flops at most 80
 ps. An RVT tree with ICGx1 gates across a 200 um die comes to about 370 ps at
 SS, and the die at P = 6 is about 244 um wide, so the core_clk tree uses LVT
-buffers, clock wires on M5 and above, the ``core_clk`` pin at the centre of the
-south edge, and clock gates high in the tree. Scheduled offsets, at the SRAM
+buffers, clock wires estimated on M5 and routed on M4 and above, a buffer at
+the ``core_clk`` pin at the centre of the south edge, and clock gates high in
+the tree. Clock nets may take M4 because over and between the register file
+columns M6 was the only horizontal layer left to them, and they ran round the
+columns' ends (run record Clock tree detours at the register file columns). Scheduled offsets, at the SRAM
 clock pins and loop registers, stay within plus or minus 150 ps, and each group
 lands within 40 ps of its plan. A late offset must still keep its sinks under
 350 ps. The skew schedule lists each group with its planned offset, its reason
