@@ -88,12 +88,14 @@ relaxed to close one.
      - A core_clk tree of RVT buffers and ICGx1 gates across about 175 um
        comes to about 370 ps of insertion delay at SS, over the 350 ps limit.
      - medium
-     - LVT flops and clock buffers, clock wires on M4 and above (M5 and above
+     - LVT flops and SLVT clock buffers (LVT until clock attempt 2),
+       clock wires on M4 and above (M5 and above
        until the third pass, whose clock nets then ran round the register
        file columns), the ``core_clk`` pin at the centre of the south edge
        with a buffer at it, and clock gates high in the tree. Late offsets
-       stay inside the limit. Open: the third pass read 370.4 ps routed, and
-       attempt 1 of its fixes 375.3 ps at global route.
+       stay inside the limit. Open until a routed block confirms it: the
+       third pass read 370.4 ps routed, attempt 1 of its fixes 375.3 ps at
+       global route, and attempt 2 (SLVT buffers) 326.8 ps at global route.
      - ``make signoff``, insertion and skew at SS on the clock-tree and routed
        databases
    * - R8

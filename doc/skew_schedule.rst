@@ -2,7 +2,7 @@ Oshogbo-RTM skew schedule
 =========================
 
 Each of the four clocks (core_clk, rx_clk, tx_clk and ring_clk) has its own
-tree, built from LVT buffers with a BUFx24 at each root and BUFx12 or BUFx16f
+tree, built from SLVT buffers with a BUFx24 at each root and BUFx12 or BUFx16f
 below it. core_clk enters through a BUFx24 at its pin. The builder estimates
 clock wires with the resistance of M5, and global routing keeps clock nets
 on M4 to M7. The clock pins of the ten

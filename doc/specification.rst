@@ -859,8 +859,8 @@ Clock trees and scan
 Each clock has its own tree. Insertion delay must be at most 350 ps on
 core_clk, rx_clk and tx_clk at SS, and skew among unscheduled flops at most 80
 ps. An RVT tree with ICGx1 gates across a 200 um die comes to about 370 ps at
-SS, and the die at P = 6 is about 244 um wide, so the core_clk tree uses LVT
-buffers, clock wires estimated on M5 and routed on M4 and above, a buffer at
+SS, and the die at P = 6 is about 244 um wide, so the core_clk tree uses SLVT
+buffers (an LVT tree read 375 ps at global route), clock wires estimated on M5 and routed on M4 and above, a buffer at
 the ``core_clk`` pin at the centre of the south edge, and clock gates high in
 the tree. Clock nets may take M4 because over and between the register file
 columns M6 was the only horizontal layer left to them, and they ran round the

@@ -28,15 +28,17 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $::rtm_macro_clock_pins] register file clock pins held off the tree"
 
-# Build every tree from LVT buffers
+# Build every tree from SLVT buffers
 # BUFx12 leaves keep each leaf net short on M5, and BUFx24 at the roots drives
 # the 200 um trunks across the die. Leaf clusters of up to 24 sinks within
 # 40 um gave leaf stages of 37 to 83 ps and a core_clk spread of 288 to 353 ps
 # (placement, clock wires on M5); clusters of 16 within 30 um gave 280 to
-# 330 ps, for about 300 more hold buffers.
+# 330 ps, for about 300 more hold buffers. An LVT tree of eight to ten stages
+# still reached 375 ps at global route, so the buffers are SLVT, which takes
+# each stage's 25 to 45 ps down by about a seventh.
 set ::env(CTS_ARGS) [list \
-  -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
-  -root_buf BUFx24_ASAP7_75t_L \
+  -buf_list {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
+  -root_buf BUFx24_ASAP7_75t_SL \
   -sink_clustering_enable \
   -sink_clustering_size 16 \
   -sink_clustering_max_diameter 30 \

@@ -85,7 +85,7 @@ lassign [$clock_port getFirstPinLocation] found pin_x pin_y
 if {!$found} {
   utl::error FLW 743 "cts: core_clk has no placed pin"
 }
-insert_buffer -net [[$clock_port getNet] getName] -buffer_cell BUFx24_ASAP7_75t_L \
+insert_buffer -net [[$clock_port getNet] getName] -buffer_cell BUFx24_ASAP7_75t_SL \
   -buffer_name core_clk_input -net_name core_clk_input_net \
   -location [list [expr {double($pin_x) / $units}] [expr {double($pin_y) / $units + 1.0}]]
 set input_buffer [[lindex [[$clock_port getNet] getITerms] 0] getInst]

@@ -60,7 +60,7 @@ proc rtm_raise {group pins step} {
 
     # Drive the group from a new buffer at the higher net's driver
     set name skew_${group}_tap_${step}_$index
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] $name]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] $name]
     # A net never shares its buffer's name: Verilog allows one name for both
     set output [odb::dbNet_create $block ${name}_net]
     $output setSigType CLOCK

@@ -30,6 +30,11 @@ macro_straps                6        IR trial         -         -           -   
 eco_route_patches           6        ECO, sign-off    -14.4     -45.1       +5.6    0         0      11,538 um2
 third_routed_pass           6        swap, sign-off   +8.3      0           +9.1    0         0      11,556 um2
 reset_sweeps                6        RTL bench        -         -           -       -         -      -
+clock_tree_detours          6        route, rebuilt   +1.5      -           -       0         -      11,556 um2
+clock_attempt_walls         6        global route     +40.0     -           +9.1    0         -      11,556 um2
+clock_attempt_slvt          6        clock tree       +40.2     -           +9.5    -         -      11,556 um2
+clock_attempt_distance      6        clock tree       +40.2     -           +9.5    -         -      11,556 um2
+handoff_views               6        views, base      +1.5      -           -26.7   0         0      11,556 um2
 ==========================  =======  ===============  ========  ==========  ======  ========  =====  ============
 
 Hold is the worst hold slack over both corners (the fast corner binds).

@@ -41,8 +41,13 @@ flow on main carries the fixes that the record justifies (M6 straps every
 schedule corrected at global route). Their first run, a release candidate
 from a clean clone, brought every group within 28 ps of plan at global
 route but still read 375.3 ps and 88.5 ps there, so it was stopped before
-detailed routing (run record Clock attempt 1). No block of the current flow
-has been routed or signed off yet.
+detailed routing (run record Clock attempt 1). Attempt 2 builds the tree
+from SLVT buffers and passes every clock item at global route (326.8 ps,
+58.1 ps, groups within 23 ps of plan, run record Clock attempt 2); attempt 3
+added buffers along the long legs and read worse (341.3 ps, 80.2 ps), so the
+flow on main builds attempt 2's tree. No block of the current flow has been
+routed or signed off yet: the release-candidate run of it is still to be
+made.
 
 RTL freeze is declared: the RTL in `rtl/` is frozen at six symbols a cycle,
 and the outline is fixed from its scan netlist at 244.08 x 122.04 um
