@@ -43,7 +43,7 @@ from a clean clone, brought every group within 28 ps of plan at global
 route but still read 375.3 ps and 88.5 ps there, so it was stopped before
 detailed routing (run record Clock attempt 1). Attempt 2 builds the tree
 from SLVT buffers and passes every clock item at global route (326.8 ps,
-58.1 ps, groups within 23 ps of plan, run record Clock attempt 2); attempt 3
+58.1 ps, groups within 28 ps of plan, run record Clock attempt 2); attempt 3
 added buffers along the long legs and read worse (341.3 ps, 80.2 ps), so the
 flow on main builds attempt 2's tree. No block of the current flow has been
 routed or signed off yet: the release-candidate run of it is still to be
@@ -112,7 +112,9 @@ Icarus Verilog, KLayout and Python 3.
 | `make model` | the reference model's tests |
 | `make synth`, `make place` | the flow through synthesis, or through detailed placement |
 | `make early`, `make check-floorplan` | `signoff run --early` and the floorplan and scan check on the placed database |
-| `make signoff` | the whole flow to GDS with the routed ECO and the slew swap, the whole sign-off run and the project's own scripts |
+| `make signoff` | the whole flow to GDS with the routed ECO and the slew swap, the whole sign-off run, the project's own scripts and the hand-off views |
+| `make handoff` | the hand-off views of the final block in `build/handoff` (GDS, LEF, Liberty, netlist, SPEF, SDC) |
+| `scripts/handoff_check` | the hand-off views timed in plain OpenSTA against the sign-off report, within 2 ps |
 | `scripts/check_targets` | floorplan and scan check, scan shift, four-state reset and clock report on the final database |
 | `scripts/layout_picture DB PNG` | the layout picture of a database, cells shaded by unit |
 | `scripts/clock_path DB SDC PIN...` | each clock stage from the port to the named sinks, with wire by layer |
