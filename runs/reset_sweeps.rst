@@ -135,6 +135,20 @@ Forced operand           Failure line
 Not checked
 -----------
 
-Gate-level simulation and the mutant check were not run with the new runs.
 The sign-off bench check starts every run from zero values, so the random
 start above is not repeated in CI.
+
+Gate-level simulation and mutants with the new runs
+---------------------------------------------------
+
+The mutant check passes with the ten runs in every CI run of ``make test``
+since the sweeps were added. Gate-level simulation of all ten runs, from
+three random starts and from all ones, ran on the synthesized netlist and on
+the routed block (before its ECO) of the third pass as rebuilt for the run
+record Clock tree detours at the register file columns, both of the frozen
+RTL::
+
+   signoff run signoff/oshogbo_rtm.toml --only gatesim -D results=RESULTS --out OUT
+   PASS  gatesim      20 of 20 items passed, 378 s
+
+The release-candidate run repeats it on its own final netlist.
