@@ -93,9 +93,10 @@ relaxed to close one.
        until the third pass, whose clock nets then ran round the register
        file columns), the ``core_clk`` pin at the centre of the south edge
        with a buffer at it, and clock gates high in the tree. Late offsets
-       stay inside the limit. Open until a routed block confirms it: the
-       third pass read 370.4 ps routed, attempt 1 of its fixes 375.3 ps at
-       global route, and attempt 2 (SLVT buffers) 326.8 ps at global route.
+       stay inside the limit. The third pass read 370.4 ps routed and attempt
+       1 of its fixes 375.3 ps at global route. The release-candidate run
+       (SLVT buffers, commit 2c40278) reads 335.5 ps at global route and
+       313.6 ps on its final block.
      - ``make signoff``, insertion and skew at SS on the clock-tree and routed
        databases
    * - R8

@@ -25,8 +25,37 @@ south  centre                     ``core_clk``, ``core_rst_n``
 south  east of the keep-out       ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
 =====  =========================  ================================================
 
-Exact pin positions and layers are in the LEF abstract. Signals use M1 to M7,
-so nothing of the block lies on M8 or M9.
+The pins of the released block (``scripts/integration_data`` on the final
+block of the release-candidate run, commit 2c40278). West and east pins are
+given by their y, north and south pins by their x, from the die's south-west
+corner:
+
+=======================  =====  ==============  ====================
+Ports                    Layer  Edge            Place (um)
+=======================  =====  ==============  ====================
+``rx_clk``               M4     west            y 86.124
+``rx_rst_n``             M4     west            y 89.292
+``rx_data[63:0]``        M4     west            y 86.220 to 92.364
+``tx_clk``               M4     east            y 86.124
+``tx_rst_n``             M4     east            y 86.220
+``tx_data[63:0]``        M4     east            y 86.316 to 92.364
+``ring_clk``             M5     north           x 152.940
+``ring_rst_n``           M5     north           x 154.668
+``ring_in_valid``        M5     north           x 159.564
+``ring_in_data[43:0]``   M5     north           x 153.036 to 161.580
+``ring_out_valid``       M5     north           x 158.604
+``ring_out_data[43:0]``  M5     north           x 153.228 to 161.676
+``core_clk``             M5     south           x 122.076
+``core_rst_n``           M5     south           x 123.036
+``scan_en``              M5     south           x 31.884
+``scan_in[15:0]``        M5     south           x 31.692 to 229.740
+``scan_out[15:0]``       M5     south           x 31.596 to 242.796
+VDD, 23 straps           M7     north to south  x 4.868 to 242.468
+VSS, 23 straps           M7     north to south  x 3.780 to 241.380
+=======================  =====  ==============  ====================
+
+The die is 244.08 by 122.04 um. The LEF abstract gives each pin's shape.
+Signals use M1 to M7, so nothing of the block lies on M8 or M9.
 
 Clocks
 ------
@@ -45,8 +74,40 @@ ring_clk    chip register ring                   100 MHz             200 MHz    
 
 rx_clk and tx_clk are timed at 1.1071 ns, which is 903.125 MHz plus 150 ppm.
 The trees of core_clk, rx_clk and tx_clk inside the block are built for at
-most 350 ps of insertion delay at SS. The Liberty abstract gives the routed
-figures, which you must add when you time the chip's side of each port.
+most 350 ps of insertion delay at SS. The routed figures of the released
+block, from the clock port with the constraints' BUFx4 driver to each sink
+(register clock pins and both clock pins of each register file), latest
+arrival, no OCV derate (``scripts/integration_data`` on the final block of
+the release-candidate run):
+
+==========  =====  ====================  ====================
+Clock       Sinks  SS, min to max        FF, min to max
+==========  =====  ====================  ====================
+core_clk    7,653  235.1 to 313.6 ps     148.8 to 227.6 ps
+rx_clk        101  64.7 to 83.0 ps       42.8 to 59.2 ps
+tx_clk        171  67.2 to 84.3 ps       43.4 to 57.6 ps
+ring_clk      261  99.2 to 105.5 ps      65.0 to 71.2 ps
+==========  =====  ====================  ====================
+
+The Liberty abstract carries the insertion as each clock port's
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. It is written
+without a port driver, so its arcs are shorter than the figures above by the
+BUFx4's delay and the slew it gives; add your own clock driver when you time
+the chip's side of each port:
+
+==========  ====================  ====================
+Clock       func SS (and shift)   func FF
+==========  ====================  ====================
+core_clk    223.9 to 305.7 ps     142.6 to 223.7 ps
+rx_clk      49.5 to 62.3 ps       35.3 to 45.4 ps
+tx_clk      49.7 to 71.2 ps       35.0 to 51.6 ps
+ring_clk    75.3 to 86.0 ps       54.5 to 63.6 ps
+==========  ====================  ====================
+
+The two tables differ by 8 to 21 ps at SS. The first includes the BUFx4
+driver and is taken over every sink by the project's clock report; the arcs
+are the timing model's own, without a driver. The difference was not traced
+further, sink by sink.
 
 Every clock must run while its reset is low. If the host-side SerDes loses
 signal or its recovered clock, assert ``rx_rst_n`` and keep ``rx_clk``
@@ -142,19 +203,19 @@ the chip's M8 straps run east to west across the block. Connect each M8 strap
 to every M7 strap of the same net that it crosses. Plan at least one VDD and
 one VSS strap of M8 every 10 um over the block's height, so that no point of
 an M7 strap lies more than 5 um from a feed, because the block's IR figure
-treats every M7 pin shape as fed. Fed that way, the third pass's routed
-block dropped 1.08% on VSS and 1.03% on VDD (run record Third routed pass)
-with M6 straps every 2.7 um. The flow now places them every 5.4 um, which
-the grid trials put at about 1.6%. Both figures rest on the typical-only
-register file views and are estimates.
+treats every M7 pin shape as fed. Fed that way, the released block, with M6
+straps every 5.4 um, drops 1.61% on VSS and 1.48% on VDD (run record
+Release-candidate run). The figure rests on the typical-only register file
+views and is an estimate.
 
 The static drop inside the block is held to 2% of the supply (14 mV at 0.7 V)
 from the M7 pins down. Your grid's drop down to those pins comes on top of it,
 so budget it in the chip. For the macros, use 2.0 mW for each of the four
 128x64, 1.2 mW for each of the two 64x64 and 0.8 mW for each of the four
 32x46, 13.6 mW in all. With the workload run's activity on its final netlist,
-the third pass's block drew 105.2 mW at the typical corner, an estimate that
-rests on the typical-only register file views.
+the released block draws 107.0 mW at the typical corner, 71.4 mW of it in
+the register files, an estimate that rests on the typical-only register file
+views (run record Release-candidate run).
 
 Keep-out
 --------
@@ -169,10 +230,40 @@ Scan
 
 There are 16 chains. Chains 0 to 12 are clocked by core_clk, chain 13 by
 rx_clk, chain 14 by tx_clk and chain 15 by ring_clk, and no chain crosses a
-clock domain. Each chain has at most 1,000 flops, and the chain lengths are in
-the scan-inserted netlist. In ``shift``, hold ``scan_en`` at 1 and run every
-clock at 200 MHz. The test enables of the block's clock gates follow
-``scan_en``. In RTL simulation ``scan_out`` is held low.
+clock domain. Each chain has at most 1,000 flops. In ``shift``, hold
+``scan_en`` at 1 and run every clock at 200 MHz. The test enables of the
+block's clock gates follow ``scan_en``. ``scan_in[N]`` feeds chain N and
+``scan_out[N]`` ends it. ASAP7's scan flop has only an inverted output, so a
+chain of an odd length gives out the inverse of what was shifted in. The
+polarity below is the one that ``scripts/scan_shift`` saw when it shifted a
+pattern through every chain of the final netlist (all 16 pass). In RTL simulation ``scan_out`` is held low.
+
+The chains of the released block, traced in its database
+(``scripts/integration_data``, release-candidate run):
+
+=====  ==========  =====  ===============  ================  =============
+Chain  Clock       Flops  Scan input       Scan output       Polarity
+=====  ==========  =====  ===============  ================  =============
+0      core_clk      587  ``scan_in[0]``   ``scan_out[0]``   inverting
+1      core_clk      587  ``scan_in[1]``   ``scan_out[1]``   inverting
+2      core_clk      587  ``scan_in[2]``   ``scan_out[2]``   inverting
+3      core_clk      588  ``scan_in[3]``   ``scan_out[3]``   not inverting
+4      core_clk      587  ``scan_in[4]``   ``scan_out[4]``   inverting
+5      core_clk      587  ``scan_in[5]``   ``scan_out[5]``   inverting
+6      core_clk      588  ``scan_in[6]``   ``scan_out[6]``   not inverting
+7      core_clk      587  ``scan_in[7]``   ``scan_out[7]``   inverting
+8      core_clk      587  ``scan_in[8]``   ``scan_out[8]``   inverting
+9      core_clk      588  ``scan_in[9]``   ``scan_out[9]``   not inverting
+10     core_clk      587  ``scan_in[10]``  ``scan_out[10]``  inverting
+11     core_clk      587  ``scan_in[11]``  ``scan_out[11]``  inverting
+12     core_clk      588  ``scan_in[12]``  ``scan_out[12]``  not inverting
+13     rx_clk        100  ``scan_in[13]``  ``scan_out[13]``  not inverting
+14     tx_clk        170  ``scan_in[14]``  ``scan_out[14]``  not inverting
+15     ring_clk      261  ``scan_in[15]``  ``scan_out[15]``  inverting
+=====  ==========  =====  ===============  ================  =============
+
+All 8,166 flops are chained. The shift budgets of ``scan_in`` and
+``scan_out`` are in the port budgets above.
 
 Hand-off views
 --------------

@@ -41,21 +41,26 @@ Schedule
 --------
 
 Routed offsets are the project's clock report on the final block of the
-third routed pass (*Oshogbo-RTM runs*, third routed pass). The codeword
-buffer lands 4.8 ps from its plan. The elastic buffer lands 46.2 ps from its
-plan and the FIFO pins 46.7 ps, both beyond the 40 ps that the specification
-allows. All three groups sit 8 to 13 ps earlier against the mean than in
-the second pass, which points to a later mean arrival of the flops, whose
-latest sink rose from 313.5 to 370.4 ps. These two groups are open.
+release-candidate run (*Oshogbo-RTM runs*, release-candidate run, commit
+2c40278), with the routed block's extracted parasitics at SS. Every group
+lands within 40 ps of its plan: the codeword buffer 25.5 ps from it, the
+elastic buffer 15.8 ps and the FIFO pins 12.6 ps. At global route the
+groups read -31.9, -44.6 and +26.2 ps after the correction, so the route moved
+each by 7 to 14 ps, the register file groups later and the FIFO pins earlier
+against the mean. No planned offset was changed. Hold at FF on the register
+files' write pins, which the specification's risk list names, is met with
++6.2 ps of worst hold slack at FF over the block (run record
+Release-candidate run, worst endpoints), and the hold buffers take
+1.40% of the standard-cell area.
 
 =================  =============================================  =======  ==========================================  ============
 Group              Sinks                                          Planned  Reason                                      Routed
 =================  =============================================  =======  ==========================================  ============
-codeword_buffer    ``wclk`` and ``rclk`` of the four 128x64        -50 ps  write-pin hold, reads and writes have        -54.8 ps
+codeword_buffer    ``wclk`` and ``rclk`` of the four 128x64        -50 ps  write-pin hold, reads and writes have        -24.5 ps
                    macros of the codeword buffer                           over 400 ps of setup slack
-elastic_buffer     ``wclk`` and ``rclk`` of the four 32x46         -50 ps  write-pin hold, as above                    -96.2 ps
+elastic_buffer     ``wclk`` and ``rclk`` of the four 32x46         -50 ps  write-pin hold, as above                    -34.2 ps
                    macros of the elastic buffer
-fifo_core_side     ``rclk`` of the RX FIFO and ``wclk`` of the       0 ps  no earlier tap at the north corners         -46.7 ps
+fifo_core_side     ``rclk`` of the RX FIFO and ``wclk`` of the       0 ps  no earlier tap at the north corners         +12.6 ps
                    TX FIFO
 =================  =============================================  =======  ==========================================  ============
 

@@ -839,9 +839,9 @@ run east to west, which the core's M5 pitch crosses only once or twice for
 each net, so each register file gets its own M5 straps of 0.216 um every
 1.08 um. Over a register file M6 is the only horizontal layer that a clock
 net can take, so the M6 straps are not doubled there or elsewhere. The third
-pass had them every 2.7 um and dropped 1.08%, and the grid trials put the
-5.4 um pitch at about 1.6% (estimates on the typical-only register file
-views).
+pass had them every 2.7 um and dropped 1.08%; the release-candidate run, at
+5.4 um, drops 1.61% on VSS and 1.48% on VDD (estimates on the typical-only
+register file views).
 
 RTL freeze
 ----------
@@ -904,9 +904,9 @@ Power
 For IR analysis each 128x64 macro is taken at 2.0 mW, each 64x64 at 1.2 mW and
 each 32x46 at 0.8 mW, 13.6 mW in all. These are the specification's figures
 and not the Liberty's. The cells' power comes from the workload run's activity
-on the final netlist. The third pass's final block drew 105.2 mW at the
-typical corner, an estimate because the register files' typical-only Liberty
-gives most of it. The static drop must stay
+on the final netlist. The release-candidate run's final block drew 107.0 mW
+at the typical corner, 71.4 mW of it in the register files, an estimate
+because the register files' typical-only Liberty gives most of it. The static drop must stay
 within 2% on each rail, counted from the block's M7 pins, which is 14 mV at
 the typical corner's 0.7 V. The chip's own drop down to those pins comes on
 top and is the chip's to budget.
@@ -1080,13 +1080,16 @@ chain, a four-state reset simulation in Icarus, utilization, keep-out, pin
 sides, macro orientation and routing layers, insertion delay and skew, the skew
 schedule, the SLVT share and the hold-buffer share.
 
-The block has been laid out to GDS in three passes. The third pass's final
-block, built by the flow at commit cd55c5e, passed the whole sign-off run
-with setup +8.3 ps at SS, hold +9.1 ps at FF and a static drop of 1.08%, and
-failed four items of the project's clock report (run record Third routed
-pass). The flow has since changed its M6 straps, clock layers, core_clk
-input and skew schedule to close those items (run records Clock tree detours
-at the register file columns and the clock attempts that follow it). No block
-of the changed flow has been routed yet, so its figures stop at global
-route. Slack through the register files, their power and the IR drop rest on
-the typical-only register file views and remain estimates after every run.
+The block has been laid out to GDS in three passes and a release-candidate
+run. The release-candidate run is one ``make signoff`` from a clean clone at
+commit 2c40278 (run record Release-candidate run). Its final block meets
+setup at SS (+10.0 ps) and hold at FF (+6.2 ps) in both modes, routes
+with no violation, passes DRC and LVS and drops at most 1.61% on a rail, and
+its core_clk tree reads 313.6 ps of insertion at SS with 59.9 ps of skew
+among unscheduled flops and every schedule group within 26 ps of its plan.
+The sign-off run fails on two points: eight pins over the 0.32 ns slew limit
+by at most 6.4 ps, the loads of two root-count repair buffers, which stand in
+the pending list, and two clock-domain crossings of merged Gray pointer bits,
+which are now listed and pass on the same block. Slack through the register
+files, their power and the IR drop rest on the typical-only register file
+views and remain estimates after every run.

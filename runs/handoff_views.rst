@@ -60,3 +60,7 @@ Views
 The views took 14 minutes and 3.3 GB, the check 2 minutes. Nothing here was
 run on a final (swap) block, and the SDC files were loaded only in OpenSTA
 and OpenROAD.
+
+The release-candidate run built the views from its final (swap) block and
+timed them the same way: all twelve figures agree within 0.01 ps (run record
+Release-candidate run, Hand-off views).

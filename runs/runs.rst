@@ -35,6 +35,7 @@ clock_attempt_walls         6        global route     +40.0     -           +9.1
 clock_attempt_slvt          6        clock tree       +40.2     -           +9.5    -         -      11,556 um2
 clock_attempt_distance      6        clock tree       +40.2     -           +9.5    -         -      11,556 um2
 handoff_views               6        views, base      +1.5      -           -26.7   0         0      11,556 um2
+release_candidate           6        swap, sign-off   +10.0     0           +6.2    0         0      11,428 um2
 ==========================  =======  ===============  ========  ==========  ======  ========  =====  ============
 
 Hold is the worst hold slack over both corners (the fast corner binds).

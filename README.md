@@ -1,5 +1,7 @@
 # Oshogbo-RTM
 
+Release 1.0.
+
 Oshogbo-RTM is one direction of a 64GFC Fibre Channel retimer lane. It takes
 64-bit words from the host-side SerDes, finds the RS(544,514) codeword
 boundary, corrects up to 15 symbol errors a codeword, rate-matches the 66b
@@ -7,47 +9,44 @@ block stream to the line-side clock by deleting or inserting idle blocks
 between frames, and re-encodes the stream for the line-side SerDes. It is
 built in ASAP7 as one flat level, `oshogbo_rtm`, at a 1.0625 GHz core clock
 with ten register-file macros, in OpenROAD-flow-scripts with the project's
-own floorplan, power grid, scan and clock hooks.
+own floorplan, power grid, scan and clock hooks, and delivered as a hard
+block with its hand-off views.
 
-![Third pass, routed: cells shaded by unit, register files, keep-out and pin edges](runs/third_pass_units.png)
+![Release candidate, final block: cells shaded by unit, register files, keep-out and pin edges](runs/release_candidate.png)
 
-The specification is in [doc/specification.rst](doc/specification.rst), the
-port and register rules in [doc/interface.rst](doc/interface.rst), the
-review table in [doc/design_review.rst](doc/design_review.rst) and the
-integration notes in [doc/integration.rst](doc/integration.rst). Run records
-are in [runs/](runs/runs.rst).
+The documents are the [*Oshogbo-RTM design specification*](doc/specification.rst),
+[*Oshogbo-RTM interface*](doc/interface.rst) for the ports and registers, the
+[*Oshogbo-RTM design review*](doc/design_review.rst), the
+[*Oshogbo-RTM integration notes*](doc/integration.rst) and the
+[*Oshogbo-RTM skew schedule*](doc/skew_schedule.rst). The run records are
+under [*Runs*](runs/runs.rst); the release run is the run record
+Release-candidate run.
 
 ## Status
 
-The last block signed off is the final block of the third routed pass,
-built by the flow at commit cd55c5e: the sign-off command gives `SIGNOFF
-PASS` on it (29 checks, run record Third routed pass). The RTL is complete
-at six symbols a cycle and passes the top-level testbench, its coverage and
-mutant checks, every unit bench and gate-level simulation of the final
-netlist. The flow takes it from synthesis to GDS, repairs the routed block
-in an ECO stage and swaps the last slew misses to SLVT on the routed block.
-Slack, power and IR drop rest on the typical-only register file views and
-are estimates.
+Release 1.0 is built from the release-candidate run: one `make signoff` on a
+clean clone of main at commit 2c40278, with an empty `build/`, at eight
+threads (run record Release-candidate run). The run went from synthesis to
+the hand-off views without a stop. The block is not signed off: the
+sign-off command's verdict on its final block is `SIGNOFF FAIL` (26 checks
+passed; failed: crossings, electrical).
 
-The project's own clock report fails four targets on that block, which stand
-in `signoff/pending` with their figures: core_clk insertion delay at SS
-(370.4 ps against 350), skew among unscheduled core_clk flops (98.5 ps
-against 80), and the offsets of two schedule groups (46.2 and 46.7 ps from
-plan against 40). The cause is shown in the run record Clock tree detours at
-the register file columns: clock nets ran round the ends of the codeword
-buffer columns, where M6 was the only horizontal layer left to them. The
-flow on main carries the fixes that the record justifies (M6 straps every
-5.4 um, clock nets on M4 to M7, a buffer at the core_clk pin, and the skew
-schedule corrected at global route). Their first run, a release candidate
-from a clean clone, brought every group within 28 ps of plan at global
-route but still read 375.3 ps and 88.5 ps there, so it was stopped before
-detailed routing (run record Clock attempt 1). Attempt 2 builds the tree
-from SLVT buffers and passes every clock item at global route (326.8 ps,
-58.1 ps, groups within 28 ps of plan, run record Clock attempt 2); attempt 3
-added buffers along the long legs and read worse (341.3 ps, 80.2 ps), so the
-flow on main builds attempt 2's tree. No block of the current flow has been
-routed or signed off yet: the release-candidate run of it is still to be
-made.
+- crossings: synthesis kept one flop for the equal top bits of the Gray and
+  binary read pointers, as it had done for the write pointers in the third
+  pass, so two crossings left from `read_pointer[6]`. They are now listed
+  with that reason in `signoff/oshogbo_rtm.toml`, and `signoff run --only
+  crossings` on the same final block passes (9 of 9 items).
+- electrical: eight pins are over the 0.32 ns slew limit at SS, worst
+  0.3264 ns, and two at FF (0.3214 ns). They are loads of two root-count
+  repair buffers whose routed nets carry 36 and 39 fF of wire. The flow's
+  slew swap took both buffers to SLVT, which was not enough. This stands in
+  `signoff/pending` and is open.
+
+Every other target of the specification is met on that block, the clock
+tree among them: core_clk insertion 313.6 ps at SS, 59.9 ps of skew among
+unscheduled flops and every schedule group within 26 ps of its plan, which
+closes the four clock items that the third pass had left open. Slack, power
+and IR drop rest on the typical-only register file views and are estimates.
 
 RTL freeze is declared: the RTL in `rtl/` is frozen at six symbols a cycle,
 and the outline is fixed from its scan netlist at 244.08 x 122.04 um
@@ -57,14 +56,12 @@ in its commit message.
 
 ## Targets and results
 
-Every figure below comes from the third routed pass, whose final block
-(swap variant) was built by the flow at commit cd55c5e on the frozen RTL
-(run record Third routed pass). Source figures come from the whole sign-off
-run on that block, and layout and clock figures from the same block through
-`scripts/check_targets`. The bench rows predate the three sweep runs, which
-pass in RTL (run record Reset sweeps and checks on bad inputs). Slack, power
-and IR drop rest on the typical-only register file views, so they are
-estimates.
+Every figure below, except the unit bench and `make sizes` rows, which name
+their own runs, comes from the release-candidate run at commit 2c40278:
+the whole sign-off run on its final block (swap variant) and the project's
+scripts on the same block (`scripts/check_targets`, `scripts/integration_data`).
+Slack, power and IR drop rest on the typical-only register file views, so
+they are estimates.
 
 | Target | Requirement | Result | Run |
 | --- | --- | --- | --- |
@@ -72,25 +69,38 @@ estimates.
 | Core cycles a codeword carried | at most 91 | 91 at P = 6 | signoff bench, test=capacity |
 | Decoder rate at its input | ceil(544/P) | 91 at P = 6, 68 at P = 8 | unit bench rtm_decoder |
 | SYMBOLS_PER_CYCLE 6 to 10 | builds and passes a short run at each | 20 of 20 runs pass (commit 90ad296) | make sizes |
-| Coverage | 90% of lines and branches | 99.5% lines, 98.6% branches | signoff coverage |
+| Coverage | 90% of lines and branches | 99.5% lines, 99.0% branches | signoff coverage |
 | Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | signoff mutants |
-| Gate-level simulation | every run, random and all-ones starts | 7 of 7 runs, synthesized and final netlists | signoff gatesim |
-| Final netlist matches the RTL | by proof, random cycles where the proof is incomplete | all items pass, 240 of 25,947 points on 20,000 random cycles | signoff rtl |
-| Cells | about 50,000, ceiling 100,000 | 80,145 after synthesis, 73,805 logic cells | signoff size |
-| Utilization at the floorplan | 48% | 47% (49.4% final) | flow floorplan, scripts/check_floorplan |
-| Die | 2:1 from 48% | 244.08 x 122.04 um, 29,787.5 um2 | flow floorplan |
-| Setup at SS | no negative slack | +8.3 ps (+1.5 ps before the ECO) | signoff slack |
-| Hold at FF | no negative slack | +9.1 ps | signoff slack |
-| Loops of the timing plan | one cycle each | 93.8 ps or more to spare (placement) | scripts/loop_report.tcl |
-| Insertion delay at SS | at most 350 ps | core 370.4 (open), rx 93.7, tx 95.9 ps | scripts/clock_report |
-| Skew among unscheduled flops | at most 80 ps | core 98.5 (open), rx 11.8, tx 14.1, ring 9.3 ps | scripts/clock_report |
-| Scheduled offsets | within 150 ps, 40 ps of plan | -54.8, -96.2 (open), -46.7 (open) ps against -50, -50, 0 | doc/skew_schedule.rst |
-| Hold buffers | under 8% of cell area | 2.25% | scripts/clock_report |
-| SLVT share | at most 25% of cells | 0.82% | scripts/clock_report |
-| Routing | no violation | 0 router violations, 0 rule breaks, 0 DRC markers judged, LVS clean | signoff routing, drc, lvs |
+| Gate-level simulation | every run, random and all-ones starts | 10 of 10 runs, synthesized and final netlists (20 of 20 items) | signoff gatesim |
+| Final netlist matches the RTL | by proof, random cycles where the proof is incomplete | all items pass, 1,017 of 25,947 points on 20,000 random cycles | signoff rtl |
+| Cells | about 50,000, ceiling 100,000 | 80,091 after synthesis, 73,806 logic cells, 81,907 placed | signoff size |
+| Utilization | 48% | 48.0% of the core outside the keep-out | sign-off report |
+| Die | 2:1 from 48%, at most 29,788 um2 | 244.08 x 122.04 um, 29,787.5 um2 | signoff goals |
+| Setup at SS | no negative slack | +10.0 ps func, +576.8 ps shift | signoff slack |
+| Hold at FF | no negative slack | +6.2 ps func and shift | signoff slack |
+| Slew | at most 0.32 ns | 8 pins over at SS, worst 0.3264 ns (open) | signoff electrical |
+| Insertion delay at SS | at most 350 ps | core 313.6, rx 83.0, tx 84.3 ps | scripts/clock_report |
+| Skew among unscheduled flops | at most 80 ps | core 59.9, rx 9.9, tx 11.7, ring 6.3 ps | scripts/clock_report |
+| Scheduled offsets | within 150 ps, 40 ps of plan | -24.5, -34.2, +12.6 ps against -50, -50, 0 | scripts/clock_report, *Oshogbo-RTM skew schedule* |
+| Hold buffers | under 8% of cell area | 1.40% | scripts/clock_report |
+| SLVT share | at most 25% of cells | 1.92% | scripts/clock_report |
+| Routing | no violation | 0 router violations, 0 opens, 0 shorts, 0 DRC markers judged, LVS clean | signoff routing, drc, lvs |
 | Scan chains | one clock each, at most 1,000 flops | 16 chains, longest 588 | scripts/scan_shift |
-| Static IR drop | 2% per rail | 1.08% VSS, 1.03% VDD (estimate) | signoff ir |
+| Static IR drop | 2% per rail | 1.61% VSS, 1.48% VDD (estimate) | signoff ir |
+| Power, typical corner | reported | 107.0 mW, 71.4 mW of it the register files (estimate) | signoff power |
 | Control outputs known after reset | no unknown | all known on the final netlist | scripts/reset_xcheck |
+| Hand-off views | timed again in plain STA | 12 figures (2 modes, 3 corners, setup and hold) within 0.01 ps of sign-off | scripts/handoff_check |
+
+## Open
+
+- Slew: eight pins 2.6 to 6.4 ps over 0.32 ns at SS (`signoff/pending`).
+  The fix is to split the two nets' loads in the ECO stage before its route,
+  and then a new release-candidate run.
+- The drc check covers 65 of the die's 325 windows, as every run does, and
+  the rtl check leaves 1,017 of 25,947 compare points to random cycles.
+- The test plan's known gaps are listed in the specification, section
+  Verification plan. The LEF abstract has no antenna data, and the Liberty
+  abstract's VDD and VSS are plain pins without `pg_pin`.
 
 ## Tools
 
