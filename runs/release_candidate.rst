@@ -7,8 +7,9 @@ to 7 (``RTM_CPUS=0-7 RTM_THREADS=8``). The flow is the one of clock attempt
 2: SLVT clock buffers, a BUFx24 at the core_clk pin, clock nets on M4 to M7,
 M6 straps every 5.4 um with the register files' own M5 straps, and the skew
 schedule corrected at global route by delays only. The run went from
-synthesis to the hand-off views without a stop, and the project's scripts
-that it calls then ran on its final block. The picture
+synthesis to the hand-off views without a stop: the flow, the sign-off run,
+``scripts/check_targets``, ``scripts/handoff`` and ``scripts/handoff_check``
+all ran on its final block, and only the sign-off run failed. The picture
 (``release_candidate.png``) shows that block.
 
 Stages
@@ -201,8 +202,10 @@ Hand-off views
 ``scripts/handoff_check`` timed the written netlist, SPEF and SDC in plain
 OpenSTA, one session a mode and corner, against the sign-off run's
 ``report.json``. These two ran on CPUs of their own into a folder of their
-own while the run's own scripts went on, on the same final block; ``make
-signoff`` then builds and checks the views again in ``build/handoff``.
+own while the run's own scripts went on, on the same final block. ``make
+signoff`` then built and checked the views again in ``build/handoff`` with
+the same figures, and ended with status 1 because the sign-off run had
+failed.
 
 - GDS and the scan-inserted netlist (8,166 scan flops).
 - LEF abstract: 244.080 x 122.040 um, 132 signal pins on M4 and 127 on M5,
