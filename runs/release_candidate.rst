@@ -112,6 +112,12 @@ The whole run, as ``make signoff`` calls it, on the final block::
 
 The block is not signed off.
 
+A second whole run on the same final block, with the crossing entry below
+and the slew row in ``signoff/pending``, read crossings PASS and electrical
+OPEN (on the pending row). When this record was written 23 checks of it
+had passed and none had failed; its rtl and mutants checks had not finished,
+and both passed in the run above.
+
 Crossings. The top bit of a Gray pointer equals the binary pointer's top
 bit, and this synthesis kept one flop for both on the read side of each FIFO
 as the third pass's did on the write side. The synchronizer is the same. The

@@ -42,6 +42,13 @@ passed; failed: crossings, electrical).
   slew swap took both buffers to SLVT, which was not enough. This stands in
   `signoff/pending` and is open.
 
+A whole sign-off run on the same final block with this release's
+configuration (the new crossing entry and the pending row) reads
+electrical as OPEN, on the pending row, and crossings as PASS. When this
+release was made 23 checks of that run had passed and none had failed; its
+rtl and mutants checks had not finished (both passed in the
+release-candidate run itself).
+
 Every other target of the specification is met on that block, the clock
 tree among them: core_clk insertion 313.6 ps at SS, 59.9 ps of skew among
 unscheduled flops and every schedule group within 26 ps of its plan, which
