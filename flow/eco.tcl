@@ -69,6 +69,11 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
+# Split the nets whose extracted slew is over 85% of the limit (ASAP7's
+# Liberty sets 320 ps on every standard-cell input). The new route moved the
+# release candidate's worst pins by 10 ps at most, so 85% leaves margin.
+source $::env(FLOW_DIR)/split_loads.tcl
+rtm_split_slow_nets 320 0.85
 # The first routed block had eight pins at 331 ps of slew against Liberty's
 # 320 ps, behind long nets that placement parasitics had underestimated
 repair_design -slew_margin 10 -cap_margin 10 -verbose
@@ -206,3 +211,6 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/eco_after.spef
 rtm_read_spef [dict create slow $::env(RESULTS_DIR)/eco_after.spef fast $::env(RESULTS_DIR)/eco_after.spef]
 rtm_report after
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/eco_electrical.rpt
+puts "eco: electrical violators after the route"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
