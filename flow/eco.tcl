@@ -84,36 +84,9 @@ repair_timing -setup -verbose -repair_tns 100
 # block with most of their cells still RVT. A swap keeps the footprint, so no
 # cell moves. Paths within 10 ps of failing are swapped too, since the new
 # route changes their wires.
-proc rtm_swap_failing {} {
-  set db [ord::get_db]
-  set swapped 0
-  foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max 10] {
-    foreach point [get_property $path points] {
-      set iterm [sta::sta_to_db_pin [get_property $point pin]]
-      if {$iterm eq "NULL"} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[$master isSequential] || [$inst isDoNotTouch]} {
-        continue
-      }
-      set name [$master getName]
-      if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $name -> stem]} {
-        continue
-      }
-      set faster [$db findMaster ${stem}SL]
-      if {$faster eq "NULL"} {
-        continue
-      }
-      $inst swapMaster $faster
-      incr swapped
-    }
-  }
-  return $swapped
-}
+source $::env(FLOW_DIR)/vt_swap.tcl
 for {set round 1} {$round <= 8} {incr round} {
-  set swapped [rtm_swap_failing]
+  set swapped [rtm_swap_failing 10]
   puts [format "eco: SLVT round %d, %d cells swapped, setup WNS %.1f ps" $round $swapped \
     [sta::time_sta_ui [sta::worst_slack_cmd max]]]
   if {$swapped == 0} {

@@ -121,7 +121,7 @@ for stage in "$@"; do
       run_stage eco "$dont_use_layout" 6_final.odb \
         "FLOW_VARIANT=eco RTM_ECO_SOURCE_DIR=$base RTM_ECO_SOURCE=$eco_source \
          run RUN_SCRIPT=$flow_dir/eco.tcl RUN_LOG_NAME_STEM=6_0_eco do-6_report do-gds" \
-        "$base/$eco_source.odb" "$base/$eco_source.sdc" "$base/$eco_source.spef" "$flow_dir/config.mk" "$flow_dir/eco.tcl" "$flow_dir/split_loads.tcl"
+        "$base/$eco_source.odb" "$base/$eco_source.sdc" "$base/$eco_source.spef" "$flow_dir/config.mk" "$flow_dir/eco.tcl" "$flow_dir/split_loads.tcl" "$flow_dir/vt_swap.tcl"
       results=$base
       ;;
     swap)
@@ -132,7 +132,7 @@ for stage in "$@"; do
       run_stage swap "$dont_use_layout" 6_final.odb \
         "FLOW_VARIANT=swap RTM_SWAP_SOURCE_DIR=$eco \
          run RUN_SCRIPT=$flow_dir/swap.tcl RUN_LOG_NAME_STEM=6_0_swap do-6_report do-gds" \
-        "$eco/6_final.odb" "$eco/6_final.sdc" "$eco/6_final.spef" "$flow_dir/config.mk" "$flow_dir/swap.tcl"
+        "$eco/6_final.odb" "$eco/6_final.sdc" "$eco/6_final.spef" "$flow_dir/config.mk" "$flow_dir/swap.tcl" "$flow_dir/vt_swap.tcl"
       results=$base
       ;;
     *)

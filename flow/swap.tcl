@@ -1,4 +1,4 @@
-# Slew repair by threshold voltage
+# Slew and setup repair by threshold voltage
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -55,6 +55,24 @@ for {set round 1} {$round <= 3} {incr round} {
     break
   }
 }
+
+# Swap the logic on paths that fail setup to SLVT
+# On the second release candidate the ECO's split buffers (RVT) sat on the
+# root count's term-to-flag paths, which the ECO's repair read at +13.6 ps
+# on placement estimates and its final report at -27.1 ps on the new route.
+# Here the block has its extracted parasitics, and a swap changes no wire.
+# Paths within 5 ps of failing are swapped too, for the sign-off's own
+# extraction.
+source $::env(FLOW_DIR)/vt_swap.tcl
+for {set round 1} {$round <= 8} {incr round} {
+  set swapped [rtm_swap_failing 5]
+  puts [format "swap: SLVT round %d, %d cells swapped, setup WNS %.1f ps, hold WNS %.1f ps" $round $swapped \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  if {$swapped == 0} {
+    break
+  }
+}
+
 set left [llength [rtm_slew_violators]]
 puts [format "swap: %d pins over their slew limit, setup WNS %.1f ps, hold WNS %.1f ps" $left \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
