@@ -1088,8 +1088,19 @@ with no violation, passes DRC and LVS and drops at most 1.61% on a rail, and
 its core_clk tree reads 313.6 ps of insertion at SS with 59.9 ps of skew
 among unscheduled flops and every schedule group within 26 ps of its plan.
 The sign-off run fails on two points: eight pins over the 0.32 ns slew limit
-by at most 6.4 ps, the loads of two root-count repair buffers, which stand in
+by at most 6.4 ps, the loads of two root-count repair buffers, which stood in
 the pending list, and two clock-domain crossings of merged Gray pointer bits,
 which are now listed and pass on the same block. Slack through the register
 files, their power and the IR drop rest on the typical-only register file
 views and remain estimates after every run.
+
+A second release-candidate run, one ``make signoff`` from a clean clone at
+commit aa724e0, split the loads of the long routed nets in its ECO and met
+every slew limit, and lost setup on the root count's paths through the new
+buffers (-27.1 ps at SS). The swap stage of commit 313108b, which swaps the
+cells of paths within 5 ps of failing setup to SLVT on the routed block,
+took that block to +13.3 ps at SS with hold at +6.8 ps at FF and the worst
+slew at 0.2984 ns, and the whole sign-off run on it passes (run record
+Second release-candidate run). That final block comes from the clean run
+through its ECO and from the swap stage run on a copy of its build; one
+clean ``make signoff`` that includes the swap stage is still to be run.

@@ -12,7 +12,7 @@ with ten register-file macros, in OpenROAD-flow-scripts with the project's
 own floorplan, power grid, scan and clock hooks, and delivered as a hard
 block with its hand-off views.
 
-![Release candidate, final block: cells shaded by unit, register files, keep-out and pin edges](runs/release_candidate.png)
+![Second release candidate, final block: cells shaded by unit, register files, keep-out and pin edges](runs/release_candidate_2.png)
 
 The documents are the [*Oshogbo-RTM design specification*](doc/specification.rst),
 [*Oshogbo-RTM interface*](doc/interface.rst) for the ports and registers, the
@@ -20,40 +20,44 @@ The documents are the [*Oshogbo-RTM design specification*](doc/specification.rst
 [*Oshogbo-RTM integration notes*](doc/integration.rst) and the
 [*Oshogbo-RTM skew schedule*](doc/skew_schedule.rst). The run records are
 under [*Runs*](runs/runs.rst); the release run is the run record
-Release-candidate run.
+Release-candidate run, and the current final block is the one of the run
+record Second release-candidate run.
 
 ## Status
 
 Release 1.0 is built from the release-candidate run: one `make signoff` on a
-clean clone of main at commit 2c40278, with an empty `build/`, at eight
-threads (run record Release-candidate run). The run went from synthesis to
-the hand-off views without a stop. The block is not signed off: the
-sign-off command's verdict on its final block is `SIGNOFF FAIL` (26 checks
-passed; failed: crossings, electrical).
+clean clone of main at commit 2c40278 (run record Release-candidate run). Its
+sign-off verdict was `SIGNOFF FAIL` on crossings (now listed) and on eight
+pins over the 0.32 ns slew limit.
 
-- crossings: synthesis kept one flop for the equal top bits of the Gray and
-  binary read pointers, as it had done for the write pointers in the third
-  pass, so two crossings left from `read_pointer[6]`. They are now listed
-  with that reason in `signoff/oshogbo_rtm.toml`, and `signoff run --only
-  crossings` on the same final block passes (9 of 9 items).
-- electrical: eight pins are over the 0.32 ns slew limit at SS, worst
-  0.3264 ns, and two at FF (0.3214 ns). They are loads of two root-count
-  repair buffers whose routed nets carry 36 and 39 fF of wire. The flow's
-  slew swap took both buffers to SLVT, which was not enough. This stands in
-  `signoff/pending` and is open.
+Main now carries the fix of both, and is not yet signed off by one clean
+run:
 
-A whole sign-off run on the same final block with this release's
-configuration (the new crossing entry and the pending row) reads
-electrical as OPEN, on the pending row, and crossings as PASS. When this
-release was made 23 checks of that run had passed and none had failed; its
-rtl and mutants checks had not finished (both passed in the
-release-candidate run itself).
+- The ECO splits the loads of every net whose extracted slew is over 85% of
+  the limit before its repair and route (`flow/split_loads.tcl`). The slew
+  misses were long routed trees, up to 120 um of wire round to loads next
+  to their driver, which the ECO's own repair had judged on placement
+  estimates.
+- The swap stage swaps the cells of paths within 5 ps of failing setup to
+  SLVT on the routed block (`flow/vt_swap.tcl`), since the split buffers
+  cost the root count's paths 40 ps on the new route.
 
-Every other target of the specification is met on that block, the clock
-tree among them: core_clk insertion 313.6 ps at SS, 59.9 ps of skew among
-unscheduled flops and every schedule group within 26 ps of its plan, which
-closes the four clock items that the third pass had left open. Slack, power
-and IR drop rest on the typical-only register file views and are estimates.
+The second release-candidate run (run record Second release-candidate run)
+is one `make signoff` on a clean clone at commit aa724e0, which has the
+split but not the setup swap. Its ECO block met every slew limit and read
+setup -27.1 ps at SS, and its own sign-off run was killed by the kernel for
+memory while a second sign-off run ran beside it. The swap stage of commit
+313108b was then run on that ECO block in a copy of the build, and the whole
+sign-off run on the resulting final block, with this configuration (commit
+045effe, no pending row), gives:
+
+    SIGNOFF PASS oshogbo_rtm: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The figures below are that block's. The block counts as signed off only
+once one clean `make signoff` at 045effe or later gives that verdict, and
+that run has not been made; every stage up to the swap takes its inputs by
+content and repeated exactly at eight threads, so it is expected to give
+this block.
 
 RTL freeze is declared: the RTL in `rtl/` is frozen at six symbols a cycle,
 and the outline is fixed from its scan netlist at 244.08 x 122.04 um
@@ -63,12 +67,12 @@ in its commit message.
 
 ## Targets and results
 
-Every figure below, except the unit bench and `make sizes` rows, which name
-their own runs, comes from the release-candidate run at commit 2c40278:
-the whole sign-off run on its final block (swap variant) and the project's
-scripts on the same block (`scripts/check_targets`, `scripts/integration_data`).
-Slack, power and IR drop rest on the typical-only register file views, so
-they are estimates.
+Every figure below, except the unit bench, `make sizes` and hand-off rows,
+which name their own runs, comes from the final block of the second
+release-candidate run: the clean run at commit aa724e0 through its ECO, then
+the swap stage of commit 313108b, judged by the whole sign-off run at commit
+045effe and by `scripts/check_targets`. Slack, power and IR drop rest on the
+typical-only register file views, so they are estimates.
 
 | Target | Requirement | Result | Run |
 | --- | --- | --- | --- |
@@ -80,29 +84,31 @@ they are estimates.
 | Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | signoff mutants |
 | Gate-level simulation | every run, random and all-ones starts | 10 of 10 runs, synthesized and final netlists (20 of 20 items) | signoff gatesim |
 | Final netlist matches the RTL | by proof, random cycles where the proof is incomplete | all items pass, 1,017 of 25,947 points on 20,000 random cycles | signoff rtl |
-| Cells | about 50,000, ceiling 100,000 | 80,091 after synthesis, 73,806 logic cells, 81,907 placed | signoff size |
+| Cells | about 50,000, ceiling 100,000 | 80,091 after synthesis, 73,806 logic cells, 81,921 placed | signoff size |
 | Utilization | 48% | 48.0% of the core outside the keep-out | sign-off report |
 | Die | 2:1 from 48%, at most 29,788 um2 | 244.08 x 122.04 um, 29,787.5 um2 | signoff goals |
-| Setup at SS | no negative slack | +10.0 ps func, +576.8 ps shift | signoff slack |
-| Hold at FF | no negative slack | +6.2 ps func and shift | signoff slack |
-| Slew | at most 0.32 ns | 8 pins over at SS, worst 0.3264 ns (open) | signoff electrical |
-| Insertion delay at SS | at most 350 ps | core 313.6, rx 83.0, tx 84.3 ps | scripts/clock_report |
-| Skew among unscheduled flops | at most 80 ps | core 59.9, rx 9.9, tx 11.7, ring 6.3 ps | scripts/clock_report |
-| Scheduled offsets | within 150 ps, 40 ps of plan | -24.5, -34.2, +12.6 ps against -50, -50, 0 | scripts/clock_report, *Oshogbo-RTM skew schedule* |
+| Setup at SS | no negative slack | +13.3 ps func, +581.5 ps shift | signoff slack |
+| Hold at FF | no negative slack | +6.8 ps func and shift | signoff slack |
+| Slew | at most 0.32 ns | 0 pins over, worst 0.2864 ns at SS and 0.2984 ns at FF | signoff electrical |
+| Insertion delay at SS | at most 350 ps | core 313.7, rx 82.4, tx 84.3 ps | scripts/clock_report |
+| Skew among unscheduled flops | at most 80 ps | core 59.3, rx 9.2, tx 12.2, ring 5.4 ps | scripts/clock_report |
+| Scheduled offsets | within 150 ps, 40 ps of plan | -25.0, -34.4, +12.6 ps against -50, -50, 0 | scripts/clock_report, *Oshogbo-RTM skew schedule* |
 | Hold buffers | under 8% of cell area | 1.40% | scripts/clock_report |
-| SLVT share | at most 25% of cells | 1.92% | scripts/clock_report |
+| SLVT share | at most 25% of cells | 2.05% | scripts/clock_report |
 | Routing | no violation | 0 router violations, 0 opens, 0 shorts, 0 DRC markers judged, LVS clean | signoff routing, drc, lvs |
 | Scan chains | one clock each, at most 1,000 flops | 16 chains, longest 588 | scripts/scan_shift |
 | Static IR drop | 2% per rail | 1.61% VSS, 1.48% VDD (estimate) | signoff ir |
 | Power, typical corner | reported | 107.0 mW, 71.4 mW of it the register files (estimate) | signoff power |
 | Control outputs known after reset | no unknown | all known on the final netlist | scripts/reset_xcheck |
-| Hand-off views | timed again in plain STA | 12 figures (2 modes, 3 corners, setup and hold) within 0.01 ps of sign-off | scripts/handoff_check |
+| Hand-off views | timed again in plain STA | 12 figures (2 modes, 3 corners, setup and hold) within 0.01 ps of sign-off, on the first release candidate's final block; not yet built for this block | scripts/handoff_check |
 
 ## Open
 
-- Slew: eight pins 2.6 to 6.4 ps over 0.32 ns at SS (`signoff/pending`).
-  The fix is to split the two nets' loads in the ECO stage before its route,
-  and then a new release-candidate run.
+- One clean `make signoff` at commit 045effe or later, as the next
+  release-candidate run; the block above comes from a clean run through the
+  ECO and from the swap stage run on a copy of its build.
+- The hand-off views and `doc/integration.rst` are still those of the first
+  release candidate's final block; the clock figures moved by at most 0.7 ps.
 - The drc check covers 65 of the die's 325 windows, as every run does, and
   the rtl check leaves 1,017 of 25,947 compare points to random cycles.
 - The test plan's known gaps are listed in the specification, section
@@ -129,7 +135,7 @@ Icarus Verilog, KLayout and Python 3.
 | `make model` | the reference model's tests |
 | `make synth`, `make place` | the flow through synthesis, or through detailed placement |
 | `make early`, `make check-floorplan` | `signoff run --early` and the floorplan and scan check on the placed database |
-| `make signoff` | the whole flow to GDS with the routed ECO and the slew swap, the whole sign-off run, the project's own scripts and the hand-off views |
+| `make signoff` | the whole flow to GDS with the routed ECO (load split, repair, SLVT swap, new route) and the slew and setup swap, the whole sign-off run, the project's own scripts and the hand-off views |
 | `make handoff` | the hand-off views of the final block in `build/handoff` (GDS, LEF, Liberty, netlist, SPEF, SDC) |
 | `scripts/handoff_check` | the hand-off views timed in plain OpenSTA against the sign-off report, within 2 ps |
 | `scripts/check_targets` | floorplan and scan check, scan shift, four-state reset and clock report on the final database |
