@@ -96,7 +96,8 @@ relaxed to close one.
        stay inside the limit. The third pass read 370.4 ps routed and attempt
        1 of its fixes 375.3 ps at global route. The release-candidate run
        (SLVT buffers, commit 2c40278) reads 335.5 ps at global route and
-       313.6 ps on its final block.
+       313.6 ps on its final block, and the release run, the third release
+       candidate (commit 95c4406), reads 313.7 ps on its final block.
      - ``make signoff``, insertion and skew at SS on the clock-tree and routed
        databases
    * - R8

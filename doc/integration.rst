@@ -26,9 +26,9 @@ south  east of the keep-out       ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:
 =====  =========================  ================================================
 
 The pins of the released block (``scripts/integration_data`` on the final
-block of the release-candidate run, commit 2c40278). West and east pins are
-given by their y, north and south pins by their x, from the die's south-west
-corner:
+block of the third release-candidate run, commit 95c4406). West and east
+pins are given by their y, north and south pins by their x, from the die's
+south-west corner:
 
 =======================  =====  ==============  ====================
 Ports                    Layer  Edge            Place (um)
@@ -78,15 +78,15 @@ most 350 ps of insertion delay at SS. The routed figures of the released
 block, from the clock port with the constraints' BUFx4 driver to each sink
 (register clock pins and both clock pins of each register file), latest
 arrival, no OCV derate (``scripts/integration_data`` on the final block of
-the release-candidate run):
+the third release-candidate run, commit 95c4406):
 
 ==========  =====  ====================  ====================
 Clock       Sinks  SS, min to max        FF, min to max
 ==========  =====  ====================  ====================
-core_clk    7,653  235.1 to 313.6 ps     148.8 to 227.6 ps
-rx_clk        101  64.7 to 83.0 ps       42.8 to 59.2 ps
+core_clk    7,653  235.2 to 313.7 ps     149.0 to 227.5 ps
+rx_clk        101  64.7 to 82.4 ps       42.8 to 58.4 ps
 tx_clk        171  67.2 to 84.3 ps       43.4 to 57.6 ps
-ring_clk      261  99.2 to 105.5 ps      65.0 to 71.2 ps
+ring_clk      261  99.9 to 105.3 ps      65.7 to 71.0 ps
 ==========  =====  ====================  ====================
 
 The Liberty abstract carries the insertion as each clock port's
@@ -98,13 +98,13 @@ the chip's side of each port:
 ==========  ====================  ====================
 Clock       func SS (and shift)   func FF
 ==========  ====================  ====================
-core_clk    223.9 to 305.7 ps     142.6 to 223.7 ps
-rx_clk      49.5 to 62.3 ps       35.3 to 45.4 ps
-tx_clk      49.7 to 71.2 ps       35.0 to 51.6 ps
-ring_clk    75.3 to 86.0 ps       54.5 to 63.6 ps
+core_clk    224.0 to 305.9 ps     142.7 to 223.7 ps
+rx_clk      49.6 to 61.7 ps       35.4 to 44.7 ps
+tx_clk      49.7 to 71.1 ps       35.0 to 51.6 ps
+ring_clk    75.8 to 85.7 ps       55.0 to 63.4 ps
 ==========  ====================  ====================
 
-The two tables differ by 8 to 21 ps at SS. The first includes the BUFx4
+The two tables differ by 8 to 24 ps at SS. The first includes the BUFx4
 driver and is taken over every sink by the project's clock report; the arcs
 are the timing model's own, without a driver. The difference was not traced
 further, sink by sink.
@@ -205,8 +205,8 @@ one VSS strap of M8 every 10 um over the block's height, so that no point of
 an M7 strap lies more than 5 um from a feed, because the block's IR figure
 treats every M7 pin shape as fed. Fed that way, the released block, with M6
 straps every 5.4 um, drops 1.61% on VSS and 1.48% on VDD (run record
-Release-candidate run). The figure rests on the typical-only register file
-views and is an estimate.
+Third release-candidate run). The figure rests on the typical-only register
+file views and is an estimate.
 
 The static drop inside the block is held to 2% of the supply (14 mV at 0.7 V)
 from the M7 pins down. Your grid's drop down to those pins comes on top of it,
@@ -215,7 +215,7 @@ so budget it in the chip. For the macros, use 2.0 mW for each of the four
 32x46, 13.6 mW in all. With the workload run's activity on its final netlist,
 the released block draws 107.0 mW at the typical corner, 71.4 mW of it in
 the register files, an estimate that rests on the typical-only register file
-views (run record Release-candidate run).
+views (run record Third release-candidate run).
 
 Keep-out
 --------
@@ -239,7 +239,7 @@ polarity below is the one that ``scripts/scan_shift`` saw when it shifted a
 pattern through every chain of the final netlist (all 16 pass). In RTL simulation ``scan_out`` is held low.
 
 The chains of the released block, traced in its database
-(``scripts/integration_data``, release-candidate run):
+(``scripts/integration_data``, third release-candidate run):
 
 =====  ==========  =====  ===============  ================  =============
 Chain  Clock       Flops  Scan input       Scan output       Polarity

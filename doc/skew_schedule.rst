@@ -41,24 +41,25 @@ Schedule
 --------
 
 Routed offsets are the project's clock report on the final block of the
-release-candidate run (*Oshogbo-RTM runs*, release-candidate run, commit
-2c40278), with the routed block's extracted parasitics at SS. Every group
-lands within 40 ps of its plan: the codeword buffer 25.5 ps from it, the
-elastic buffer 15.8 ps and the FIFO pins 12.6 ps. At global route the
-groups read -31.9, -44.6 and +26.2 ps after the correction, so the route moved
-each by 7 to 14 ps, the register file groups later and the FIFO pins earlier
-against the mean. No planned offset was changed. Hold at FF on the register
-files' write pins, which the specification's risk list names, is met with
-+6.2 ps of worst hold slack at FF over the block (run record
-Release-candidate run, worst endpoints), and the hold buffers take
-1.40% of the standard-cell area.
+third release-candidate run (*Oshogbo-RTM runs*, third release-candidate
+run, commit 95c4406), with the routed block's extracted parasitics at SS.
+Every group lands within 40 ps of its plan: the codeword buffer 25.0 ps from
+it, the elastic buffer 15.6 ps and the FIFO pins 12.6 ps. At global route
+the groups read -31.9, -44.6 and +26.2 ps after the correction (first
+release candidate; the stage logs of the three release candidates are equal
+up to global route but for times), so the route moved each by 7 to 14 ps,
+the register file groups later and the FIFO pins earlier against the mean.
+No planned offset was changed. Hold at FF on the register files' write pins,
+which the specification's risk list names, is met with +6.8 ps of worst hold
+slack at FF over the block (run record Third release-candidate run, worst
+endpoints), and the hold buffers take 1.40% of the standard-cell area.
 
 =================  =============================================  =======  ==========================================  ============
 Group              Sinks                                          Planned  Reason                                      Routed
 =================  =============================================  =======  ==========================================  ============
-codeword_buffer    ``wclk`` and ``rclk`` of the four 128x64        -50 ps  write-pin hold, reads and writes have        -24.5 ps
+codeword_buffer    ``wclk`` and ``rclk`` of the four 128x64        -50 ps  write-pin hold, reads and writes have        -25.0 ps
                    macros of the codeword buffer                           over 400 ps of setup slack
-elastic_buffer     ``wclk`` and ``rclk`` of the four 32x46         -50 ps  write-pin hold, as above                    -34.2 ps
+elastic_buffer     ``wclk`` and ``rclk`` of the four 32x46         -50 ps  write-pin hold, as above                    -34.4 ps
                    macros of the elastic buffer
 fifo_core_side     ``rclk`` of the RX FIFO and ``wclk`` of the       0 ps  no earlier tap at the north corners         +12.6 ps
                    TX FIFO

@@ -839,9 +839,9 @@ run east to west, which the core's M5 pitch crosses only once or twice for
 each net, so each register file gets its own M5 straps of 0.216 um every
 1.08 um. Over a register file M6 is the only horizontal layer that a clock
 net can take, so the M6 straps are not doubled there or elsewhere. The third
-pass had them every 2.7 um and dropped 1.08%; the release-candidate run, at
-5.4 um, drops 1.61% on VSS and 1.48% on VDD (estimates on the typical-only
-register file views).
+pass had them every 2.7 um and dropped 1.08%; the third release-candidate
+run (commit 95c4406), at 5.4 um, drops 1.61% on VSS and 1.48% on VDD
+(estimates on the typical-only register file views).
 
 RTL freeze
 ----------
@@ -904,12 +904,12 @@ Power
 For IR analysis each 128x64 macro is taken at 2.0 mW, each 64x64 at 1.2 mW and
 each 32x46 at 0.8 mW, 13.6 mW in all. These are the specification's figures
 and not the Liberty's. The cells' power comes from the workload run's activity
-on the final netlist. The release-candidate run's final block drew 107.0 mW
-at the typical corner, 71.4 mW of it in the register files, an estimate
-because the register files' typical-only Liberty gives most of it. The static drop must stay
-within 2% on each rail, counted from the block's M7 pins, which is 14 mV at
-the typical corner's 0.7 V. The chip's own drop down to those pins comes on
-top and is the chip's to budget.
+on the final netlist. The third release-candidate run's final block (commit
+95c4406) drew 107.0 mW at the typical corner, 71.4 mW of it in the register
+files, an estimate because the register files' typical-only Liberty gives
+most of it. The static drop must stay within 2% on each rail, counted from
+the block's M7 pins, which is 14 mV at the typical corner's 0.7 V. The
+chip's own drop down to those pins comes on top and is the chip's to budget.
 
 Verification plan
 -----------------
@@ -1080,27 +1080,24 @@ chain, a four-state reset simulation in Icarus, utilization, keep-out, pin
 sides, macro orientation and routing layers, insertion delay and skew, the skew
 schedule, the SLVT share and the hold-buffer share.
 
-The block has been laid out to GDS in three passes and a release-candidate
-run. The release-candidate run is one ``make signoff`` from a clean clone at
-commit 2c40278 (run record Release-candidate run). Its final block meets
-setup at SS (+10.0 ps) and hold at FF (+6.2 ps) in both modes, routes
-with no violation, passes DRC and LVS and drops at most 1.61% on a rail, and
-its core_clk tree reads 313.6 ps of insertion at SS with 59.9 ps of skew
-among unscheduled flops and every schedule group within 26 ps of its plan.
-The sign-off run fails on two points: eight pins over the 0.32 ns slew limit
-by at most 6.4 ps, the loads of two root-count repair buffers, which stood in
-the pending list, and two clock-domain crossings of merged Gray pointer bits,
-which are now listed and pass on the same block. Slack through the register
-files, their power and the IR drop rest on the typical-only register file
-views and remain estimates after every run.
+The block has been laid out to GDS in three passes and three
+release-candidate runs. The release run is the third release candidate, one
+``make signoff`` from a clean clone at commit 95c4406 with an empty build
+folder (run record Third release-candidate run), and its sign-off run gives
+``SIGNOFF PASS``. Its final block meets setup at SS (+13.3 ps in func) and
+hold at FF (+6.8 ps) in both modes, has no pin over the 0.32 ns slew limit
+(worst 0.2984 ns at FF), routes with no violation, passes DRC and LVS and
+drops at most 1.61% on a rail. Its core_clk tree reads 313.7 ps of insertion at
+SS with 59.3 ps of skew among unscheduled flops, and every schedule group
+lands within 25.0 ps of its plan. Slack through the register files, their
+power and the IR drop rest on the typical-only register file views and are
+estimates.
 
-A second release-candidate run, one ``make signoff`` from a clean clone at
-commit aa724e0, split the loads of the long routed nets in its ECO and met
-every slew limit, and lost setup on the root count's paths through the new
-buffers (-27.1 ps at SS). The swap stage of commit 313108b, which swaps the
-cells of paths within 5 ps of failing setup to SLVT on the routed block,
-took that block to +13.3 ps at SS with hold at +6.8 ps at FF and the worst
-slew at 0.2984 ns, and the whole sign-off run on it passes (run record
-Second release-candidate run). That final block comes from the clean run
-through its ECO and from the swap stage run on a copy of its build; one
-clean ``make signoff`` that includes the swap stage is still to be run.
+The first release candidate (commit 2c40278) failed its sign-off run on two
+clock-domain crossings of merged Gray pointer bits, now listed, and on eight
+pins over the slew limit, the far loads of long routed nets. The ECO now
+splits the loads of every net whose extracted slew is over 85% of the limit,
+and the swap stage swaps the cells of paths within 5 ps of failing setup to
+SLVT on the routed block, which won back the 40 ps that the split buffers
+cost the root count on the second release candidate (run record Second
+release-candidate run).

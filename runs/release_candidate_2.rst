@@ -249,8 +249,9 @@ copy's swap folder)::
      group fifo_core_side 12.6 ps, hold 1.40%, SLVT 2.05%, func clock slew unlimited,
      shift clock slew unlimited (506 s)
 
-The split and the two swaps moved no clock figure by more than 0.7 ps from
-the first release candidate's final block. The SLVT share rose from 1.92%
+The split and the two swaps moved no clock figure by more than 0.9 ps from
+the first release candidate's final block (ring_clk skew, 6.3 to 5.4 ps; this
+sentence first said 0.7 ps, which missed that figure). The SLVT share rose from 1.92%
 to 2.05% with the 111 cells of the setup swap.
 
 What is still to do
@@ -265,3 +266,6 @@ and the swap stage is a timing session without threads in its result, so a
 clean run at 045effe or later is expected to give this block; it has not
 been run. The hand-off views that this run's ``make signoff`` built are of
 its own final block (setup -27.1 ps), not of the passing one.
+
+That clean run was then made at commit 95c4406 and gave this block with
+``SIGNOFF PASS`` (run record Third release-candidate run).

@@ -37,6 +37,7 @@ clock_attempt_distance      6        clock tree       +40.2     -           +9.5
 handoff_views               6        views, base      +1.5      -           -26.7   0         0      11,556 um2
 release_candidate           6        swap, sign-off   +10.0     0           +6.2    0         0      11,428 um2
 release_candidate_2         6        swap, sign-off   +13.3     0           +6.8    0         0      11,428 um2
+release_candidate_3         6        swap, sign-off   +13.3     0           +6.8    0         0      11,428 um2
 ==========================  =======  ===============  ========  ==========  ======  ========  =====  ============
 
 Hold is the worst hold slack over both corners (the fast corner binds).
@@ -46,3 +47,6 @@ were written. Cell area is the standard-cell area after synthesis.
 The release_candidate_2 row is the final block of a clean run at aa724e0
 through its ECO, with the swap stage of 313108b run on a copy of its build
 (run record Second release-candidate run).
+The release_candidate_3 row is the release run, one clean ``make signoff``
+at 95c4406 from synthesis to the hand-off views (run record Third
+release-candidate run).

@@ -1,6 +1,6 @@
 # Oshogbo-RTM
 
-Release 1.0.
+Release 1.1.
 
 Oshogbo-RTM is one direction of a 64GFC Fibre Channel retimer lane. It takes
 64-bit words from the host-side SerDes, finds the RS(544,514) codeword
@@ -12,7 +12,7 @@ with ten register-file macros, in OpenROAD-flow-scripts with the project's
 own floorplan, power grid, scan and clock hooks, and delivered as a hard
 block with its hand-off views.
 
-![Second release candidate, final block: cells shaded by unit, register files, keep-out and pin edges](runs/release_candidate_2.png)
+![Third release candidate, final block: cells shaded by unit, register files, keep-out and pin edges](runs/release_candidate_3.png)
 
 The documents are the [*Oshogbo-RTM design specification*](doc/specification.rst),
 [*Oshogbo-RTM interface*](doc/interface.rst) for the ports and registers, the
@@ -20,44 +20,29 @@ The documents are the [*Oshogbo-RTM design specification*](doc/specification.rst
 [*Oshogbo-RTM integration notes*](doc/integration.rst) and the
 [*Oshogbo-RTM skew schedule*](doc/skew_schedule.rst). The run records are
 under [*Runs*](runs/runs.rst); the release run is the run record
-Release-candidate run, and the current final block is the one of the run
-record Second release-candidate run.
+Third release-candidate run.
 
 ## Status
 
-Release 1.0 is built from the release-candidate run: one `make signoff` on a
-clean clone of main at commit 2c40278 (run record Release-candidate run). Its
-sign-off verdict was `SIGNOFF FAIL` on crossings (now listed) and on eight
-pins over the 0.32 ns slew limit.
-
-Main now carries the fix of both, and is not yet signed off by one clean
-run:
-
-- The ECO splits the loads of every net whose extracted slew is over 85% of
-  the limit before its repair and route (`flow/split_loads.tcl`). The slew
-  misses were long routed trees, up to 120 um of wire round to loads next
-  to their driver, which the ECO's own repair had judged on placement
-  estimates.
-- The swap stage swaps the cells of paths within 5 ps of failing setup to
-  SLVT on the routed block (`flow/vt_swap.tcl`), since the split buffers
-  cost the root count's paths 40 ps on the new route.
-
-The second release-candidate run (run record Second release-candidate run)
-is one `make signoff` on a clean clone at commit aa724e0, which has the
-split but not the setup swap. Its ECO block met every slew limit and read
-setup -27.1 ps at SS, and its own sign-off run was killed by the kernel for
-memory while a second sign-off run ran beside it. The swap stage of commit
-313108b was then run on that ECO block in a copy of the build, and the whole
-sign-off run on the resulting final block, with this configuration (commit
-045effe, no pending row), gives:
+Release 1.1 is signed off. It is built from the third release-candidate run
+(run record Third release-candidate run): one `make signoff` on a clean
+clone of main at commit 95c4406, with an empty `build/`, at eight threads.
+That one run gives
 
     SIGNOFF PASS oshogbo_rtm: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-The figures below are that block's. The block counts as signed off only
-once one clean `make signoff` at 045effe or later gives that verdict, and
-that run has not been made; every stage up to the swap takes its inputs by
-content and repeated exactly at eight threads, so it is expected to give
-this block.
+and `scripts/check_targets`, `scripts/handoff` and `scripts/handoff_check`
+pass on its final block.
+
+Release 1.0 (commit 2c40278, run record Release-candidate run) failed its
+sign-off run on crossings and on eight pins over the 0.32 ns slew limit.
+Release 1.1 carries the fix of both: the crossing entry for the merged Gray
+pointer bits, the ECO's split of the loads of every net whose extracted
+slew is over 85% of the limit (`flow/split_loads.tcl`), and the swap
+stage's SLVT swap of the cells on paths within 5 ps of failing setup on the
+routed block (`flow/vt_swap.tcl`), since the split buffers cost the root
+count's paths 40 ps on the new route (run record Second release-candidate
+run).
 
 RTL freeze is declared: the RTL in `rtl/` is frozen at six symbols a cycle,
 and the outline is fixed from its scan netlist at 244.08 x 122.04 um
@@ -67,12 +52,12 @@ in its commit message.
 
 ## Targets and results
 
-Every figure below, except the unit bench, `make sizes` and hand-off rows,
-which name their own runs, comes from the final block of the second
-release-candidate run: the clean run at commit aa724e0 through its ECO, then
-the swap stage of commit 313108b, judged by the whole sign-off run at commit
-045effe and by `scripts/check_targets`. Slack, power and IR drop rest on the
-typical-only register file views, so they are estimates.
+Every figure below, except the unit bench and `make sizes` rows, which name
+their own runs, comes from the third release-candidate run, one `make
+signoff` on a clean clone at commit 95c4406: its sign-off run,
+`scripts/check_targets` and `scripts/handoff_check` on its final block.
+Slack, power and IR drop rest on the typical-only register file views, so
+they are estimates.
 
 | Target | Requirement | Result | Run |
 | --- | --- | --- | --- |
@@ -100,17 +85,16 @@ typical-only register file views, so they are estimates.
 | Static IR drop | 2% per rail | 1.61% VSS, 1.48% VDD (estimate) | signoff ir |
 | Power, typical corner | reported | 107.0 mW, 71.4 mW of it the register files (estimate) | signoff power |
 | Control outputs known after reset | no unknown | all known on the final netlist | scripts/reset_xcheck |
-| Hand-off views | timed again in plain STA | 12 figures (2 modes, 3 corners, setup and hold) within 0.01 ps of sign-off, on the first release candidate's final block; not yet built for this block | scripts/handoff_check |
+| Hand-off views | timed again in plain STA | 12 figures (2 modes, 3 corners, setup and hold) within 0.01 ps of sign-off | scripts/handoff_check |
 
 ## Open
 
-- One clean `make signoff` at commit 045effe or later, as the next
-  release-candidate run; the block above comes from a clean run through the
-  ECO and from the swap stage run on a copy of its build.
-- The hand-off views and `doc/integration.rst` are still those of the first
-  release candidate's final block; the clock figures moved by at most 0.7 ps.
 - The drc check covers 65 of the die's 325 windows, as every run does, and
   the rtl check leaves 1,017 of 25,947 compare points to random cycles.
+- `runs/signoff.csv`, the figures that the sign-off command's record check
+  compares against, still holds the third routed pass's figures; the
+  release run's main figures lie within 2% of them (record, 17 of 17 items),
+  and the file has not been renewed with `--record`.
 - The test plan's known gaps are listed in the specification, section
   Verification plan. The LEF abstract has no antenna data, and the Liberty
   abstract's VDD and VSS are plain pins without `pg_pin`.
