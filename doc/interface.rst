@@ -220,6 +220,8 @@ Address    Register                     Access  Reset    Function
 ``0x03``   ``eb_high``                  RW      11       bits 5:0, a write below 11 stores 11
 ``0x04``   ``status``                   RO      0        bit 0 locked, bit 1 configuration applied,
                                                          bit 2 RX in reset, bit 3 TX in reset
+``0x05``   ``revision``                 RO      0x100    bits 15:8 base-layer revision (1),
+                                                         bits 7:0 metal revision (0)
 ``0x08``   ``corrected_symbols``        RO      0        symbols corrected
 ``0x09``   ``corrected_codewords``      RO      0        codewords with one or more corrections
 ``0x0a``   ``uncorrectable_codewords``  RO      0        uncorrectable codewords
@@ -235,6 +237,11 @@ the core sends to the ring side continually. A read returns the latest
 snapshot that the ring side holds when the read is answered, so a snapshot
 that lands in the same ring cycle as a read is seen by the next read. A
 snapshot is at most 1 us old.
+
+The value of ``revision`` is fixed in the layout, so it reads the same before
+and after every reset. The metal revision is the field that a metal-only
+change steps. The base-layer revision changes only with a new set of base
+layers.
 
 Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~
