@@ -56,9 +56,10 @@ export POST_PDN_TCL = $(FLOW_DIR)/check_supply.tcl
 
 # Placement
 export PLACE_DENSITY = 0.62
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/spares.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/check_setup.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2

@@ -82,13 +82,13 @@ for stage in "$@"; do
     floorplan)
       run_stage floorplan "$dont_use_layout" 2_floorplan.odb "do-floorplan" \
         "$results/1_synth.odb" "$results/1_synth.sdc" "$flow_dir/config.mk" \
-        "$flow_dir"/{outline,scan_swap,keepout,macros,pdn,check_supply}.tcl
+        "$flow_dir"/{outline,scan_swap,revision_hold,keepout,macros,pdn,check_supply}.tcl
       ;;
     global_place)
       run_stage global_place "$dont_use_layout" 3_3_place_gp.odb \
         "do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp" \
         "$results/2_floorplan.odb" "$results/2_floorplan.sdc" "$flow_dir/config.mk" \
-        "$flow_dir"/{scan_stitch,pins,check_setup}.tcl
+        "$flow_dir"/{spares,scan_stitch,pins,post_global_place,revision_pairs,check_setup}.tcl
       ;;
     place)
       run_stage place "$dont_use_layout" 3_place.odb \

@@ -1,6 +1,7 @@
 # Outline from utilization
 
 source $::env(FLOW_DIR)/scan_swap.tcl
+source $::env(FLOW_DIR)/revision_hold.tcl
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]

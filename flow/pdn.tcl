@@ -2,7 +2,21 @@
 
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+
+# Connect the revision tie cells too
+# global_connect skips cells marked dont_touch, so their mark is lifted
+# around it.
+set held {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend held $inst
+    $inst setDoNotTouch 0
+  }
+}
 global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid

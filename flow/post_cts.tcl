@@ -106,6 +106,18 @@ estimate_parasitics -placement
 report_clock_latency
 puts "cts: before repair, setup WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, hold WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
 
+# Hold the spare flops from here on
+# They stay free until the tree is built, since the tree builder stops on a
+# dont_touch clock net. Later repair and swap steps must leave them alone.
+set held 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    incr held
+  }
+}
+puts "cts: $held spare flops held"
+
 # Repair setup and hold at both corners
 repair_timing_helper
 

@@ -54,8 +54,10 @@ proc port_net {name} {
 # Sort the scan flops into clock domains
 set domains {core_clk {0 12} rx_clk {13 13} tx_clk {14 14} ring_clk {15 15}}
 set flops {}
+# Spare flops stay off the chains, with SE and SI tied, so that a metal-only
+# change can take one without breaking a chain
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   set clock [clock_port [$inst findITerm CLK]]

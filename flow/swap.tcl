@@ -43,7 +43,7 @@ for {set round 1} {$round <= 3} {incr round} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || ![regexp {^(.*_ASAP7_75t_)(R|L)$} [[$driver getMaster] getName] -> stem]} {
+    if {$driver eq "" || [string match spare_* [$driver getName]] || ![regexp {^(.*_ASAP7_75t_)(R|L)$} [[$driver getMaster] getName] -> stem]} {
       continue
     }
     $driver swapMaster [$db findMaster ${stem}SL]

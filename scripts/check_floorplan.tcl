@@ -421,17 +421,519 @@ dict for {chain clock} $expected_clock {
   }
   puts "scan: chain $chain on $clock holds $length flops"
 }
+
+# Spare flops stay off the chains and are judged with the spare cells below
 set flops 0
+set functional_chained 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+    if {[string match spare_* [$inst getName]]} {
+      incr spare_flops
+      continue
+    }
     incr flops
-    if {![dict exists $chained [$inst getName]]} {
+    if {[dict exists $chained [$inst getName]]} {
+      incr functional_chained
+    } else {
       fail "scan: flop [$inst getName] is on no chain"
     }
   }
 }
-puts "scan: [dict size $chained] of $flops flops chained"
+puts "scan: $functional_chained of $flops flops chained"
+puts "scan: $spare_flops spare flops exempt from the chains"
+
+# Spare cells
+# A spare cell is free for a metal-only change only while every input is
+# driven by a tie cell alone and its output is open.
+proc tie_driver {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]]} {
+    return ""
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [$iterm getInst]
+    }
+  }
+  if {[llength $drivers] != 1 || ![string match TIE* [[[lindex $drivers 0] getMaster] getName]]} {
+    return ""
+  }
+  return [lindex $drivers 0]
+}
+
+proc net_name {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return "no net"
+  }
+  return [$net getName]
+}
+
+proc output_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+proc is_standard_cell {master} {
+  return [expr {![$master isBlock] && [$master getType] ni {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST}}]
+}
+
+proc clean_name {name} {
+  return [string map {\\ ""} $name]
+}
+
+set cluster_box {}
+set free_flops {}
+set free_gates {}
+set partners {}
+set spare_cells 0
+set spare_area 0.0
+set spare_flop_counts [dict create core_clk 0 rx_clk 0 tx_clk 0 ring_clk 0]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match spare_* $name]} {
+    continue
+  }
+  set master [$inst getMaster]
+  set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[regexp {^spare_revision_(\d+)$} $name -> bit]} {
+    dict set partners $bit $inst
+    continue
+  }
+  if {![regexp {^spare_(\d\d)_[ab]_(\w+)$} $name -> cluster kind]} {
+    fail "spares: $name belongs to no cluster"
+    continue
+  }
+  incr spare_cells
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+    fail "spares: $name is [$inst getPlacementStatus], not FIRM or LOCKED"
+  }
+
+  # Grow the cluster's box
+  set box [$inst getBBox]
+  if {[dict exists $cluster_box $cluster]} {
+    lassign [dict get $cluster_box $cluster] x0 y0 x1 y1
+    dict set cluster_box $cluster [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+      [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+  } else {
+    dict set cluster_box $cluster [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+
+  # Check a flop's ties, clock and chain
+  if {[$master isSequential]} {
+    if {![regexp {^flop_(core_clk|rx_clk|tx_clk|ring_clk)_\d+$} $kind -> clock]} {
+      fail "spares: flop $name names no clock"
+      continue
+    }
+    if {![string match SDFH* [$master getName]]} {
+      fail "spares: flop $name is a [$master getName], not a scan flop"
+      continue
+    }
+    dict incr spare_flop_counts $clock
+    set free 1
+    if {[dict exists $chained $name]} {
+      fail "spares: flop $name is on scan chain [dict get $chained $name]"
+      set free 0
+    }
+    foreach pin {D SE SI} {
+      set iterm [$inst findITerm $pin]
+      if {[tie_driver [$iterm getNet]] eq ""} {
+        fail "spares: flop $name has $pin on [net_name $iterm], not on a tie cell"
+        set free 0
+      }
+    }
+    set actual [flop_clock [$inst findITerm CLK]]
+    if {$actual ne $clock} {
+      fail "spares: flop $name is clocked from [expr {$actual eq "" ? "no clock port" : $actual}], not $clock"
+      set free 0
+    }
+    if {[[$inst findITerm QN] getNet] ne "NULL"} {
+      fail "spares: flop $name drives [net_name [$inst findITerm QN]]"
+      set free 0
+    }
+    if {$free} {
+      dict incr free_flops "$cluster $clock"
+    }
+    continue
+  }
+
+  # Check a tie cell and its net
+  if {[string match TIE* [$master getName]]} {
+    set net [[output_of $inst] getNet]
+    if {![$inst isDoNotTouch]} {
+      fail "spares: tie $name is not dont_touch"
+    }
+    if {$net eq "NULL"} {
+      fail "spares: tie $name drives no net"
+    } elseif {![$net isDoNotTouch]} {
+      fail "spares: tie net [$net getName] is not dont_touch"
+    }
+    continue
+  }
+
+  # Check a gate's inputs and output
+  if {![$inst isDoNotTouch]} {
+    fail "spares: gate $name is not dont_touch"
+  }
+  set free 1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [tie_driver [$iterm getNet]] eq ""} {
+      fail "spares: gate $name has [[$iterm getMTerm] getName] on [net_name $iterm], not on a tie cell"
+      set free 0
+    } elseif {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      fail "spares: gate $name drives [net_name $iterm]"
+      set free 0
+    }
+  }
+  if {$free} {
+    dict incr free_gates $cluster
+  }
+}
+if {![dict size $cluster_box]} {
+  fail "spares: the block has no spare clusters"
+}
+
+# Centre each cluster on the box of its cells
+set cluster_centre {}
+dict for {cluster box} $cluster_box {
+  lassign $box x0 y0 x1 y1
+  dict set cluster_centre $cluster [list [um [expr {($x0 + $x1) / 2}]] [um [expr {($y0 + $y1) / 2}]]]
+}
+
+# Collect the other standard cells, the cells that lock_lost will join and
+# the revision register's cells
+set lock_lost_places {
+  "lock unit" core_clk {^u_gearbox_lock\.locked(\$|$)}
+  "snapshot core side" core_clk {^u_snapshot_sync\.held\[(\d+)\]}
+  "snapshot ring side" ring_clk {^u_snapshot_sync\.ring_status\[\d+\]}
+  "read multiplexer" ring_clk {^u_ring_node\.ring_out_data\[4\]}
+}
+set anchors {}
+set revision_ties {}
+set revision_flops {}
+set logic_area 0.0
+set unplaced 0
+set cell_centres {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [clean_name [$inst getName]]
+  if {![is_standard_cell $master] || [string match spare_* $name]} {
+    continue
+  }
+  set logic_area [expr {$logic_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  if {![$inst isPlaced]} {
+    incr unplaced
+  }
+  set box [$inst getBBox]
+  lappend cell_centres [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]] $name
+  if {[regexp {^u_ring_node\.g_revision\[(\d+)\]\.g_(high|low)\.u_tie$} $name -> bit branch]} {
+    dict lappend revision_ties $bit [list $branch $inst]
+    continue
+  }
+  if {![$master isSequential]} {
+    continue
+  }
+  if {[regexp {^u_ring_node\.ring_out_data\[(\d+)\]} $name -> bit]} {
+    dict set revision_flops $bit $inst
+  }
+  foreach {place clock pattern} $lock_lost_places {
+    if {[regexp $pattern $name -> index]} {
+      dict lappend anchors $place [list [expr {[string is integer -strict $index] ? $index : 0}] $inst]
+    }
+  }
+}
+set placed [expr {$unplaced == 0}]
+
+# Report the spares apart from the logic
+set flop_summary {}
+dict for {clock count} $spare_flop_counts {
+  lappend flop_summary "$count $clock"
+}
+puts "spares: [dict size $cluster_box] clusters of $spare_cells cells, [dict size $partners] revision partners"
+puts "spares: flops [join $flop_summary {, }]"
+puts [format "spares: %.1f um2, %.2f%% of the %.1f um2 of other standard cells" \
+  $spare_area [expr {100.0 * $spare_area / $logic_area}] $logic_area]
+puts [format "spares: utilization %.1f%% without the spare cells, %.1f%% with them" \
+  [expr {100.0 * ($cell_area - $spare_area + $macro_area) / $usable}] $utilization]
+
+# Find the standard cell farthest from every cluster
+if {!$placed} {
+  fail "spares: $unplaced standard cells are not placed, so no distance to a cluster is measured"
+} elseif {[dict size $cluster_centre]} {
+  set centres [concat {*}[dict values $cluster_centre]]
+  set farthest 0.0
+  set farthest_cell ""
+  foreach {x y name} $cell_centres {
+    set nearest Inf
+    foreach {cluster_x cluster_y} $centres {
+      set distance [expr {hypot($x - $cluster_x, $y - $cluster_y)}]
+      if {$distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    if {$nearest > $farthest} {
+      set farthest $nearest
+      set farthest_cell [format "%s at (%.1f, %.1f) um" $name $x $y]
+    }
+  }
+  puts [format "spares: every standard cell within %.1f um of a cluster centre, the farthest %s" $farthest $farthest_cell]
+}
+
+# Spare cells for lock_lost
+# The sticky status bit takes core_clk flops and gates beside the lock unit
+# and the snapshot's core side, and a ring_clk flop and gates beside the
+# snapshot's ring side and bit 4 of the read multiplexer. The status bits
+# are the top four bits of the held snapshot.
+set lock_lost_reach 30.0
+foreach {place clock pattern} $lock_lost_places {
+  if {![dict exists $anchors $place]} {
+    fail "lock_lost: no flop of the $place matches $pattern"
+    continue
+  }
+  set cells [dict get $anchors $place]
+  if {$place eq "snapshot core side"} {
+    set cells [lrange [lsort -integer -decreasing -index 0 $cells] 0 3]
+  }
+  if {!$placed} {
+    fail "lock_lost: the block is not placed, so the $place is not judged"
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach cell $cells {
+    set box [[lindex $cell 1] getBBox]
+    set sum_x [expr {$sum_x + [um [expr {([$box xMin] + [$box xMax]) / 2}]]}]
+    set sum_y [expr {$sum_y + [um [expr {([$box yMin] + [$box yMax]) / 2}]]}]
+  }
+  set x [expr {$sum_x / [llength $cells]}]
+  set y [expr {$sum_y / [llength $cells]}]
+  set best {}
+  dict for {cluster centre} $cluster_centre {
+    if {![dict exists $free_flops "$cluster $clock"]} {
+      continue
+    }
+    set distance [expr {hypot($x - [lindex $centre 0], $y - [lindex $centre 1])}]
+    if {![llength $best] || $distance < [lindex $best 0]} {
+      set best [list $distance $cluster]
+    }
+  }
+  if {![llength $best]} {
+    fail "lock_lost: no cluster has a free $clock flop for the $place"
+    continue
+  }
+  lassign $best distance cluster
+  set gates [expr {[dict exists $free_gates $cluster] ? [dict get $free_gates $cluster] : 0}]
+  puts [format "lock_lost: %s at (%.1f, %.1f) um, nearest free %s flop in spare_%s at %.1f um, which has %d free %s flops and %d free gates" \
+    $place $x $y $clock $cluster $distance [dict get $free_flops "$cluster $clock"] $clock $gates]
+  if {$distance > $lock_lost_reach} {
+    fail [format "lock_lost: the nearest free %s flop for the %s is %.1f um away, over %.0f um" $clock $place $distance $lock_lost_reach]
+  }
+}
+
+# Revision register
+# Each bit of the revision value must come from a tie cell of its own that
+# reaches the bit's ring_out_data flop, so that a metal-only change can move
+# the bit's net to the tie cell of the other polarity placed beside it.
+proc literal_value {text} {
+  set text [string map {_ ""} [string trim $text]]
+  if {[string is integer -strict $text]} {
+    return $text
+  }
+  if {[regexp {^\d*'([dhb])([0-9a-fA-F]+)$} $text -> base digits]} {
+    return [scan $digits [dict get {d %d h %x b %b} $base]]
+  }
+  return ""
+}
+
+proc data_path {tie target} {
+  set start [[output_of $tie] getNet]
+  set parent [dict create [$start getId] {}]
+  set pending [list $start]
+  while {[llength $pending] && [dict size $parent] < 4096} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} {
+        continue
+      }
+      if {[$master isSequential]} {
+        if {[$inst getName] ne [$target getName] || [[$iterm getMTerm] getName] ne "D"} {
+          continue
+        }
+        set path [list "[clean_name [$inst getName]] D"]
+        while {1} {
+          set path [linsert $path 0 [clean_name [$net getName]]]
+          set step [dict get $parent [$net getId]]
+          if {![llength $step]} {
+            break
+          }
+          lassign $step net cell
+          set path [linsert $path 0 "[clean_name [$cell getName]] ([[$cell getMaster] getName])"]
+        }
+        return [linsert $path 0 "[clean_name [$tie getName]] ([[$tie getMaster] getName])"]
+      }
+      foreach output [$inst getITerms] {
+        set next [$output getNet]
+        if {[$output isOutputSignal] && $next ne "NULL" && ![dict exists $parent [$next getId]]} {
+          dict set parent [$next getId] [list $net $inst]
+          lappend pending $next
+        }
+      }
+    }
+  }
+  return {}
+}
+
+# Read the revision value from the package
+set package_file rtl/rtm_pkg.sv
+set revision_value ""
+if {[file readable $package_file]} {
+  set handle [open $package_file]
+  set package_text [read $handle]
+  close $handle
+  set base [literal_value [lindex [regexp -inline {localparam\s+logic\s*\[7:0\]\s*BASE_REVISION\s*=\s*([^;]+);} $package_text] 1]]
+  set metal [literal_value [lindex [regexp -inline {localparam\s+logic\s*\[7:0\]\s*METAL_REVISION\s*=\s*([^;]+);} $package_text] 1]]
+  if {$base ne "" && $metal ne ""} {
+    set revision_value [expr {($base << 8) | $metal}]
+  }
+}
+if {$revision_value eq ""} {
+  fail "revision: cannot read BASE_REVISION and METAL_REVISION from $package_file"
+} else {
+  puts [format "revision: 0x%08x from %s, base-layer revision %d, metal revision %d" $revision_value $package_file $base $metal]
+
+  # Partners are placed after global placement
+  set partners_due [expr {$placed || [dict size $partners]}]
+  if {!$partners_due} {
+    puts "revision: the block is not placed, so no partner tie cell is expected yet"
+  }
+  dict for {bit ties} $revision_ties {
+    if {$bit > 15} {
+      fail "revision: tie cell for bit $bit, which the register does not have"
+    }
+  }
+  set good_bits 0
+  for {set bit 0} {$bit < 16} {incr bit} {
+    set high [expr {($revision_value >> $bit) & 1}]
+    set branch [expr {$high ? "high" : "low"}]
+    set wanted [expr {$high ? "TIEHI*" : "TIELO*"}]
+    set other [expr {$high ? "TIELO*" : "TIEHI*"}]
+    set tie ""
+    set errors 0
+    foreach entry [expr {[dict exists $revision_ties $bit] ? [dict get $revision_ties $bit] : {}}] {
+      lassign $entry found inst
+      if {$found eq $branch} {
+        set tie $inst
+      } else {
+        fail "revision: bit $bit has a tie cell [clean_name [$inst getName]], but the value needs $branch"
+        incr errors
+      }
+    }
+    if {$tie eq ""} {
+      fail "revision: bit $bit has no tie cell u_ring_node.g_revision\[$bit\].g_$branch.u_tie, so its constant was folded"
+      continue
+    }
+    set tie_name [clean_name [$tie getName]]
+    if {![string match $wanted [[$tie getMaster] getName]]} {
+      fail "revision: bit $bit tie cell $tie_name is a [[$tie getMaster] getName], not $wanted"
+      incr errors
+    }
+    if {![$tie isDoNotTouch]} {
+      fail "revision: bit $bit tie cell $tie_name is not dont_touch"
+      incr errors
+    }
+
+    # Check that the tie alone drives its net
+    set net [[output_of $tie] getNet]
+    if {$net eq "NULL"} {
+      fail "revision: bit $bit tie cell $tie_name drives no net, so its constant was folded"
+      continue
+    }
+    set drivers [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        incr drivers
+      }
+    }
+    if {$drivers != 1} {
+      fail "revision: bit $bit net [$net getName] has $drivers drivers, not its tie cell alone"
+      incr errors
+    }
+    if {![$net isDoNotTouch]} {
+      fail "revision: bit $bit net [$net getName] is not dont_touch"
+      incr errors
+    }
+
+    # Trace the bit to its flop
+    if {![dict exists $revision_flops $bit]} {
+      fail "revision: bit $bit has no flop u_ring_node.ring_out_data\[$bit\]"
+      continue
+    }
+    set path [data_path $tie [dict get $revision_flops $bit]]
+    if {![llength $path]} {
+      fail "revision: bit $bit tie net [$net getName] reaches no ring_out_data\[$bit\] D pin through logic alone, so its constant was folded"
+      continue
+    }
+    puts "revision: bit $bit $branch: [join $path { > }]"
+
+    # Check the partner of the other polarity
+    if {$partners_due} {
+      if {![dict exists $partners $bit]} {
+        fail "revision: bit $bit has no partner spare_revision_$bit"
+        continue
+      }
+      set partner [dict get $partners $bit]
+      set partner_master [[$partner getMaster] getName]
+      if {![string match $other $partner_master]} {
+        fail "revision: spare_revision_$bit is a $partner_master, not $other"
+        incr errors
+      }
+      foreach iterm [$partner getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          fail "revision: spare_revision_$bit drives [net_name $iterm]"
+          incr errors
+        }
+      }
+      if {[$partner getPlacementStatus] ni {FIRM LOCKED}} {
+        fail "revision: spare_revision_$bit is [$partner getPlacementStatus], not FIRM or LOCKED"
+        incr errors
+      }
+      if {![$partner isDoNotTouch]} {
+        fail "revision: spare_revision_$bit is not dont_touch"
+        incr errors
+      }
+      set tie_box [$tie getBBox]
+      set partner_box [$partner getBBox]
+      set separation [um [expr {hypot(([$tie_box xMin] + [$tie_box xMax] - [$partner_box xMin] - [$partner_box xMax]) / 2.0, \
+        ([$tie_box yMin] + [$tie_box yMax] - [$partner_box yMin] - [$partner_box yMax]) / 2.0)}]]
+      puts [format "revision: bit %d partner spare_revision_%d (%s) %.2f um from the tie cell" $bit $bit $partner_master $separation]
+      if {$separation > 2.0} {
+        fail [format "revision: spare_revision_%d is %.2f um from its tie cell, over 2 um" $bit $separation]
+        incr errors
+      }
+    }
+    if {!$errors} {
+      incr good_bits
+    }
+  }
+  dict for {bit partner} $partners {
+    if {$bit > 15} {
+      fail "revision: partner spare_revision_$bit has no bit"
+    }
+  }
+  puts "revision: $good_bits of 16 bits tied and traced"
+}
 
 # Routing layers
 if {$top_layer_name ne "M7"} {

@@ -69,6 +69,7 @@ def extract(database, data_path):
     # Sort instances into cells and register files
     cells = []
     macros = []
+    spares = {}
     index_of = {}
     for inst in block.getInsts():
         master = inst.getMaster()
@@ -76,6 +77,23 @@ def extract(database, data_path):
             macros.append({"name": inst.getName().replace("\\", ""), "box": box_um(inst.getBBox())})
             continue
         if master.getType() in PHYSICAL_TYPES or master.isFiller() or not inst.isPlaced():
+            continue
+
+        # Gather spare cells by cluster, and the revision tie pairs with them
+        name = inst.getName().replace("\\", "")
+        cluster = None
+        if name.startswith("spare_revision_"):
+            cluster = "revision"
+        elif name.startswith("spare_"):
+            cluster = "_".join(name.split("_")[:2])
+        elif ".g_revision[" in name:
+            cluster = "revision"
+        if cluster is not None:
+            box = box_um(inst.getBBox())
+            entry = spares.setdefault(cluster, {"box": box, "cells": 0})
+            entry["box"] = [min(entry["box"][0], box[0]), min(entry["box"][1], box[1]),
+                            max(entry["box"][2], box[2]), max(entry["box"][3], box[3])]
+            entry["cells"] += 1
             continue
         index_of[inst.getId()] = len(cells)
         cells.append({"box": box_um(inst.getBBox()), "unit": unit_of_name(inst.getName())})
@@ -140,6 +158,7 @@ def extract(database, data_path):
         "cells": [cell["box"] + [cell["unit"]] for cell in cells],
         "by_name": by_name,
         "macros": macros,
+        "spares": spares,
         "pins": pins,
         "blockages": blockages,
     }
@@ -255,6 +274,26 @@ def draw(data_path, picture):
             x, y = (centre_x - offset, centre_y) if rotate else (centre_x, centre_y + offset)
             text(macro_text, words, x, y, size=size, rotate=rotate, halign=1, valign=1)
 
+    # Mark the spare clusters and the revision tie pairs
+    # A cluster is two rows high, so its mark is drawn at least 1.6 um high to show.
+    spare_shapes = layer(0x000000, frame=0xFFFFFF, width=1)
+    revision_shapes = layer(0xFF00FF, frame=0x000000, width=1)
+    spare_clusters = 0
+    spare_cells = 0
+    for name, spare in sorted(data.get("spares", {}).items()):
+        x_min, y_min, x_max, y_max = spare["box"]
+        middle = (y_min + y_max) / 2
+        height = max(y_max - y_min, 1.6)
+        width = max(x_max - x_min, 1.6)
+        middle_x = (x_min + x_max) / 2
+        box = kdb.DBox(middle_x - width / 2, middle - height / 2, middle_x + width / 2, middle + height / 2)
+        if name == "revision":
+            revision_shapes.insert(box)
+        else:
+            spare_shapes.insert(box)
+            spare_clusters += 1
+            spare_cells += spare["cells"]
+
     # Mark each pin outside its edge and name the ports of each group
     tick = 0.012 * die_width
     edges = collections.defaultdict(list)
@@ -319,7 +358,8 @@ def draw(data_path, picture):
     assigned = total - counts[-1]
     by_name = data["by_name"]
     title_y = die_top + tick + 0.5 * text_size + (lines["north"] + 0.6) * row
-    text(title_shapes, f"oshogbo_rtm {os.path.basename(data['database'])}: {total:,} standard cells, "
+    spare_title = f" and {spare_cells:,} spares" if spare_clusters else ""
+    text(title_shapes, f"oshogbo_rtm {os.path.basename(data['database'])}: {total:,} standard cells{spare_title}, "
          f"{100.0 * by_name / total:.1f}% assigned by own name, {100.0 * (assigned - by_name) / total:.1f}% "
          f"by net neighbourhood, {100.0 * counts[-1] / total:.1f}% not assigned",
          die_left, title_y, size=1.1 * text_size, valign=2)
@@ -331,6 +371,9 @@ def draw(data_path, picture):
     entries.append((macro_shapes, "register file (macro)"))
     entries.append((keepout_shapes, "keep-out, process and voltage monitor"))
     entries.append((flow_shapes, "data path through the unit centres"))
+    if spare_clusters:
+        entries.append((spare_shapes, f"spare cluster ({spare_clusters}, {spare_cells:,} cells)"))
+        entries.append((revision_shapes, "revision tie cells, each beside its spare"))
     rows = (len(entries) + 2) // 3
     legend_top = die_bottom - tick - 0.5 * text_size - (lines["south"] + 0.8) * row
     column_width = (die_width + 2 * tick) / 3
