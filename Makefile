@@ -92,12 +92,14 @@ early: global-place
 check-floorplan: global-place
 	scripts/check_floorplan $(RESULTS)/3_3_place_gp.odb
 
-# Whole sign-off from a clean build, then the project's own checks and the
-# hand-off views, timed again in plain STA against the sign-off figures
+# Hand-off views, whole sign-off from a clean build, the project's own checks
+# and the views timed again in plain STA against the sign-off figures
+# The views are built before the sign-off run, because its rebuilt check
+# compares the committed views with them.
 signoff: final
-	signoff run $(CONFIG) --out build/signoff/oshogbo_rtm; status=$$?; \
+	scripts/handoff; status=$$?; \
+	  signoff run $(CONFIG) --out build/signoff/oshogbo_rtm || status=1; \
 	  scripts/check_targets || status=1; \
-	  scripts/handoff || status=1; \
 	  scripts/handoff_check || status=1; \
 	  exit $$status
 

@@ -268,8 +268,23 @@ All 8,166 flops are chained. The shift budgets of ``scan_in`` and
 Hand-off views
 --------------
 
-The Makefile builds these views from a clean checkout. They are built, not
-committed.
+``make handoff`` builds the hand-off views from the final block into
+``build/handoff``. The LEF, Liberty and SDC files are also delivered in
+``views/``, where ``scripts/deliver_views`` copies them after a
+release-candidate run. ``make signoff`` builds the views again before its
+sign-off run, which checks that they equal the delivered files once the
+sign-off configuration lists them under ``[[rebuilt]]``. The first delivery
+comes from the release-candidate run of release 1.2. Each
+delivered file begins with a comment that names ``scripts/handoff`` as its
+generator and holds no date, host or path, so two builds of the same block
+give the same bytes.
+
+The GDS, netlist and SPEF are built, not committed. ``scripts/handoff``
+prints the SHA-256 of each and writes it to ``build/handoff/sha256.txt``, so
+you can check the files that you receive against the release. Note that the
+SPEF carries the time at which it was written, so its checksum changes with
+every build. The file therefore also gives each SPEF's checksum without its
+``*DATE`` line, which repeats.
 
 .. list-table::
    :header-rows: 1
@@ -287,7 +302,11 @@ committed.
        without a port driver. The tool would otherwise count the clock port's
        driving cell, about 25 ps in ASAP7, into every arc, so add your own
        clock driver when you time the chip. The routed insertion delay of each
-       clock appears as its clock-tree arcs.
+       clock appears as its clock-tree arcs. VDD and VSS are ``pg_pin``
+       groups (primary power and ground) with a ``voltage_map`` at the kit's
+       nominal voltage of the corner, 0.63 V at SS and 0.77 V at FF, and
+       every signal pin, bus members included, names them as its
+       ``related_power_pin`` and ``related_ground_pin``.
    * - Netlist
      - the scan-inserted Verilog netlist of the final layout
    * - SPEF
