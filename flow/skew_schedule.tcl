@@ -90,14 +90,19 @@ proc rtm_net_driver {net} {
   return ""
 }
 
-# Add one buffer between each net and the group's pins on it
+# Add one buffer between each net and each register file's pins on it
+# A BUFx4 that drove two register files' clock pins on one net came out 60 ps
+# slower than one that drove a single file, and put the codeword buffer
+# group 60 ps late against its plan.
 proc rtm_delay {group pins step} {
-  set by_net {}
+  set by_load {}
   foreach pin $pins {
-    dict lappend by_net [[[sta::sta_to_db_pin $pin] getNet] getName] [get_full_name $pin]
+    set iterm [sta::sta_to_db_pin $pin]
+    dict lappend by_load [list [[$iterm getNet] getName] [[$iterm getInst] getName]] [get_full_name $pin]
   }
   set index 0
-  dict for {net names} $by_net {
+  dict for {load names} $by_load {
+    set net [lindex $load 0]
     set name skew_${group}_${step}_$index
     insert_buffer -net $net -load_pins $names -buffer_cell BUFx4_ASAP7_75t_L -buffer_name $name -net_name ${name}_net
     estimate_parasitics -placement
