@@ -2,6 +2,7 @@
 
 SYMBOLS_PER_CYCLE ?= 6
 CONFIG := signoff/oshogbo_rtm.toml
+SIGNOFF_ARGS ?=
 FLOW := flow/orfs.sh
 RESULTS := build/flow/results/asap7/oshogbo_rtm/base
 UNITS := $(patsubst tb/unit/%_tb.sv,%,$(wildcard tb/unit/*_tb.sv))
@@ -95,10 +96,11 @@ check-floorplan: global-place
 # Hand-off views, whole sign-off from a clean build, the project's own checks
 # and the views timed again in plain STA against the sign-off figures
 # The views are built before the sign-off run, because its rebuilt check
-# compares the committed views with them.
+# compares the committed views with them. A release-candidate run sets
+# SIGNOFF_ARGS=--record to renew runs/signoff.csv from its block.
 signoff: final
 	scripts/handoff; status=$$?; \
-	  signoff run $(CONFIG) --out build/signoff/oshogbo_rtm || status=1; \
+	  signoff run $(CONFIG) $(SIGNOFF_ARGS) --out build/signoff/oshogbo_rtm || status=1; \
 	  scripts/check_targets || status=1; \
 	  scripts/handoff_check || status=1; \
 	  exit $$status
