@@ -2,7 +2,7 @@
 
 # Share the tables with the procedures below, since ORFS sources hooks
 # inside a procedure
-global block segments rows_at occupied tie_master clusters held
+global block segments rows_at occupied tie_master points held
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -155,9 +155,7 @@ proc lay_row {prefix y x cells clock_nets} {
   return $placed
 }
 
-# Choose the clock regions
-# The register file nearest each FIFO marks the RX and TX corners. The ring
-# node sits below the ring pins in the middle third of the north edge.
+# Find the FIFO register files, which mark the RX and TX corners
 proc macro_centre {pattern} {
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
@@ -170,25 +168,18 @@ proc macro_centre {pattern} {
 set rx_centre [macro_centre *u_rx_fifo*]
 set tx_centre [macro_centre *u_tx_fifo*]
 
-# Place the clusters on a regular grid
+# Find the grid points
 # Twelve columns and six rows of about 20 um put every point of the core
-# within 14.4 um of a grid point. A point that falls on a register file moves
-# to the nearest free place within 16 um, and a point in the keep-out is
-# dropped.
+# within 14.4 um of a grid point. A point in the keep-out is dropped.
 set columns 12
 set rows 6
 set pitch_x [expr {double([$core dx]) / $columns}]
 set pitch_y [expr {double([$core dy]) / $rows}]
-set lower_width [row_width $lower_row]
-set upper_width [expr {[row_width $upper_row] + 2 * [[spare_master SDFHx1_ASAP7_75t_L] getWidth]}]
-set width [expr {max($lower_width, $upper_width)}]
-set reach [expr {16 * $units}]
 set keepouts {}
 foreach blockage [$block getBlockages] {
   lappend keepouts [$blockage getBBox]
 }
-
-set clusters {}
+set points {}
 for {set row 0} {$row < $rows} {incr row} {
   for {set column 0} {$column < $columns} {incr column} {
     set grid_x [expr {round([$core xMin] + ($column + 0.5) * $pitch_x)}]
@@ -204,47 +195,20 @@ for {set row 0} {$row < $rows} {incr row} {
         $column $row [expr {double($grid_x) / $units}] [expr {double($grid_y) / $units}]]
       continue
     }
-    set best {}
-    foreach segment $segments {
-      set y [lindex $segment 0]
-      if {abs($y - $grid_y) > $reach} {
-        continue
-      }
-      for {set step 0} {$step * $site_width <= $reach} {incr step} {
-        foreach sign {1 -1} {
-          set x [expr {[lindex $segment 1] + (($grid_x - $width / 2 - [lindex $segment 1]) / $site_width + $sign * $step) * $site_width}]
-          set distance [expr {hypot($x + $width / 2 - $grid_x, $y + $row_height - $grid_y)}]
-          if {$distance > $reach || ([llength $best] && $distance >= [lindex $best 0])} {
-            continue
-          }
-          if {[free_span $y $x [expr {$x + $width}]] && [free_span [expr {$y + $row_height}] $x [expr {$x + $width}]]} {
-            set best [list $distance $x $y]
-          }
-        }
-      }
-    }
-    if {![llength $best]} {
-      puts [format "spares: grid point %d,%d at (%.1f, %.1f) um has no free place within 16 um, dropped" \
-        $column $row [expr {double($grid_x) / $units}] [expr {double($grid_y) / $units}]]
-      continue
-    }
-    lassign $best distance x y
-    dict lappend occupied $y [list $x [expr {$x + $width}]]
-    dict lappend occupied [expr {$y + $row_height}] [list $x [expr {$x + $width}]]
-    lappend clusters [list $column $row $x $y]
+    lappend points [list $column $row $grid_x $grid_y]
   }
 }
 
-# Give each cluster its flops
-# Every cluster has two core_clk flops. The two clusters nearest each FIFO
-# add two flops of its clock. The clusters in the north half from the ring
-# pins' third eastward to the TX transcoder add two ring_clk flops for the
-# ring node and the snapshot and configuration registers, which placement
-# puts east of the ring pins.
-proc nearest_clusters {centre count} {
+# Give each grid point its flops
+# Every cluster has two core_clk flops. The two points nearest each FIFO add
+# two flops of its clock. The points in the north half from the ring pins'
+# third eastward to the TX transcoder add two ring_clk flops for the ring
+# node and the snapshot and configuration registers, which placement puts
+# east of the ring pins.
+proc nearest_points {centre count} {
   set ranked {}
-  foreach cluster $::clusters {
-    lassign $cluster column row x y
+  foreach point $::points {
+    lassign $point column row x y
     lappend ranked [list [expr {hypot($x - [lindex $centre 0], $y - [lindex $centre 1])}] $column $row]
   }
   set chosen {}
@@ -253,27 +217,75 @@ proc nearest_clusters {centre count} {
   }
   return $chosen
 }
-set rx_clusters [nearest_clusters $rx_centre 2]
-set tx_clusters [nearest_clusters $tx_centre 2]
+set rx_points [nearest_points $rx_centre 2]
+set tx_points [nearest_points $tx_centre 2]
 
+# Place each cluster at the nearest free place to its point
+# A point on a register file moves up to 16 um. Only a cluster with extra
+# flops is wider, so that the plain ones fit between the elastic buffer
+# register files.
+set lower_width [row_width $lower_row]
+set flop_width [[spare_master SDFHx1_ASAP7_75t_L] getWidth]
+set reach [expr {16 * $units}]
+set clusters {}
+foreach point $points {
+  lassign $point column row grid_x grid_y
+  set extra ""
+  if {"$column,$row" in $rx_points} {
+    set extra rx_clk
+  } elseif {"$column,$row" in $tx_points} {
+    set extra tx_clk
+  } elseif {$row >= $rows / 2 && $column >= $columns / 3 && $column < 5 * $columns / 6} {
+    set extra ring_clk
+  }
+  set upper_width [row_width $upper_row]
+  if {$extra ne ""} {
+    set upper_width [expr {$upper_width + 2 * $flop_width}]
+  }
+  set width [expr {max($lower_width, $upper_width)}]
+  set best {}
+  foreach segment $segments {
+    set y [lindex $segment 0]
+    if {abs($y - $grid_y) > $reach} {
+      continue
+    }
+    for {set step 0} {$step * $site_width <= $reach} {incr step} {
+      foreach sign {1 -1} {
+        set x [expr {[lindex $segment 1] + (($grid_x - $width / 2 - [lindex $segment 1]) / $site_width + $sign * $step) * $site_width}]
+        set distance [expr {hypot($x + $width / 2 - $grid_x, $y + $row_height - $grid_y)}]
+        if {$distance > $reach || ([llength $best] && $distance >= [lindex $best 0])} {
+          continue
+        }
+        if {[free_span $y $x [expr {$x + $width}]] && [free_span [expr {$y + $row_height}] $x [expr {$x + $width}]]} {
+          set best [list $distance $x $y]
+        }
+      }
+    }
+  }
+  if {![llength $best]} {
+    puts [format "spares: grid point %d,%d at (%.1f, %.1f) um has no free place within 16 um, dropped" \
+      $column $row [expr {double($grid_x) / $units}] [expr {double($grid_y) / $units}]]
+    continue
+  }
+  lassign $best distance x y
+  dict lappend occupied $y [list $x [expr {$x + $width}]]
+  dict lappend occupied [expr {$y + $row_height}] [list $x [expr {$x + $width}]]
+  lappend clusters [list $column $row $x $y $extra]
+}
+
+# Lay out the clusters
 set core_net [clock_net core_clk]
 set held {}
 set spare_count 0
 set spare_area 0
 set flop_counts [dict create core_clk 0 rx_clk 0 tx_clk 0 ring_clk 0]
 foreach cluster $clusters {
-  lassign $cluster column row x y
+  lassign $cluster column row x y extra
   set prefix [format "spare_%02d" [expr {$row * $columns + $column}]]
   set clocks [list [list core_clk $core_net] [list core_clk $core_net]]
-  if {"$column,$row" in $rx_clusters} {
-    lappend clocks [list rx_clk [clock_net rx_clk]] [list rx_clk [clock_net rx_clk]]
-  } elseif {"$column,$row" in $tx_clusters} {
-    lappend clocks [list tx_clk [clock_net tx_clk]] [list tx_clk [clock_net tx_clk]]
-  } elseif {$row >= $rows / 2 && $column >= $columns / 3 && $column < 5 * $columns / 6} {
-    lappend clocks [list ring_clk [clock_net ring_clk]] [list ring_clk [clock_net ring_clk]]
-  }
   set cells $upper_row
-  if {[llength $clocks] > 2} {
+  if {$extra ne ""} {
+    lappend clocks [list $extra [clock_net $extra]] [list $extra [clock_net $extra]]
     set cells [lreplace $cells 2 2 4]
   }
   set placed [concat \

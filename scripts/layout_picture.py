@@ -362,7 +362,7 @@ def draw(data_path, picture):
     text(title_shapes, f"oshogbo_rtm {os.path.basename(data['database'])}: {total:,} standard cells{spare_title}, "
          f"{100.0 * by_name / total:.1f}% assigned by own name, {100.0 * (assigned - by_name) / total:.1f}% "
          f"by net neighbourhood, {100.0 * counts[-1] / total:.1f}% not assigned",
-         die_left, title_y, size=1.1 * text_size, valign=2)
+         die_left, title_y, size=(0.95 if spare_title else 1.1) * text_size, valign=2)
 
     # Lay out the legend in three columns under the die
     legend_text = layer(0x000000)
