@@ -4,9 +4,11 @@ Oshogbo-RTM design review
 The plan was reviewed against the block implementation specification before
 any design work, and again after it was fixed. Each finding below is a case
 that was worked through the plan and failed. Findings R1 to R8 come from the
-first review and R9 to R12 from the second. Every high and medium finding is
-covered by a named top-level run, unit bench or sign-off run, and no limit was
-relaxed to close one.
+first review and R9 to R12 from the second. Findings R13 to R19 come from the
+review of release 1.1's hand-off and of the plan for release 1.2, and are in
+their own table below. Every high and medium finding is covered by a named
+top-level run, unit bench or sign-off run, or is listed as open, and no limit
+was relaxed to close one.
 
 .. list-table::
    :header-rows: 1
@@ -158,3 +160,80 @@ and the latency sum. With P set to 6 the boundary falls inside beat 85, and
 outline (section Floorplan) and the latency (section Latency budget) again.
 The first review also asked for a stated start threshold for the TX FIFO,
 which the specification, section TX path, now gives.
+
+Release 1.2 findings
+--------------------
+
+These findings were raised against release 1.1 as it was handed off, and
+against the plan to make its base ready for a metal-only change. Where the
+covering run has not been made yet, the row says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - R13
+     - The three release-candidate runs were made in clones whose parent
+       held no locked files, so each reads ``N/A lock`` and the project's
+       own records show no compared lock. A clean run of commit 7c1f2e8 with
+       the lock beside it passed the check (2 of 2 items).
+     - medium
+     - The release run is made from a folder whose parent holds the locked
+       files, and its record quotes the lock line.
+     - release run of release 1.2 (not yet made)
+   * - R14
+     - ``runs/signoff.csv`` holds the third routed pass's figures, so the
+       record check compares each release with an older block and passes
+       only because the figures lie within 2%.
+     - low
+     - The file is renewed with ``--record`` on the release 1.2 block.
+     - release-candidate run of release 1.2 (not yet made)
+   * - R15
+     - The Liberty abstract's VDD and VSS are plain pins without
+       ``pg_pin`` groups, so a chip flow that checks supply pins cannot tie
+       the block's signal pins to a rail.
+     - medium
+     - The abstract gets ``pg_pin`` groups, a ``voltage_map`` and related
+       power and ground pins on every signal pin.
+     - ``scripts/handoff`` and ``scripts/handoff_check`` on the release 1.1
+       block (run record Spare cells and revision register)
+   * - R16
+     - The ECO stage routes every net again (1 h 26 min and 30.6 GB in the
+       third release candidate). A metal-only change must route only the
+       nets it changes, or it moves wires on layers that are frozen.
+     - medium
+     - None for release 1.2, whose ECO stage runs before sign-off and may
+       route the whole block. The first metal-only change needs an ECO stage
+       of its own that routes only the changed nets.
+     - open, for the first metal-only change
+   * - R17
+     - A spare flop with a tied clock stops the flow at the global-place
+       setup check as an unclocked register, and a dont_touch clock net
+       stops the tree builder.
+     - high
+     - Spare flops sit on their clock region's clock net before the tree is
+       built, so the tree takes them as sinks. They are held by name from
+       the end of the tree stage, and the swap scripts skip them by name.
+     - ``flow/orfs.sh cts`` with the spares (run record Spare cells and
+       revision register)
+   * - R18
+     - Spare flops outside the scan chains fail the floorplan and scan check
+       as it stood, which asked for every flop on a chain.
+     - medium
+     - The check exempts ``spare_*`` flops from the chain rule and checks
+       instead that none is on a chain and that D, SE and SI are tied.
+     - ``scripts/check_floorplan``, and its fault case that chains a spare
+       flop
+   * - R19
+     - The ``[[rebuilt]]`` check fails when the views are built after the
+       sign-off run, or when the committed views come from another block.
+     - medium
+     - ``make signoff`` builds the views before the sign-off command. The
+       views are committed from a release-candidate run, and the release run
+       must rebuild them equal.
+     - release-candidate and release runs of release 1.2 (not yet made)

@@ -322,6 +322,321 @@ every build. The file therefore also gives each SPEF's checksum without its
 The skew schedule, with each group's planned offset, reason and routed
 offset, is *Oshogbo-RTM skew schedule*.
 
+Spare cells and revision
+------------------------
+
+The base carries spare cells for a metal-only change, in 71 clusters on a
+grid of about 20 um (*Oshogbo-RTM design specification*, section ECO
+readiness). Every spare cell is named ``spare_*``, fixed in place, and has
+its inputs tied low through the cluster's own ``TIELOx1`` cells. The spare
+flops are ``SDFHx1`` cells on the clock tree that their name gives
+(``spare_NN_b_flop_CLOCK_N``), with D, SE and SI tied and QN open, and they
+are on no scan chain. A change that uses a spare cell connects it in metal
+and leaves the base layers as they are.
+
+The ``revision`` register (ring address 0x05) reads 0x00000100. Each bit
+comes from its own tie cell, ``u_ring_node.g_revision[N].g_high.u_tie`` or
+``.g_low.u_tie``, with an unconnected tie cell of the other polarity,
+``spare_revision_N``, fixed beside it. To step the metal revision, move the
+bit's net from its tie cell to the partner.
+
+The table gives each cluster's centre from the die's south-west corner, as
+``scripts/spare_table`` prints it from the placed block. The placement of
+the spares does not change after global placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 12 46
+
+   * - Cluster
+     - Centre (um)
+     - Cells
+     - Flops
+   * - ``spare_01``
+     - 33.1, 10.5
+     - 18
+     - 2 on core_clk
+   * - ``spare_02``
+     - 51.5, 10.5
+     - 18
+     - 2 on core_clk
+   * - ``spare_03``
+     - 71.6, 10.5
+     - 18
+     - 2 on core_clk
+   * - ``spare_04``
+     - 91.8, 10.5
+     - 18
+     - 2 on core_clk
+   * - ``spare_05``
+     - 115.7, 10.5
+     - 18
+     - 2 on core_clk
+   * - ``spare_06``
+     - 128.4, 10.5
+     - 18
+     - 2 on core_clk
+   * - ``spare_07``
+     - 152.3, 10.5
+     - 18
+     - 2 on core_clk
+   * - ``spare_08``
+     - 172.4, 10.5
+     - 18
+     - 2 on core_clk
+   * - ``spare_09``
+     - 192.6, 10.5
+     - 18
+     - 2 on core_clk
+   * - ``spare_10``
+     - 213.2, 10.5
+     - 18
+     - 2 on core_clk
+   * - ``spare_11``
+     - 232.9, 10.5
+     - 18
+     - 2 on core_clk
+   * - ``spare_12``
+     - 11.2, 31.1
+     - 18
+     - 2 on core_clk
+   * - ``spare_13``
+     - 31.3, 31.1
+     - 18
+     - 2 on core_clk
+   * - ``spare_14``
+     - 51.5, 30.5
+     - 18
+     - 2 on core_clk
+   * - ``spare_15``
+     - 71.6, 30.8
+     - 18
+     - 2 on core_clk
+   * - ``spare_16``
+     - 91.8, 30.8
+     - 18
+     - 2 on core_clk
+   * - ``spare_17``
+     - 115.7, 30.8
+     - 18
+     - 2 on core_clk
+   * - ``spare_18``
+     - 128.4, 30.8
+     - 18
+     - 2 on core_clk
+   * - ``spare_19``
+     - 152.3, 30.8
+     - 18
+     - 2 on core_clk
+   * - ``spare_20``
+     - 172.4, 30.8
+     - 18
+     - 2 on core_clk
+   * - ``spare_21``
+     - 192.6, 30.8
+     - 18
+     - 2 on core_clk
+   * - ``spare_22``
+     - 213.2, 30.8
+     - 18
+     - 2 on core_clk
+   * - ``spare_23``
+     - 232.9, 30.8
+     - 18
+     - 2 on core_clk
+   * - ``spare_24``
+     - 11.2, 51.0
+     - 18
+     - 2 on core_clk
+   * - ``spare_25``
+     - 31.3, 51.0
+     - 18
+     - 2 on core_clk
+   * - ``spare_26``
+     - 53.6, 51.0
+     - 18
+     - 2 on core_clk
+   * - ``spare_27``
+     - 71.6, 51.0
+     - 18
+     - 2 on core_clk
+   * - ``spare_28``
+     - 91.8, 51.0
+     - 18
+     - 2 on core_clk
+   * - ``spare_29``
+     - 115.7, 51.0
+     - 18
+     - 2 on core_clk
+   * - ``spare_30``
+     - 128.4, 51.0
+     - 18
+     - 2 on core_clk
+   * - ``spare_31``
+     - 152.3, 51.0
+     - 18
+     - 2 on core_clk
+   * - ``spare_32``
+     - 172.4, 51.0
+     - 18
+     - 2 on core_clk
+   * - ``spare_33``
+     - 194.0, 51.0
+     - 18
+     - 2 on core_clk
+   * - ``spare_34``
+     - 212.7, 51.0
+     - 18
+     - 2 on core_clk
+   * - ``spare_35``
+     - 232.9, 51.0
+     - 18
+     - 2 on core_clk
+   * - ``spare_36``
+     - 11.2, 71.0
+     - 18
+     - 2 on core_clk
+   * - ``spare_37``
+     - 31.3, 71.0
+     - 18
+     - 2 on core_clk
+   * - ``spare_38``
+     - 53.6, 71.0
+     - 18
+     - 2 on core_clk
+   * - ``spare_39``
+     - 71.6, 71.0
+     - 18
+     - 2 on core_clk
+   * - ``spare_40``
+     - 91.8, 71.0
+     - 20
+     - 2 on core_clk, 2 on ring_clk
+   * - ``spare_41``
+     - 112.0, 71.0
+     - 20
+     - 2 on core_clk, 2 on ring_clk
+   * - ``spare_42``
+     - 132.1, 71.0
+     - 20
+     - 2 on core_clk, 2 on ring_clk
+   * - ``spare_43``
+     - 152.3, 68.8
+     - 20
+     - 2 on core_clk, 2 on ring_clk
+   * - ``spare_44``
+     - 171.9, 71.0
+     - 20
+     - 2 on core_clk, 2 on ring_clk
+   * - ``spare_45``
+     - 192.6, 71.0
+     - 20
+     - 2 on core_clk, 2 on ring_clk
+   * - ``spare_46``
+     - 212.7, 71.0
+     - 18
+     - 2 on core_clk
+   * - ``spare_47``
+     - 232.9, 71.0
+     - 18
+     - 2 on core_clk
+   * - ``spare_48``
+     - 11.2, 91.3
+     - 20
+     - 2 on core_clk, 2 on rx_clk
+   * - ``spare_49``
+     - 31.3, 91.3
+     - 18
+     - 2 on core_clk
+   * - ``spare_50``
+     - 51.5, 92.6
+     - 18
+     - 2 on core_clk
+   * - ``spare_51``
+     - 71.6, 91.3
+     - 18
+     - 2 on core_clk
+   * - ``spare_52``
+     - 91.8, 91.3
+     - 20
+     - 2 on core_clk, 2 on ring_clk
+   * - ``spare_53``
+     - 112.0, 91.3
+     - 20
+     - 2 on core_clk, 2 on ring_clk
+   * - ``spare_54``
+     - 132.1, 91.3
+     - 20
+     - 2 on core_clk, 2 on ring_clk
+   * - ``spare_55``
+     - 152.3, 92.6
+     - 20
+     - 2 on core_clk, 2 on ring_clk
+   * - ``spare_56``
+     - 171.9, 91.3
+     - 20
+     - 2 on core_clk, 2 on ring_clk
+   * - ``spare_57``
+     - 192.6, 91.3
+     - 20
+     - 2 on core_clk, 2 on ring_clk
+   * - ``spare_58``
+     - 212.7, 91.3
+     - 18
+     - 2 on core_clk
+   * - ``spare_59``
+     - 232.9, 91.3
+     - 20
+     - 2 on core_clk, 2 on tx_clk
+   * - ``spare_60``
+     - 14.5, 111.5
+     - 20
+     - 2 on core_clk, 2 on rx_clk
+   * - ``spare_61``
+     - 31.3, 111.5
+     - 18
+     - 2 on core_clk
+   * - ``spare_62``
+     - 51.5, 111.5
+     - 18
+     - 2 on core_clk
+   * - ``spare_63``
+     - 71.6, 111.5
+     - 18
+     - 2 on core_clk
+   * - ``spare_64``
+     - 91.8, 111.5
+     - 20
+     - 2 on core_clk, 2 on ring_clk
+   * - ``spare_65``
+     - 114.3, 111.5
+     - 20
+     - 2 on core_clk, 2 on ring_clk
+   * - ``spare_66``
+     - 131.4, 111.5
+     - 20
+     - 2 on core_clk, 2 on ring_clk
+   * - ``spare_67``
+     - 152.3, 111.5
+     - 20
+     - 2 on core_clk, 2 on ring_clk
+   * - ``spare_68``
+     - 172.4, 111.5
+     - 20
+     - 2 on core_clk, 2 on ring_clk
+   * - ``spare_69``
+     - 192.6, 111.5
+     - 20
+     - 2 on core_clk, 2 on ring_clk
+   * - ``spare_70``
+     - 212.7, 111.5
+     - 18
+     - 2 on core_clk
+   * - ``spare_71``
+     - 229.6, 111.5
+     - 20
+     - 2 on core_clk, 2 on tx_clk
+
 SRAM models
 -----------
 

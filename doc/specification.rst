@@ -440,8 +440,10 @@ Register ring and configuration
 
 The ring word and the register map are in *Oshogbo-RTM interface*, section
 Register ring. The node forwards or answers each word with one ring_clk cycle
-of delay. It holds the four configuration registers and the latest snapshot of
-the status and counters.
+of delay. It holds the four configuration registers, the revision register
+and the latest snapshot of the status and counters. Each of the 16 revision
+bits comes from a tie cell of its own (``TIEHIx1_ASAP7_75t_L`` or
+``TIELOx1_ASAP7_75t_L``), so that a metal-only change can flip any bit.
 
 The configuration crosses to the core as a whole set of ``CONFIG_BITS`` = 20
 bits (``lock_good`` in bits 3:0, ``lock_bad`` in 7:4, ``eb_low`` in 13:8 and
@@ -898,6 +900,113 @@ mode holds ``scan_en`` at 1 and runs every clock at 200 MHz, and ``func`` holds
 it at 0. Synthesis maps every flop to a scan flop, the chains are stitched
 after global placement, and the RTL holds ``scan_out`` low.
 
+ECO readiness
+-------------
+
+The block is placed eight times on the chip, so a late change after its base
+layers are frozen must be possible in metal alone. Two things make the base
+ready for it: spare cells spread over the standard-cell area, and a
+``revision`` register whose bits a metal change can flip.
+
+Each of the 16 bits of ``revision`` (*Oshogbo-RTM interface*, section
+Registers) comes from its own tie cell, instantiated in ``rtm_ring_node`` so
+that synthesis cannot fold the constant into the read multiplexer. The flow
+marks each cell and its net dont_touch before the floorplan's tie repair,
+and after global placement it fixes a tie cell of the other polarity beside
+each one (``spare_revision_N``), unconnected. A metal change that steps the
+metal revision moves a bit's net from its tie cell to the partner beside it.
+The floorplan and scan check traces each bit's net from its tie cell through
+the read multiplexer to the D pin of ``ring_out_data[N]``.
+
+Spare cells
+~~~~~~~~~~~
+
+The spare cells stand in clusters on a grid of 12 columns by 6 rows, about
+20 um apart, so every point of the core lies within 14.4 um of a grid point.
+A grid point on a register file moves to the nearest free place within
+16 um, and the point inside the keep-out is dropped, which leaves 71
+clusters. Each cluster fills two rows, 5.0 um long or 7.7 um with extra
+flops, and is placed and fixed before global placement, so that placement
+works round it. Every standard cell then lies within 14.7 um of a
+cluster's centre.
+
+The mix follows the changes that this block is likely to need. Late fixes in
+a Reed-Solomon datapath are most often a wrong tap in a syndrome, encoder or
+scrambler XOR tree, a missing qualifier on an enable, a sticky status bit or
+a changed decode.
+
+=======================  =========  ================================================
+Cell                     A cluster  Use
+=======================  =========  ================================================
+``XOR2x1``               2          a tap in the syndrome, encoder or scrambler trees
+``XNOR2x1``              2          the same, and equality compares
+``AO21x1``, ``AO22x1``   1 each     set-or-hold terms, and a two-input multiplexer
+                                    (an AO22 with an inverter, since the kit has no
+                                    multiplexer cell)
+``OA21x2``, ``OA22x2``   1 each     enable and reset qualifiers
+``NAND2x1``              2          decodes
+``NOR2x1``               1          a synchronous reset term
+``INVx2``                2          polarity, a multiplexer select, a flop's QN
+``BUFx2``                1          a repeater on a long change
+``SDFHx1``               2          new state on core_clk
+``SDFHx1``, extra        2          on rx_clk, tx_clk or ring_clk (see below)
+``TIELOx1``              2          one for each row, tying every input
+=======================  =========  ================================================
+
+Every cluster holds two core_clk flops. The two clusters nearest each FIFO
+hold two flops of its clock as well, and the 18 clusters in the north half
+from the ring pins' third eastward hold two ring_clk flops for the ring
+node, the snapshot and the configuration registers. That gives 142 flops on
+core_clk, 4 on rx_clk, 4 on tx_clk and 36 on ring_clk. A spare flop's CLK
+is on its clock's port net before the tree is built, so the tree takes it
+as a sink and a metal change never has to reach a clock net. Its D, SE and
+SI are tied, its QN is open, and it is on no scan chain. The spare flops
+count in the insertion and skew figures.
+
+Spare gates and their tie cells and nets are dont_touch from the start. The
+spare flops stay free until the tree is built, because the tree builder
+stops on a dont_touch clock net, and are held by name from the end of the
+tree stage. The swap scripts also skip every ``spare_*`` cell by name. The
+71 clusters hold 1,322 cells and 188.9 um2, 1.62% of the 11,626.7 um2 of
+logic cells at global placement, against the 1.5% planned. The logic's own
+utilization stays at 48% of the frozen outline, and the spares are reported
+apart from it.
+
+The sign-off command needed no ``[[allow]]`` entry for the spares: its
+structure check passed 6 of 6 items on a block with spare clusters, since it
+counts tie cells and their loads apart from the logic.
+
+First change: lock_lost
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The first change that the base must take is a sticky status bit, status bit
+4 (``lock_lost``). It is set in the core when the lock unit leaves lock,
+cleared only by a core reset, and carried to the ring side in the status
+snapshot like bits 0 to 3. It is not built in this release. It needs these
+cells, and the clusters near each place hold them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 54
+
+   * - Place
+     - Flops
+     - Gates
+   * - lock unit (``locked``)
+     - 1 on core_clk
+     - inverter of the next lock state, AO21 as set-or-hold, NOR2 with the
+       core reset, inverter of QN
+   * - snapshot, core side (``held``)
+     - 1 on core_clk
+     - AO22 and inverter as the capture multiplexer, inverter of QN
+   * - snapshot, ring side (``ring_status``)
+     - 1 on ring_clk
+     - AO22 and inverter as the load multiplexer, NOR2 with the ring reset,
+       inverter of QN
+   * - ring node read multiplexer
+     - none
+     - AO21 that adds bit 4 to the status read
+
 Power
 -----
 
@@ -1006,6 +1115,21 @@ error blocks. Its runs are these.
        a core reset alone, the old value must not come back once the new one
        has been read.
 
+Every run reads ``revision`` after the power-up reset and after every ring
+reset that it applies, the sweep steps included, and expects the value given
+in *Oshogbo-RTM interface*, section Registers. The run fails if a ring reset
+ends while the read after the one before it is still missing, or if the read
+after the last one is missing when the run ends. ``test=lock`` and
+``test=config`` also write ``revision`` with 0xffffffff and then 0x00000a35.
+Each answer must carry the register's value, and ``revision``, the four
+configuration registers and the status must read back unchanged.
+
+The ``rtm_ring_node`` unit bench reads ``revision`` after power-up and after
+ring resets, and writes it with four values that would move every
+configuration field. After each write ``config_values`` must hold its value
+and ``config_written`` must stay low, and the registers must read back
+unchanged.
+
 No top-level run has back-to-back maximum frames at +200 ppm for longer than 40
 us. The workload run comes nearest, and it shows deletions and every block
 delivered, but without deletions its traffic would need about 280 us to fill
@@ -1026,13 +1150,13 @@ Run                      Result  Figures
                                  codewords, 5 idle blocks inserted
 ``test=lock``            pass
 ``test=config``          pass
-``test=resets``          pass    28,997 blocks matched across the resets
+``test=resets``          pass    30,877 blocks matched across the resets
 ``test=review``          pass    lost EOF: 1,162 idle blocks received for 1,146 sent with the
                                  fill low, 1,134 for 1,148 with it high, and no lock on the
                                  all-zero line
 ``test=rx_sweep``        pass    21 steps, 30,781 blocks matched
 ``test=tx_sweep``        pass    21 steps, 32,415 blocks matched
-``test=snapshot_sweep``  pass    27 steps, 61,588 blocks matched
+``test=snapshot_sweep``  pass    27 steps, 61,816 blocks matched
 =======================  ======  ===========================================================
 
 The admission check after a TX restart, the zero output during a reset and
@@ -1040,6 +1164,33 @@ the ring checks in the first cycles after a reset were each seen to fail once
 with the bench option ``+fault=NAME`` (``admission``, ``tx_zero``,
 ``ring_first`` and ``ring_reset``), which changes what the check sees. No run
 in the bench sets it.
+
+The ``revision`` checks were each seen to fail once on a copy of the RTL or
+of the bench with one change. rtl/ was not changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Copy and run
+     - Failure line
+   * - metal revision 1, ``test=workload``
+     - revision reads 00000101, expected 00000100
+   * - write to ``revision`` stored in ``lock_good``, ``test=lock`` and
+       ``test=config``
+     - address 00 reads 5, expected 1
+   * - write to ``revision`` answered with its data, ``test=lock``
+     - write of ffffffff to revision answered ffffffff, expected 00000100
+   * - read left out of the sweep step, ``test=rx_sweep``
+     - ring reset 2 ended with no revision read since
+   * - read left out of the ring reset pulse, ``test=resets``
+     - ring reset 2 ended with no revision read since
+   * - bench's first status read flipped in bit 0, ``test=lock``
+     - status reads 00000003 after writes to revision, 00000002 before
+
+In the ``rtm_ring_node`` unit bench the same three RTL copies failed, and so
+did a copy that starts a configuration transfer on a write to ``revision``
+("revision write 0: write to 05 starts a configuration transfer").
 
 The benches have known gaps, which you should keep in mind when you read a
 pass:
@@ -1073,6 +1224,10 @@ pass:
   an unknown type is tested only in its unit bench.
 * RTL simulation cannot show a FIFO flush whose two synchronizers resolve a
   cycle apart.
+* ``revision`` is read a few ring cycles after a ring reset ends, never in
+  its first cycle, and is not read after a core, RX or TX reset alone. Both
+  benches hold the expected value as a constant of their own, so a
+  metal-only change that steps the metal revision must step it there too.
 
 The installed ``signoff`` command judges the block with the configuration for
 ``oshogbo_rtm``. The project's own scripts cover the scan shift through every

@@ -1,6 +1,7 @@
 # Oshogbo-RTM
 
-Release 1.1.
+Release 1.1 is the signed-off release. Release 1.2, a base ready for a
+metal-only change, is in progress on main.
 
 Oshogbo-RTM is one direction of a 64GFC Fibre Channel retimer lane. It takes
 64-bit words from the host-side SerDes, finds the RS(544,514) codeword
@@ -43,6 +44,24 @@ stage's SLVT swap of the cells on paths within 5 ps of failing setup on the
 routed block (`flow/vt_swap.tcl`), since the split buffers cost the root
 count's paths 40 ps on the new route (run record Second release-candidate
 run).
+
+Release 1.1 stays buildable from its tag: check out `v1.1` (commit
+7c1f2e8, whose figures come from commit 95c4406) in a clean clone and run
+`make signoff` there with an empty `build/`.
+
+Release 1.2 is not signed off yet. Its changes are on main: the read-only
+`revision` register at ring address 0x05 (0x00000100, each bit from a tie
+cell with a tie cell of the other polarity fixed beside it), 71 spare-cell
+clusters placed before global placement (1,322 cells, 1.62% of the logic,
+every cell within 14.7 um of one, with flops on every clock's tree and off
+the scan chains), `pg_pin` groups
+and related supply pins in the Liberty abstract, delivered views in
+`views/` once a release-candidate run has built them, and `make signoff`
+building the views before the sign-off command (*Oshogbo-RTM design
+specification*, section ECO readiness, and run record Spare cells and
+revision register). The blocks built with these changes have been taken
+through global route, and the first one through detailed routing; no block
+of release 1.2 has been through the sign-off run yet.
 
 RTL freeze is declared: the RTL in `rtl/` is frozen at six symbols a cycle,
 and the outline is fixed from its scan netlist at 244.08 x 122.04 um
@@ -89,6 +108,16 @@ they are estimates.
 
 ## Open
 
+- Release 1.2 needs its release-candidate run (one `make signoff
+  SIGNOFF_ARGS=--record` on a clean clone of main), whose views
+  `scripts/deliver_views` puts in `views/` and whose `runs/signoff.csv` is
+  committed, with the `[[rebuilt]]` entries added to the sign-off
+  configuration; then its release run, one clean `make signoff` from a
+  folder whose parent holds the locked files. Until then the targets table
+  below gives release 1.1's figures.
+- The ECO stage routes every net again. A metal-only change will need an
+  ECO stage that routes only the changed nets (*Oshogbo-RTM design review*,
+  R16).
 - The drc check covers 65 of the die's 325 windows, as every run does, and
   the rtl check leaves 1,017 of 25,947 compare points to random cycles.
 - `runs/signoff.csv`, the figures that the sign-off command's record check
@@ -96,8 +125,9 @@ they are estimates.
   release run's main figures lie within 2% of them (record, 17 of 17 items),
   and the file has not been renewed with `--record`.
 - The test plan's known gaps are listed in the specification, section
-  Verification plan. The LEF abstract has no antenna data, and the Liberty
-  abstract's VDD and VSS are plain pins without `pg_pin`.
+  Verification plan. The LEF abstract has no antenna data. Release 1.1's
+  Liberty abstract has VDD and VSS as plain pins; `scripts/handoff` on main
+  gives them `pg_pin` groups.
 
 ## Tools
 
@@ -119,7 +149,9 @@ Icarus Verilog, KLayout and Python 3.
 | `make model` | the reference model's tests |
 | `make synth`, `make place` | the flow through synthesis, or through detailed placement |
 | `make early`, `make check-floorplan` | `signoff run --early` and the floorplan and scan check on the placed database |
-| `make signoff` | the whole flow to GDS with the routed ECO (load split, repair, SLVT swap, new route) and the slew and setup swap, the whole sign-off run, the project's own scripts and the hand-off views |
+| `make signoff` | the whole flow to GDS with the routed ECO (load split, repair, SLVT swap, new route) and the slew and setup swap, the hand-off views, the whole sign-off run, the project's own scripts and the views timed again; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `scripts/deliver_views` | copies the LEF, Liberty and SDC views from `build/handoff` into `views/` |
+| `scripts/spare_table DB` | the spare clusters of a placed database, as a table for the integration notes |
 | `make handoff` | the hand-off views of the final block in `build/handoff` (GDS, LEF, Liberty, netlist, SPEF, SDC) |
 | `scripts/handoff_check` | the hand-off views timed in plain OpenSTA against the sign-off report, within 2 ps |
 | `scripts/check_targets` | floorplan and scan check, scan shift, four-state reset and clock report on the final database |
