@@ -968,13 +968,15 @@ spare flops stay free until the tree is built, because the tree builder
 stops on a dont_touch clock net, and are held by name from the end of the
 tree stage. The swap scripts also skip every ``spare_*`` cell by name. The
 71 clusters hold 1,322 cells and 188.9 um2, 1.62% of the 11,626.7 um2 of
-logic cells at global placement, against the 1.5% planned. The logic's own
-utilization stays at 48% of the frozen outline, and the spares are reported
-apart from it.
+logic cells at global placement, against the 1.5% planned. The frozen
+outline is kept, and the logic's own utilization is 47.7% of it at global
+placement, 48.3% with the spares, which the floorplan and scan check
+reports apart.
 
-The sign-off command needed no ``[[allow]]`` entry for the spares: its
-structure check passed 6 of 6 items on a block with spare clusters, since it
-counts tie cells and their loads apart from the logic.
+The sign-off command needed no ``[[allow]]`` entry for the spares. Its
+structure, equiv, rtl and crossings checks passed on a globally routed block
+with spare clusters, the unread spare flops included (run record Spare cells
+and revision register).
 
 First change: lock_lost
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -983,7 +985,10 @@ The first change that the base must take is a sticky status bit, status bit
 4 (``lock_lost``). It is set in the core when the lock unit leaves lock,
 cleared only by a core reset, and carried to the ring side in the status
 snapshot like bits 0 to 3. It is not built in this release. It needs these
-cells, and the clusters near each place hold them.
+cells. The floorplan and scan check finds, for each place, the nearest
+cluster with a free flop of the needed clock, and fails if it is more than
+30 um away. On the final global placement they lie 10.8, 8.5, 11.0 and
+9.0 um away, in the order of the table, and each holds 14 free gates.
 
 .. list-table::
    :header-rows: 1

@@ -115,12 +115,39 @@ grid points. The logic's utilization is 47.7% without the spare cells and
 
 .. image:: spare_cells.png
 
+Floorplan and scan check
+------------------------
+
+On the final mix's global placement the check passes
+(``FLOORPLAN PASS``). It traces every revision bit from its tie cell to
+``ring_out_data``, for example bit 8:
+
+::
+
+    revision: bit 8 high: u_ring_node.g_revision[8].g_high.u_tie (TIEHIx1_ASAP7_75t_L) > u_ring_node.revision[8]
+      > _117900_ (AO32x1_ASAP7_75t_R) > ... > _117903_ (OA21x2_ASAP7_75t_R) > _001205_
+      > u_ring_node.ring_out_data[8]$_SDFFE_PP0P_ D
+    revision: bit 8 partner spare_revision_8 (TIELOx1_ASAP7_75t_L) 0.16 um from the tie cell
+
+Each of the three fault cases written for the new rules, applied to that
+database, fails it:
+
+===========================  ===============================================================
+Fault case                   Failure line
+===========================  ===============================================================
+``spare_chain_fault.tcl``    spares: flop spare_01_b_flop_core_clk_0 is on scan chain 9
+``spare_enable_fault.tcl``   spares: flop spare_40_b_flop_ring_clk_2 has SE on scan_en, not
+                             on a tie cell
+``revision_tie_fault.tcl``   revision: bit 3 has no tie cell
+                             u_ring_node.g_revision[3].g_low.u_tie, so its constant was folded
+===========================  ===============================================================
+
 Sign-off checks on a block with spares
 --------------------------------------
 
 The sign-off command's structure and equiv checks were run on the first
 mix's globally routed database, standing in as the final block
-(``--only structure,rtl,equiv``). Both passed with no ``[[allow]]`` entry,
+(``--only structure,rtl,equiv``). All three passed with no ``[[allow]]`` entry,
 so the tied spare gates, the unread spare flops and the unconnected revision
 partners need none:
 
@@ -128,6 +155,13 @@ partners need none:
 
     PASS  structure    6 of 6 items passed, 322 s
     PASS  equiv        6 of 6 items passed, 359 s
+    PASS  rtl          7 of 7 items passed, 1544 s
+
+The rtl check left 1,014 of 25,947 compare points to 20,000 random cycles,
+as for release 1.1 (1,017), so the spare flops, which match no RTL
+register, do not stop it. The crossings check passed 9 of 9 items on the
+same database. The sdc, constrained and exceptions checks need a routed
+block and stopped on the unrouted one ("extraction found no routed net").
 
 Hand-off views on the release 1.1 block
 ---------------------------------------

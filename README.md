@@ -125,7 +125,8 @@ they are estimates.
   release run's main figures lie within 2% of them (record, 17 of 17 items),
   and the file has not been renewed with `--record`.
 - The test plan's known gaps are listed in the specification, section
-  Verification plan. The LEF abstract has no antenna data. Release 1.1's
+  Verification plan. The LEF abstract has no antenna data, because the
+  kit's cell and technology LEFs carry none. Release 1.1's
   Liberty abstract has VDD and VSS as plain pins; `scripts/handoff` on main
   gives them `pg_pin` groups.
 
