@@ -76,11 +76,12 @@ each group itself, ahead of timing repair. While a group is later than its
 plan by more than 10 ps, its pins are moved one level up the tree, onto a
 BUFx16f of their own that stands at the driver of the higher net (so the
 trunk sees only one input pin). While a group is earlier than its plan by
-more than 10 ps, a BUFx4 is put in front of each of its register files.
-One BUFx4 for two register files on one net came out 60 ps slower than one
-for a single file, which left the codeword buffer group 53 ps late at global
-route once the spare flops had changed the tree (run record Spare cells and
-revision register).
+more than 10 ps, an SLVT BUFx4 is put in front of each of its register
+files. One BUFx4 for two register files on one net came out 60 ps slower
+than one for a single file, which left the codeword buffer group 53 ps late
+at global route once the spare flops had changed the tree, and an RVT BUFx4
+still left it 25 ps late there (run record Spare cells and revision
+register).
 
 The placement estimate takes every clock wire as M5. A raised group's tap
 drives its register files over 90 to 140 um of M6 and M7, and the flops' leaf

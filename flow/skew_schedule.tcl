@@ -93,7 +93,10 @@ proc rtm_net_driver {net} {
 # Add one buffer between each net and each register file's pins on it
 # A BUFx4 that drove two register files' clock pins on one net came out 60 ps
 # slower than one that drove a single file, and put the codeword buffer
-# group 60 ps late against its plan.
+# group 60 ps late against its plan. The buffer is SLVT: an RVT one left
+# that group at -18.0 ps after the tree and -24.6 ps at global route against
+# its plan of -50 ps, and the SLVT cell of the same footprint at -33.0 and
+# -39.7 ps.
 proc rtm_delay {group pins step} {
   set by_load {}
   foreach pin $pins {
@@ -104,7 +107,7 @@ proc rtm_delay {group pins step} {
   dict for {load names} $by_load {
     set net [lindex $load 0]
     set name skew_${group}_${step}_$index
-    insert_buffer -net $net -load_pins $names -buffer_cell BUFx4_ASAP7_75t_L -buffer_name $name -net_name ${name}_net
+    insert_buffer -net $net -load_pins $names -buffer_cell BUFx4_ASAP7_75t_SL -buffer_name $name -net_name ${name}_net
     estimate_parasitics -placement
     incr index
   }
