@@ -38,7 +38,7 @@ handoff_views               6        views, base      +1.5      -           -26.
 release_candidate           6        swap, sign-off   +10.0     0           +6.2    0         0      11,428 um2
 release_candidate_2         6        swap, sign-off   +13.3     0           +6.8    0         0      11,428 um2
 release_candidate_3         6        swap, sign-off   +13.3     0           +6.8    0         0      11,428 um2
-spare_cells                 6        clock tree       +40.2     -           +7.8    -         -      11,483 um2
+spare_cells                 6        global route     +40.2     -           +7.5    0         -      11,483 um2
 ==========================  =======  ===============  ========  ==========  ======  ========  =====  ============
 
 Hold is the worst hold slack over both corners (the fast corner binds).
@@ -52,6 +52,7 @@ The release_candidate_3 row is the release run, one clean ``make signoff``
 at 95c4406 from synthesis to the hand-off views (run record Third
 release-candidate run).
 The spare_cells row is the block with the final spare mix and the skew
-schedule's delay per register file, taken to the clock tree; the block with
-the first mix was routed globally with no overflow and +40.0 ps of setup
-slack (run record Spare cells and revision register).
+schedule of cf60c8a, taken to global route (hold after the tree's repair);
+the block with the first mix was routed in detail with no violation and
++9.8 ps of setup slack before its ECO (run record Spare cells and revision
+register).

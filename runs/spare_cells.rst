@@ -66,6 +66,12 @@ BUFx4 drove four clock pins, and its output arrived at 305.9 ps against
 248 ps for the buffers of bank 1. The delay step now puts one buffer in
 front of each register file, as the release 1.1 tree happened to have.
 
+The buffer was RVT, and the one delay step that follows the raise still
+overshot: with one buffer for each register file the final mix's group
+stood at -18.0 ps after the tree and -24.6 ps at global route, and routing
+has added about 10 ps there before. The SLVT cell of the same footprint
+puts it at -33.0 and -39.7 ps.
+
 Results
 -------
 
@@ -78,13 +84,17 @@ Spare flops (core, rx, tx, ring)        none               140, 4, 4, 16      14
 Farthest cell from a cluster centre     none               20.8 um            14.7 um
 lock_lost flops, farthest               none               31.5 um (fail)     11.0 um
 Revision partners, farthest from tie    none               0.15 um            0.25 um
-codeword_buffer after the tree          -21.7 ps           +11.7 ps           -28.1 ps
-codeword_buffer at global route         -35.8 ps           +3.2 ps            -34.0 ps
-elastic_buffer at global route          -52.2 ps           -49.2 ps           -50.2 ps
-fifo_core_side at global route          +7.2 ps            -2.9 ps            +9.2 ps
-Setup and hold after the tree's repair  +40.2, +9.5 ps     +40.2, +9.0 ps     +40.2, +7.8 ps
-Global route: overflow, setup slack     0, +37.7 ps        0, +40.0 ps        not run
-Hold buffers added at global route      12                 315                not run
+codeword_buffer after the tree          -21.7 ps           +11.7 ps           -33.0 ps
+codeword_buffer at global route         -35.8 ps           +3.2 ps            -39.7 ps
+elastic_buffer at global route          -52.2 ps           -49.2 ps           -56.9 ps
+fifo_core_side at global route          +7.2 ps            -2.9 ps            -1.4 ps
+Setup and hold after the tree's repair  +40.2, +9.5 ps     +40.2, +9.0 ps     +41.4, +7.5 ps
+Global route: overflow, setup slack     0, +37.7 ps        0, +40.0 ps        0, +40.2 ps
+Hold buffers added at global route      12                 315                272
+Detailed route: violations, time        0, 95 min          0, 92 min          not run
+Wire at global route                    711,960 um         716,970 um         692,937 um
+Wire after detailed route               564,966 um         567,339 um         not run
+Setup slack of the routed block (flow)  +4.7 ps            +9.8 ps            not run
 ======================================  =================  =================  =================
 
 ``scripts/clock_report`` on the tree stage's database, with parasitics
@@ -95,22 +105,26 @@ tree read 368.6 ps here and 313.7 ps routed.
 ==================================  ==================  ==========
 Figure at the tree stage            Release 1.1 (RC3)   Final mix
 ==================================  ==================  ==========
-core_clk insertion                  368.6 ps            352.0 ps
-core_clk skew, unscheduled flops    78.6 ps             62.7 ps
-ring_clk skew, unscheduled flops    10.5 ps             45.1 ps
-codeword_buffer                     -47.6 ps            -53.2 ps
-elastic_buffer                      -41.2 ps            -48.2 ps
-fifo_core_side                      +50.4 ps            +44.1 ps
-Hold buffers, share of cell area    1.02%               0.93%
+core_clk insertion                  368.6 ps            357.7 ps
+core_clk skew, unscheduled flops    78.6 ps             88.4 ps
+ring_clk skew, unscheduled flops    10.5 ps             31.4 ps
+codeword_buffer                     -47.6 ps            -55.0 ps
+elastic_buffer                      -41.2 ps            -51.6 ps
+fifo_core_side                      +50.4 ps            +34.6 ps
+Hold buffers, share of cell area    1.02%               0.94%
 ==================================  ==================  ==========
 
-The ring_clk skew grows because the 36 spare ring_clk flops spread the tree
-over the north-east quarter (spare_44 to spare_67 are its extremes).
+The core_clk skew reads 10 ps more than release 1.1's at this stage, where
+release 1.1 went from 78.6 ps to 59.3 ps once routed. Its latest flops are
+the TX gearbox's in the north-east corner, farthest from the core_clk pin,
+and the spare flops of the clusters there come 2.7 ps after them. The ring_clk
+skew grows because the 36 spare ring_clk flops spread the tree over the
+north-east quarter. Whether the routed skew stays under 80 ps is for the
+release-candidate run to show.
 
 The final mix's spare figures are the floorplan and scan check's on its
-global placement (``FLOORPLAN PASS``); its clock figures come from the
-build before the clusters were narrowed, whose clusters stood at the same
-grid points. The logic's utilization is 47.7% without the spare cells and
+global placement (``FLOORPLAN PASS``), and its clock figures come from the
+same build with the skew schedule of commit cf60c8a. The logic's utilization is 47.7% without the spare cells and
 48.3% with them.
 
 .. image:: spare_cells.png
@@ -162,6 +176,28 @@ as for release 1.1 (1,017), so the spare flops, which match no RTL
 register, do not stop it. The crossings check passed 9 of 9 items on the
 same database. The sdc, constrained and exceptions checks need a routed
 block and stopped on the unrouted one ("extraction found no routed net").
+
+The first mix's routed block before its ECO (``6_final`` of the base
+variant) was also taken through part of a sign-off run (``--only
+logic,timing,layout,decks,gatesim``), which was stopped after 32 minutes to
+leave memory for the ECO stage's route beside it:
+
+::
+
+    PASS  lvs          7 of 7 items passed, 1416 s
+    FAIL  electrical   7 of 13 items passed, 1912 s
+            fail slew/func/SS: 91 pins over; worst place9097/A 0.3568 ns (at most 0.32), ...
+    PASS  parasitics   3 of 3 items passed, 1918 s
+    PASS  slack        36 of 36 items passed, 1923 s
+    PASS  corners      11 of 11 items passed, 1926 s
+
+The slew misses are what the ECO stage's load split and repair work on; its
+split found 18 nets over 85% of the limit, against 20 in release 1.1's
+third release candidate, and its repair 33 slew misses, against 2. No
+sign-off run was made on release 1.1's blocks before their ECO, so the 91
+pins have no figure to be compared with. The routing, drc, gatesim,
+clocks, sdc, constrained, exceptions, power and ir checks had not ended
+when the run was stopped.
 
 Hand-off views on the release 1.1 block
 ---------------------------------------
