@@ -54,12 +54,11 @@ Release 1.2 is not signed off yet. Its changes are on main: the read-only
 cell with a tie cell of the other polarity fixed beside it), 71 spare-cell
 clusters placed before global placement (1,322 cells, 1.62% of the logic,
 every cell within 14.7 um of one, with flops on every clock's tree and off
-the scan chains), `pg_pin` groups
-and related supply pins in the Liberty abstract, delivered views in
-`views/` once a release-candidate run has built them, and `make signoff`
-building the views before the sign-off command (*Oshogbo-RTM design
-specification*, section ECO readiness, and run record Spare cells and
-revision register). The blocks built with these changes have been taken
+the scan chains), `pg_pin` groups and related supply pins in the Liberty
+abstract, delivered views in `views/` once a release-candidate run has
+built them, and `make signoff` building the views before the sign-off
+command (*Oshogbo-RTM design specification*, section ECO readiness, and run
+record Spare cells and revision register). The blocks built with these changes have been taken
 through global route, and the first one through detailed routing; no block
 of release 1.2 has been through the sign-off run yet.
 
@@ -67,7 +66,8 @@ RTL freeze is declared: the RTL in `rtl/` is frozen at six symbols a cycle,
 and the outline is fixed from its scan netlist at 244.08 x 122.04 um
 (*Oshogbo-RTM specification*, sections Floorplan and RTL freeze). Every later
 RTL change needs a reason from a report, a review or a failing test, written
-in its commit message.
+in its commit message. The revision register is the one such change so
+far (commit a945c02).
 
 ## Targets and results
 
