@@ -8,8 +8,8 @@ flow places 71 spare-cell clusters before global placement and fixes a tie
 cell of the other polarity beside each revision bit after it
 (*Oshogbo-RTM design specification*, section ECO readiness). Two builds were
 run on commit 94e67a8's RTL at eight threads: a development build with the
-first spare mix, taken on through routing, and a second build with the final
-mix and the skew fix, taken to global route.
+first spare mix, taken on through the ECO and swap stages, and a second
+build with the final mix and the skew fix, taken to global route.
 
 Synthesis kept all 16 revision tie cells, each driving a gate of the read
 multiplexer, and the floorplan's tie repair left them in place once they
@@ -95,6 +95,9 @@ Detailed route: violations, time        0, 95 min          0, 92 min          no
 Wire at global route                    711,960 um         716,970 um         692,937 um
 Wire after detailed route               564,966 um         567,339 um         not run
 Setup slack of the routed block (flow)  +4.7 ps            +9.8 ps            not run
+ECO block: setup, hold (flow, SS)       -27.1, +20.3 ps    -18.9, +11.5 ps    not run
+ECO block: hold at FF, slew misses      +6.8 ps, 0         +8.7 ps, 1         not run
+Swap stage: setup, hold, slew (flow)    +13.3, +6.8 ps, 0  +11.7, +8.7 ps, 0  not run
 ======================================  =================  =================  =================
 
 ``scripts/clock_report`` on the tree stage's database, with parasitics
@@ -191,13 +194,23 @@ leave memory for the ECO stage's route beside it:
     PASS  slack        36 of 36 items passed, 1923 s
     PASS  corners      11 of 11 items passed, 1926 s
 
-The slew misses are what the ECO stage's load split and repair work on; its
-split found 18 nets over 85% of the limit, against 20 in release 1.1's
+The slew misses before the ECO are what its load split and repair work on.
+Its split found 18 nets over 85% of the limit, against 20 in release 1.1's
 third release candidate, and its repair 33 slew misses, against 2. No
 sign-off run was made on release 1.1's blocks before their ECO, so the 91
 pins have no figure to be compared with. The routing, drc, gatesim,
 clocks, sdc, constrained, exceptions, power and ir checks had not ended
 when the run was stopped.
+
+The ECO stage on the first mix's block split 18 nets, repaired, swapped 12
+cells to SLVT and routed the block again with no violation. Its own report
+after the route reads -18.9 ps of setup at SS (release 1.1: -27.1 ps, which
+the swap stage brought to +13.3 ps) and one slew miss, at the skew delay
+buffer that drove two register files (343.6 ps against 320 ps), which the
+final skew schedule no longer builds. The swap stage swapped that buffer
+and 62 cells on paths within 5 ps of failing to SLVT, and ended with no pin
+over its slew limit, +11.7 ps of setup and +8.7 ps of hold in the flow's
+own report. No sign-off run was made on that block.
 
 Hand-off views on the release 1.1 block
 ---------------------------------------

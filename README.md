@@ -58,9 +58,11 @@ the scan chains), `pg_pin` groups and related supply pins in the Liberty
 abstract, delivered views in `views/` once a release-candidate run has
 built them, and `make signoff` building the views before the sign-off
 command (*Oshogbo-RTM design specification*, section ECO readiness, and run
-record Spare cells and revision register). The blocks built with these changes have been taken
-through global route, and the first one through detailed routing; no block
-of release 1.2 has been through the sign-off run yet.
+record Spare cells and revision register). The block with the final spare mix has been taken
+through global route, and a block with the first mix through the ECO and
+swap stages (+11.7 ps setup, +8.7 ps hold, no slew miss in the flow's own
+report); no block of release 1.2 has been through the whole sign-off run
+yet.
 
 RTL freeze is declared: the RTL in `rtl/` is frozen at six symbols a cycle,
 and the outline is fixed from its scan netlist at 244.08 x 122.04 um
