@@ -185,14 +185,17 @@ covering run has not been made yet, the row says so.
      - medium
      - The release run is made from a folder whose parent holds the locked
        files, and its record quotes the lock line.
-     - release run of release 1.2 (not yet made)
+     - fourth release-candidate run, made from such a folder: ``PASS lock
+       2 of 2 items`` (run record Fourth release-candidate run); the release
+       run of release 1.2 is not yet made
    * - R14
      - ``runs/signoff.csv`` holds the third routed pass's figures, so the
        record check compares each release with an older block and passes
        only because the figures lie within 2%.
      - low
      - The file is renewed with ``--record`` on the release 1.2 block.
-     - release-candidate run of release 1.2 (not yet made)
+     - fourth release-candidate run, whose ``--record`` wrote the file
+       (run record Fourth release-candidate run)
    * - R15
      - The Liberty abstract's VDD and VSS are plain pins without
        ``pg_pin`` groups, so a chip flow that checks supply pins cannot tie
@@ -236,4 +239,6 @@ covering run has not been made yet, the row says so.
      - ``make signoff`` builds the views before the sign-off command. The
        views are committed from a release-candidate run, and the release run
        must rebuild them equal.
-     - release-candidate and release runs of release 1.2 (not yet made)
+     - fourth release-candidate run, which built the committed views
+       before its sign-off run (run record Fourth release-candidate run);
+       the release run, which must rebuild them equal, is not yet made

@@ -273,8 +273,8 @@ Hand-off views
 ``views/``, where ``scripts/deliver_views`` copies them after a
 release-candidate run. ``make signoff`` builds the views again before its
 sign-off run, which checks that they equal the delivered files once the
-sign-off configuration lists them under ``[[rebuilt]]``. The first delivery
-comes from the release-candidate run of release 1.2. Each
+sign-off configuration lists them under ``[[rebuilt]]``. The delivered
+views come from the fourth release-candidate run (commit f5b8175). Each
 delivered file begins with a comment that names ``scripts/handoff`` as its
 generator and holds no date, host or path, so two builds of the same block
 give the same bytes.

@@ -41,27 +41,29 @@ Schedule
 --------
 
 Routed offsets are the project's clock report on the final block of the
-third release-candidate run (*Oshogbo-RTM runs*, third release-candidate
-run, commit 95c4406), with the routed block's extracted parasitics at SS.
-Every group lands within 40 ps of its plan: the codeword buffer 25.0 ps from
-it, the elastic buffer 15.6 ps and the FIFO pins 12.6 ps. At global route
-the groups read -31.9, -44.6 and +26.2 ps after the correction (first
-release candidate; the stage logs of the three release candidates are equal
-up to global route but for times), so the route moved each by 7 to 14 ps,
-the register file groups later and the FIFO pins earlier against the mean.
+fourth release-candidate run (run record Fourth release-candidate run,
+commit f5b8175, release 1.2 with the spare cells), with the routed block's
+extracted parasitics at SS. Every group lands within 40 ps of its plan: the
+codeword buffer 20.2 ps from it, the elastic buffer 7.1 ps and the FIFO pins
+8.4 ps. At global route the groups read -39.7, -56.9 and -1.4 ps after the
+correction, so the route moved each by 7 to 14 ps, the register file groups
+later and the FIFO pins earlier against the mean, as in release 1.1 (third
+release candidate, commit 95c4406: -25.0, -34.4 and +12.6 ps routed). Since
+release 1.2 the delay step puts one SLVT BUFx4 in front of each register
+file of the codeword buffer (run record Spare cells and revision register).
 No planned offset was changed. Hold at FF on the register files' write pins,
-which the specification's risk list names, is met with +6.8 ps of worst hold
-slack at FF over the block (run record Third release-candidate run, worst
-endpoints), and the hold buffers take 1.40% of the standard-cell area.
+which the specification's risk list names, is met with +8.5 ps of worst hold
+slack at FF over the block (run record Fourth release-candidate run, worst
+endpoints), and the hold buffers take 1.17% of the standard-cell area.
 
 =================  =============================================  =======  ==========================================  ============
 Group              Sinks                                          Planned  Reason                                      Routed
 =================  =============================================  =======  ==========================================  ============
-codeword_buffer    ``wclk`` and ``rclk`` of the four 128x64        -50 ps  write-pin hold, reads and writes have        -25.0 ps
+codeword_buffer    ``wclk`` and ``rclk`` of the four 128x64        -50 ps  write-pin hold, reads and writes have        -29.8 ps
                    macros of the codeword buffer                           over 400 ps of setup slack
-elastic_buffer     ``wclk`` and ``rclk`` of the four 32x46         -50 ps  write-pin hold, as above                    -34.4 ps
+elastic_buffer     ``wclk`` and ``rclk`` of the four 32x46         -50 ps  write-pin hold, as above                    -42.9 ps
                    macros of the elastic buffer
-fifo_core_side     ``rclk`` of the RX FIFO and ``wclk`` of the       0 ps  no earlier tap at the north corners         +12.6 ps
+fifo_core_side     ``rclk`` of the RX FIFO and ``wclk`` of the       0 ps  no earlier tap at the north corners         -8.4 ps
                    TX FIFO
 =================  =============================================  =======  ==========================================  ============
 

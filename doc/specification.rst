@@ -1018,8 +1018,8 @@ Power
 For IR analysis each 128x64 macro is taken at 2.0 mW, each 64x64 at 1.2 mW and
 each 32x46 at 0.8 mW, 13.6 mW in all. These are the specification's figures
 and not the Liberty's. The cells' power comes from the workload run's activity
-on the final netlist. The third release-candidate run's final block (commit
-95c4406) drew 107.0 mW at the typical corner, 71.4 mW of it in the register
+on the final netlist. The fourth release-candidate run's final block (commit
+f5b8175) drew 107.4 mW at the typical corner, 71.5 mW of it in the register
 files, an estimate because the register files' typical-only Liberty gives
 most of it. The static drop must stay within 2% on each rail, counted from
 the block's M7 pins, which is 14 mV at the typical corner's 0.7 V. The
@@ -1240,16 +1240,22 @@ chain, a four-state reset simulation in Icarus, utilization, keep-out, pin
 sides, macro orientation and routing layers, insertion delay and skew, the skew
 schedule, the SLVT share and the hold-buffer share.
 
-The block has been laid out to GDS in three passes and three
-release-candidate runs. The release run is the third release candidate, one
-``make signoff`` from a clean clone at commit 95c4406 with an empty build
-folder (run record Third release-candidate run), and its sign-off run gives
-``SIGNOFF PASS``. Its final block meets setup at SS (+13.3 ps in func) and
-hold at FF (+6.8 ps) in both modes, has no pin over the 0.32 ns slew limit
-(worst 0.2984 ns at FF), routes with no violation, passes DRC and LVS and
-drops at most 1.61% on a rail. Its core_clk tree reads 313.7 ps of insertion at
-SS with 59.3 ps of skew among unscheduled flops, and every schedule group
-lands within 25.0 ps of its plan. Slack through the register files, their
+The block has been laid out to GDS in three passes and four
+release-candidate runs. Release 1.1's release run is the third release
+candidate, one ``make signoff`` from a clean clone at commit 95c4406 with an
+empty build folder (run record Third release-candidate run), and its
+sign-off run gives ``SIGNOFF PASS``. Release 1.2's candidate, with the
+revision register and the spare cells, is the fourth, the same at commit
+f5b8175 with the locked files beside it (run record Fourth
+release-candidate run); its sign-off run gives ``SIGNOFF PASS`` with the
+lock check passing, and its release run is still to be made. Its final
+block meets setup at SS (+17.9 ps in func) and hold at FF (+8.5 ps) in both
+modes, has no pin over the 0.32 ns slew limit (worst 0.2736 ns at SS),
+routes with no violation, passes DRC and LVS and drops at most 1.62% on a
+rail. Its core_clk tree reads 291.6 ps of insertion at SS with 58.0 ps of
+skew among unscheduled flops, spare flops included, and every schedule
+group lands within 20.2 ps of its plan (release 1.1: 313.7 ps, 59.3 ps and
+25.0 ps). Slack through the register files, their
 power and the IR drop rest on the typical-only register file views and are
 estimates.
 

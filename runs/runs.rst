@@ -39,6 +39,7 @@ release_candidate           6        swap, sign-off   +10.0     0           +6.2
 release_candidate_2         6        swap, sign-off   +13.3     0           +6.8    0         0      11,428 um2
 release_candidate_3         6        swap, sign-off   +13.3     0           +6.8    0         0      11,428 um2
 spare_cells                 6        global route     +40.2     -           +7.5    0         -      11,483 um2
+release_candidate_4         6        swap, sign-off   +17.9     0           +8.5    0         0      11,483 um2
 ==========================  =======  ===============  ========  ==========  ======  ========  =====  ============
 
 Hold is the worst hold slack over both corners (the fast corner binds).
@@ -56,3 +57,7 @@ schedule of cf60c8a, taken to global route (hold after the tree's repair);
 the block with the first mix was routed in detail with no violation and
 +9.8 ps of setup slack before its ECO (run record Spare cells and revision
 register).
+The release_candidate_4 row is the first whole run of release 1.2, one
+``make signoff SIGNOFF_ARGS=--record`` on a clean clone at f5b8175 from
+synthesis to the hand-off views, with the lock beside it (run record Fourth
+release-candidate run). Its views are the delivered ones.

@@ -1,7 +1,8 @@
 # Oshogbo-RTM
 
 Release 1.1 is the signed-off release. Release 1.2, a base ready for a
-metal-only change, is in progress on main.
+metal-only change, is on main: its release-candidate run passed sign-off,
+and its release run is still to be made.
 
 Oshogbo-RTM is one direction of a 64GFC Fibre Channel retimer lane. It takes
 64-bit words from the host-side SerDes, finds the RS(544,514) codeword
@@ -13,15 +14,16 @@ with ten register-file macros, in OpenROAD-flow-scripts with the project's
 own floorplan, power grid, scan and clock hooks, and delivered as a hard
 block with its hand-off views.
 
-![Third release candidate, final block: cells shaded by unit, register files, keep-out and pin edges](runs/release_candidate_3.png)
+![Fourth release candidate (release 1.2), final block: cells shaded by unit, register files, keep-out and pin edges](runs/release_candidate_4.png)
 
 The documents are the [*Oshogbo-RTM design specification*](doc/specification.rst),
 [*Oshogbo-RTM interface*](doc/interface.rst) for the ports and registers, the
 [*Oshogbo-RTM design review*](doc/design_review.rst), the
 [*Oshogbo-RTM integration notes*](doc/integration.rst) and the
 [*Oshogbo-RTM skew schedule*](doc/skew_schedule.rst). The run records are
-under [*Runs*](runs/runs.rst); the release run is the run record
-Third release-candidate run.
+under [*Runs*](runs/runs.rst); release 1.1's release run is the run
+record Third release-candidate run, and release 1.2's candidate is the run
+record Fourth release-candidate run.
 
 ## Status
 
@@ -49,20 +51,29 @@ Release 1.1 stays buildable from its tag: check out `v1.1` (commit
 7c1f2e8, whose figures come from commit 95c4406) in a clean clone and run
 `make signoff` there with an empty `build/`.
 
-Release 1.2 is not signed off yet. Its changes are on main: the read-only
+Release 1.2 is not released yet. Its changes are on main: the read-only
 `revision` register at ring address 0x05 (0x00000100, each bit from a tie
 cell with a tie cell of the other polarity fixed beside it), 71 spare-cell
 clusters placed before global placement (1,322 cells, 1.62% of the logic,
 every cell within 14.7 um of one, with flops on every clock's tree and off
 the scan chains), `pg_pin` groups and related supply pins in the Liberty
-abstract, delivered views in `views/` once a release-candidate run has
-built them, and `make signoff` building the views before the sign-off
-command (*Oshogbo-RTM design specification*, section ECO readiness, and run
-record Spare cells and revision register). The block with the final spare mix has been taken
-through global route, and a block with the first mix through the ECO and
-swap stages (+11.7 ps setup, +8.7 ps hold, no slew miss in the flow's own
-report); no block of release 1.2 has been through the whole sign-off run
-yet.
+abstract, the delivered views in `views/`, and `make signoff` building the
+views before the sign-off command (*Oshogbo-RTM design specification*,
+section ECO readiness, and run record Spare cells and revision register).
+
+Its release-candidate run (run record Fourth release-candidate run) is one
+`make signoff SIGNOFF_ARGS=--record` on a clean clone at commit f5b8175,
+with an empty `build/`, at eight threads, from a folder whose parent holds
+the locked files. Its sign-off run gives
+
+    SIGNOFF PASS oshogbo_rtm: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with the lock check passing (2 of 2 items), and `scripts/check_targets`,
+`scripts/handoff` and `scripts/handoff_check` pass on its final block. Its
+LEF, Liberty and SDC views are committed in `views/`, listed under
+`[[rebuilt]]` in the sign-off configuration, and its figures are in
+`runs/signoff.csv`. Release 1.2 is released once one clean `make signoff`
+of main rebuilds those views equal and passes.
 
 RTL freeze is declared: the RTL in `rtl/` is frozen at six symbols a cycle,
 and the outline is fixed from its scan netlist at 244.08 x 122.04 um
@@ -73,64 +84,60 @@ far (commit a945c02).
 
 ## Targets and results
 
-Every figure below, except the unit bench and `make sizes` rows, which name
-their own runs, comes from the third release-candidate run, one `make
-signoff` on a clean clone at commit 95c4406: its sign-off run,
-`scripts/check_targets` and `scripts/handoff_check` on its final block.
-Slack, power and IR drop rest on the typical-only register file views, so
-they are estimates.
+The release 1.1 column comes from the third release-candidate run, one `make
+signoff` on a clean clone at commit 95c4406, and the release 1.2 column from
+the fourth release-candidate run, the same on commit f5b8175: their sign-off
+runs, `scripts/check_targets` and `scripts/handoff_check` on their final
+blocks. The unit bench and `make sizes` rows name their own runs. Slack,
+power and IR drop rest on the typical-only register file views, so they are
+estimates.
 
-| Target | Requirement | Result | Run |
-| --- | --- | --- | --- |
-| Latency, RX port to TX port | at most 200 core cycles | 193 | signoff bench, test=workload |
-| Core cycles a codeword carried | at most 91 | 91 at P = 6 | signoff bench, test=capacity |
-| Decoder rate at its input | ceil(544/P) | 91 at P = 6, 68 at P = 8 | unit bench rtm_decoder |
-| SYMBOLS_PER_CYCLE 6 to 10 | builds and passes a short run at each | 20 of 20 runs pass (commit 90ad296) | make sizes |
-| Coverage | 90% of lines and branches | 99.5% lines, 99.0% branches | signoff coverage |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | signoff mutants |
-| Gate-level simulation | every run, random and all-ones starts | 10 of 10 runs, synthesized and final netlists (20 of 20 items) | signoff gatesim |
-| Final netlist matches the RTL | by proof, random cycles where the proof is incomplete | all items pass, 1,017 of 25,947 points on 20,000 random cycles | signoff rtl |
-| Cells | about 50,000, ceiling 100,000 | 80,091 after synthesis, 73,806 logic cells, 81,921 placed | signoff size |
-| Utilization | 48% | 48.0% of the core outside the keep-out | sign-off report |
-| Die | 2:1 from 48%, at most 29,788 um2 | 244.08 x 122.04 um, 29,787.5 um2 | signoff goals |
-| Setup at SS | no negative slack | +13.3 ps func, +581.5 ps shift | signoff slack |
-| Hold at FF | no negative slack | +6.8 ps func and shift | signoff slack |
-| Slew | at most 0.32 ns | 0 pins over, worst 0.2864 ns at SS and 0.2984 ns at FF | signoff electrical |
-| Insertion delay at SS | at most 350 ps | core 313.7, rx 82.4, tx 84.3 ps | scripts/clock_report |
-| Skew among unscheduled flops | at most 80 ps | core 59.3, rx 9.2, tx 12.2, ring 5.4 ps | scripts/clock_report |
-| Scheduled offsets | within 150 ps, 40 ps of plan | -25.0, -34.4, +12.6 ps against -50, -50, 0 | scripts/clock_report, *Oshogbo-RTM skew schedule* |
-| Hold buffers | under 8% of cell area | 1.40% | scripts/clock_report |
-| SLVT share | at most 25% of cells | 2.05% | scripts/clock_report |
-| Routing | no violation | 0 router violations, 0 opens, 0 shorts, 0 DRC markers judged, LVS clean | signoff routing, drc, lvs |
-| Scan chains | one clock each, at most 1,000 flops | 16 chains, longest 588 | scripts/scan_shift |
-| Static IR drop | 2% per rail | 1.61% VSS, 1.48% VDD (estimate) | signoff ir |
-| Power, typical corner | reported | 107.0 mW, 71.4 mW of it the register files (estimate) | signoff power |
-| Control outputs known after reset | no unknown | all known on the final netlist | scripts/reset_xcheck |
-| Hand-off views | timed again in plain STA | 12 figures (2 modes, 3 corners, setup and hold) within 0.01 ps of sign-off | scripts/handoff_check |
+| Target | Requirement | Release 1.1 | Release 1.2 candidate | Run |
+| --- | --- | --- | --- | --- |
+| Latency, RX port to TX port | at most 200 core cycles | 193 | 193 | signoff bench, test=workload |
+| Core cycles a codeword carried | at most 91 | 91 at P = 6 | 91 at P = 6 | signoff bench, test=capacity |
+| Decoder rate at its input | ceil(544/P) | 91 at P = 6, 68 at P = 8 | as release 1.1 | unit bench rtm_decoder |
+| SYMBOLS_PER_CYCLE 6 to 10 | builds and passes a short run at each | 20 of 20 runs pass (commit 90ad296) | as release 1.1 | make sizes |
+| Coverage | 90% of lines and branches | 99.5% lines, 99.0% branches | 99.5% lines, 99.0% branches | signoff coverage |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | signoff mutants |
+| Gate-level simulation | every run, random and all-ones starts | 10 of 10 runs, synthesized and final netlists (20 of 20 items) | 20 of 20 items | signoff gatesim |
+| Final netlist matches the RTL | by proof, random cycles where the proof is incomplete | all items pass, 1,017 of 25,947 points on 20,000 random cycles | all items pass, 1,024 of 25,947 points on 20,000 random cycles | signoff rtl |
+| Cells | about 50,000, ceiling 100,000 | 80,091 after synthesis, 73,806 logic cells, 81,921 placed | 80,769 after synthesis, 74,408 logic cells, 83,406 placed | signoff size |
+| Utilization | 48% | 48.0% of the core outside the keep-out | 48.7% | sign-off report |
+| Die | 2:1 from 48%, at most 29,788 um2 | 244.08 x 122.04 um, 29,787.5 um2 | the same | signoff goals |
+| Setup at SS | no negative slack | +13.3 ps func, +581.5 ps shift | +17.9 ps func, +464.6 ps shift | signoff slack |
+| Hold at FF | no negative slack | +6.8 ps func and shift | +8.5 ps func and shift | signoff slack |
+| Slew | at most 0.32 ns | 0 pins over, worst 0.2864 ns at SS and 0.2984 ns at FF | 0 pins over, worst 0.2736 ns at SS and 0.2631 ns at FF | signoff electrical |
+| Insertion delay at SS | at most 350 ps | core 313.7, rx 82.4, tx 84.3 ps | core 291.6, rx 82.4, tx 85.4 ps | scripts/clock_report |
+| Skew among unscheduled flops | at most 80 ps | core 59.3, rx 9.2, tx 12.2, ring 5.4 ps | core 58.0, rx 10.1, tx 12.8, ring 27.8 ps, spare flops included | scripts/clock_report |
+| Scheduled offsets | within 150 ps, 40 ps of plan | -25.0, -34.4, +12.6 ps against -50, -50, 0 | -29.8, -42.9, -8.4 ps against -50, -50, 0 | scripts/clock_report, *Oshogbo-RTM skew schedule* |
+| Hold buffers | under 8% of cell area | 1.40% | 1.17% | scripts/clock_report |
+| SLVT share | at most 25% of cells | 2.05% | 1.35% | scripts/clock_report |
+| Routing | no violation | 0 router violations, 0 opens, 0 shorts, 0 DRC markers judged, LVS clean | the same | signoff routing, drc, lvs |
+| Scan chains | one clock each, at most 1,000 flops | 16 chains, longest 588 | 16 chains, longest 588, 186 spare flops off the chains | scripts/scan_shift |
+| Static IR drop | 2% per rail | 1.61% VSS, 1.48% VDD (estimate) | 1.62% VSS, 1.48% VDD (estimate) | signoff ir |
+| Power, typical corner | reported | 107.0 mW, 71.4 mW of it the register files (estimate) | 107.4 mW, 71.5 mW of it the register files (estimate) | signoff power |
+| Control outputs known after reset | no unknown | all known on the final netlist | all known on the final netlist | scripts/reset_xcheck |
+| Spare cells | about 1.5% of standard-cell area, every cell within about 15 um | none | 71 clusters, 1,322 cells, 1.59%, every cell within 14.9 um | scripts/check_floorplan |
+| Revision register | 0x00000100, each bit from a tie cell | none | 16 bits traced from their tie cells, partners 0.16 um away | scripts/check_floorplan |
+| Hand-off views | timed again in plain STA | 12 figures (2 modes, 3 corners, setup and hold) within 0.01 ps of sign-off | 12 figures within 0.01 ps of sign-off | scripts/handoff_check |
 
 ## Open
 
-- Release 1.2 needs its release-candidate run (one `make signoff
-  SIGNOFF_ARGS=--record` on a clean clone of main), whose views
-  `scripts/deliver_views` puts in `views/` and whose `runs/signoff.csv` is
-  committed, with the `[[rebuilt]]` entries added to the sign-off
-  configuration; then its release run, one clean `make signoff` from a
-  folder whose parent holds the locked files. Until then the targets table
-  below gives release 1.1's figures.
+- Release 1.2 needs its release run: one clean `make signoff` of main, with
+  an empty `build/`, at eight threads, from a folder whose parent holds the
+  locked files. Its sign-off run compares the committed views with the ones
+  that it builds (`[[rebuilt]]`) and its figures with `runs/signoff.csv`.
+  Until it passes, release 1.1 stays the signed-off release.
 - The ECO stage routes every net again. A metal-only change will need an
   ECO stage that routes only the changed nets (*Oshogbo-RTM design review*,
   R16).
 - The drc check covers 65 of the die's 325 windows, as every run does, and
-  the rtl check leaves 1,017 of 25,947 compare points to random cycles.
-- `runs/signoff.csv`, the figures that the sign-off command's record check
-  compares against, still holds the third routed pass's figures; the
-  release run's main figures lie within 2% of them (record, 17 of 17 items),
-  and the file has not been renewed with `--record`.
+  the rtl check leaves 1,024 of 25,947 compare points to random cycles.
 - The test plan's known gaps are listed in the specification, section
   Verification plan. The LEF abstract has no antenna data, because the
-  kit's cell and technology LEFs carry none. Release 1.1's
-  Liberty abstract has VDD and VSS as plain pins; `scripts/handoff` on main
-  gives them `pg_pin` groups.
+  kit's cell and technology LEFs carry none. Release 1.1's Liberty abstract
+  has VDD and VSS as plain pins; release 1.2's has `pg_pin` groups.
 
 ## Tools
 
@@ -153,7 +160,7 @@ Icarus Verilog, KLayout and Python 3.
 | `make synth`, `make place` | the flow through synthesis, or through detailed placement |
 | `make early`, `make check-floorplan` | `signoff run --early` and the floorplan and scan check on the placed database |
 | `make signoff` | the whole flow to GDS with the routed ECO (load split, repair, SLVT swap, new route) and the slew and setup swap, the hand-off views, the whole sign-off run, the project's own scripts and the views timed again; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
-| `scripts/deliver_views` | copies the LEF, Liberty and SDC views from `build/handoff` into `views/` |
+| `scripts/deliver_views` | copies the LEF, Liberty and SDC views from `build/handoff` into `views/`, after a release-candidate run |
 | `scripts/spare_table DB` | the spare clusters of a placed database, as a table for the integration notes |
 | `make handoff` | the hand-off views of the final block in `build/handoff` (GDS, LEF, Liberty, netlist, SPEF, SDC) |
 | `scripts/handoff_check` | the hand-off views timed in plain OpenSTA against the sign-off report, within 2 ps |
