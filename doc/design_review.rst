@@ -5,8 +5,8 @@ The plan was reviewed against the block implementation specification before
 any design work, and again after it was fixed. Each finding below is a case
 that was worked through the plan and failed. Findings R1 to R8 come from the
 first review and R9 to R12 from the second. Findings R13 to R19 come from the
-review of release 1.1's hand-off and of the plan for release 1.2, and are in
-their own table below. Every high and medium finding is covered by a named
+review of release 1.1's hand-off and of the plan for release 1.2, and R20
+from release 1.2's release run; they are in their own table below. Every high and medium finding is covered by a named
 top-level run, unit bench or sign-off run, or is listed as open, and no limit
 was relaxed to close one.
 
@@ -185,9 +185,9 @@ covering run has not been made yet, the row says so.
      - medium
      - The release run is made from a folder whose parent holds the locked
        files, and its record quotes the lock line.
-     - fourth release-candidate run, made from such a folder: ``PASS lock
-       2 of 2 items`` (run record Fourth release-candidate run); the release
-       run of release 1.2 is not yet made
+     - fourth release-candidate run and the release run of release 1.2,
+       both made from such a folder: ``PASS lock 2 of 2 items`` (run records
+       Fourth release-candidate run and Release run of release 1.2)
    * - R14
      - ``runs/signoff.csv`` holds the third routed pass's figures, so the
        record check compares each release with an older block and passes
@@ -195,7 +195,9 @@ covering run has not been made yet, the row says so.
      - low
      - The file is renewed with ``--record`` on the release 1.2 block.
      - fourth release-candidate run, whose ``--record`` wrote the file
-       (run record Fourth release-candidate run)
+       (run record Fourth release-candidate run); the release run's record
+       check compared its figures with it and passed (run record Release
+       run of release 1.2)
    * - R15
      - The Liberty abstract's VDD and VSS are plain pins without
        ``pg_pin`` groups, so a chip flow that checks supply pins cannot tie
@@ -240,5 +242,20 @@ covering run has not been made yet, the row says so.
        views are committed from a release-candidate run, and the release run
        must rebuild them equal.
      - fourth release-candidate run, which built the committed views
-       before its sign-off run (run record Fourth release-candidate run);
-       the release run, which must rebuild them equal, is not yet made
+       before its sign-off run (run record Fourth release-candidate run),
+       and the release run of release 1.2, whose ``make signoff`` built them
+       again before its sign-off run and whose ``rebuilt`` check passed
+       (run record Release run of release 1.2)
+   * - R20
+     - The GDS checksum that a release record gives cannot be met by a
+       rebuild: the GDS writer stores the time of writing in the library
+       header and in each structure's header, so the release run's GDS
+       differs from the fourth release candidate's in its checksum, while
+       the netlist and the SPEF without its ``*DATE`` line repeat.
+     - low
+     - ``scripts/handoff`` also writes the GDS checksum with those dates
+       zeroed (``scripts/gds_checksum.py``), as it does for the SPEF's
+       ``*DATE`` line.
+     - the release run of release 1.2 and the fourth release candidate:
+       both GDS files give the same checksum without their dates (run
+       record Release run of release 1.2)

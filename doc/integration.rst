@@ -26,7 +26,7 @@ south  east of the keep-out       ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:
 =====  =========================  ================================================
 
 The pins of the released block (``scripts/integration_data`` on the final
-block of the third release-candidate run, commit 95c4406). West and east
+block of the release run of release 1.2, commit a263882). West and east
 pins are given by their y, north and south pins by their x, from the die's
 south-west corner:
 
@@ -40,15 +40,15 @@ Ports                    Layer  Edge            Place (um)
 ``tx_rst_n``             M4     east            y 86.220
 ``tx_data[63:0]``        M4     east            y 86.316 to 92.364
 ``ring_clk``             M5     north           x 152.940
-``ring_rst_n``           M5     north           x 154.668
-``ring_in_valid``        M5     north           x 159.564
-``ring_in_data[43:0]``   M5     north           x 153.036 to 161.580
-``ring_out_valid``       M5     north           x 158.604
-``ring_out_data[43:0]``  M5     north           x 153.228 to 161.676
+``ring_rst_n``           M5     north           x 161.676
+``ring_in_valid``        M5     north           x 157.740
+``ring_in_data[43:0]``   M5     north           x 153.036 to 161.484
+``ring_out_valid``       M5     north           x 157.452
+``ring_out_data[43:0]``  M5     north           x 153.132 to 161.580
 ``core_clk``             M5     south           x 122.076
 ``core_rst_n``           M5     south           x 123.036
 ``scan_en``              M5     south           x 31.884
-``scan_in[15:0]``        M5     south           x 31.692 to 229.740
+``scan_in[15:0]``        M5     south           x 31.692 to 229.932
 ``scan_out[15:0]``       M5     south           x 31.596 to 242.796
 VDD, 23 straps           M7     north to south  x 4.868 to 242.468
 VSS, 23 straps           M7     north to south  x 3.780 to 241.380
@@ -78,15 +78,16 @@ most 350 ps of insertion delay at SS. The routed figures of the released
 block, from the clock port with the constraints' BUFx4 driver to each sink
 (register clock pins and both clock pins of each register file), latest
 arrival, no OCV derate (``scripts/integration_data`` on the final block of
-the third release-candidate run, commit 95c4406):
+the release run of release 1.2, commit a263882). The sinks include the spare
+flops, which hang on their clock's tree:
 
 ==========  =====  ====================  ====================
 Clock       Sinks  SS, min to max        FF, min to max
 ==========  =====  ====================  ====================
-core_clk    7,653  235.2 to 313.7 ps     149.0 to 227.5 ps
-rx_clk        101  64.7 to 82.4 ps       42.8 to 58.4 ps
-tx_clk        171  67.2 to 84.3 ps       43.4 to 57.6 ps
-ring_clk      261  99.9 to 105.3 ps      65.7 to 71.0 ps
+core_clk    7,795  224.6 to 291.6 ps     148.6 to 212.1 ps
+rx_clk        105  64.5 to 82.4 ps       42.3 to 58.0 ps
+tx_clk        175  68.4 to 85.4 ps       45.2 to 59.1 ps
+ring_clk      297  106.7 to 134.4 ps     71.4 to 99.9 ps
 ==========  =====  ====================  ====================
 
 The Liberty abstract carries the insertion as each clock port's
@@ -98,13 +99,13 @@ the chip's side of each port:
 ==========  ====================  ====================
 Clock       func SS (and shift)   func FF
 ==========  ====================  ====================
-core_clk    224.0 to 305.9 ps     142.7 to 223.7 ps
-rx_clk      49.6 to 61.7 ps       35.4 to 44.7 ps
-tx_clk      49.7 to 71.1 ps       35.0 to 51.6 ps
-ring_clk    75.8 to 85.7 ps       55.0 to 63.4 ps
+core_clk    212.9 to 283.8 ps     142.1 to 208.2 ps
+rx_clk      48.8 to 61.6 ps       34.7 to 44.6 ps
+tx_clk      51.0 to 72.4 ps       36.7 to 53.3 ps
+ring_clk    85.9 to 118.0 ps      61.3 to 92.7 ps
 ==========  ====================  ====================
 
-The two tables differ by 8 to 24 ps at SS. The first includes the BUFx4
+The two tables differ by 8 to 21 ps at SS. The first includes the BUFx4
 driver and is taken over every sink by the project's clock report; the arcs
 are the timing model's own, without a driver. The difference was not traced
 further, sink by sink.
@@ -204,8 +205,8 @@ to every M7 strap of the same net that it crosses. Plan at least one VDD and
 one VSS strap of M8 every 10 um over the block's height, so that no point of
 an M7 strap lies more than 5 um from a feed, because the block's IR figure
 treats every M7 pin shape as fed. Fed that way, the released block, with M6
-straps every 5.4 um, drops 1.61% on VSS and 1.48% on VDD (run record
-Third release-candidate run). The figure rests on the typical-only register
+straps every 5.4 um, drops 1.62% on VSS and 1.48% on VDD (run record
+Release run of release 1.2). The figure rests on the typical-only register
 file views and is an estimate.
 
 The static drop inside the block is held to 2% of the supply (14 mV at 0.7 V)
@@ -213,9 +214,9 @@ from the M7 pins down. Your grid's drop down to those pins comes on top of it,
 so budget it in the chip. For the macros, use 2.0 mW for each of the four
 128x64, 1.2 mW for each of the two 64x64 and 0.8 mW for each of the four
 32x46, 13.6 mW in all. With the workload run's activity on its final netlist,
-the released block draws 107.0 mW at the typical corner, 71.4 mW of it in
+the released block draws 107.4 mW at the typical corner, 71.5 mW of it in
 the register files, an estimate that rests on the typical-only register file
-views (run record Third release-candidate run).
+views (run record Release run of release 1.2).
 
 Keep-out
 --------
@@ -239,7 +240,7 @@ polarity below is the one that ``scripts/scan_shift`` saw when it shifted a
 pattern through every chain of the final netlist (all 16 pass). In RTL simulation ``scan_out`` is held low.
 
 The chains of the released block, traced in its database
-(``scripts/integration_data``, third release-candidate run):
+(``scripts/integration_data``, release run of release 1.2):
 
 =====  ==========  =====  ===============  ================  =============
 Chain  Clock       Flops  Scan input       Scan output       Polarity
@@ -262,7 +263,7 @@ Chain  Clock       Flops  Scan input       Scan output       Polarity
 15     ring_clk      261  ``scan_in[15]``  ``scan_out[15]``  inverting
 =====  ==========  =====  ===============  ================  =============
 
-All 8,166 flops are chained. The shift budgets of ``scan_in`` and
+All 8,166 flops are chained; the 186 spare flops are on no chain. The shift budgets of ``scan_in`` and
 ``scan_out`` are in the port budgets above.
 
 Hand-off views
@@ -272,9 +273,10 @@ Hand-off views
 ``build/handoff``. The LEF, Liberty and SDC files are also delivered in
 ``views/``, where ``scripts/deliver_views`` copies them after a
 release-candidate run. ``make signoff`` builds the views again before its
-sign-off run, which checks that they equal the delivered files once the
+sign-off run, which checks that they equal the delivered files, since the
 sign-off configuration lists them under ``[[rebuilt]]``. The delivered
-views come from the fourth release-candidate run (commit f5b8175). Each
+views come from the fourth release-candidate run (commit f5b8175), and the
+release run of release 1.2 (commit a263882) built them again, equal. Each
 delivered file begins with a comment that names ``scripts/handoff`` as its
 generator and holds no date, host or path, so two builds of the same block
 give the same bytes.

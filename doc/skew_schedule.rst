@@ -41,9 +41,10 @@ Schedule
 --------
 
 Routed offsets are the project's clock report on the final block of the
-fourth release-candidate run (run record Fourth release-candidate run,
-commit f5b8175, release 1.2 with the spare cells), with the routed block's
-extracted parasitics at SS. Every group lands within 40 ps of its plan: the
+release run of release 1.2 (run record Release run of release 1.2, commit
+a263882, with the spare cells), with the routed block's extracted
+parasitics at SS. The fourth release-candidate run (commit f5b8175) gave
+the same figures. Every group lands within 40 ps of its plan: the
 codeword buffer 20.2 ps from it, the elastic buffer 7.1 ps and the FIFO pins
 8.4 ps. At global route the groups read -39.7, -56.9 and -1.4 ps after the
 correction, so the route moved each by 7 to 14 ps, the register file groups
@@ -53,7 +54,7 @@ release 1.2 the delay step puts one SLVT BUFx4 in front of each register
 file of the codeword buffer (run record Spare cells and revision register).
 No planned offset was changed. Hold at FF on the register files' write pins,
 which the specification's risk list names, is met with +8.5 ps of worst hold
-slack at FF over the block (run record Fourth release-candidate run, worst
+slack at FF over the block (run record Release run of release 1.2, worst
 endpoints), and the hold buffers take 1.17% of the standard-cell area.
 
 =================  =============================================  =======  ==========================================  ============

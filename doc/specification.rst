@@ -842,8 +842,9 @@ each net, so each register file gets its own M5 straps of 0.216 um every
 1.08 um. Over a register file M6 is the only horizontal layer that a clock
 net can take, so the M6 straps are not doubled there or elsewhere. The third
 pass had them every 2.7 um and dropped 1.08%; the third release-candidate
-run (commit 95c4406), at 5.4 um, drops 1.61% on VSS and 1.48% on VDD
-(estimates on the typical-only register file views).
+run (commit 95c4406), at 5.4 um, drops 1.61% on VSS and 1.48% on VDD, and
+release 1.2's release run (commit a263882) 1.62% and 1.48% (estimates on
+the typical-only register file views).
 
 RTL freeze
 ----------
@@ -1018,8 +1019,8 @@ Power
 For IR analysis each 128x64 macro is taken at 2.0 mW, each 64x64 at 1.2 mW and
 each 32x46 at 0.8 mW, 13.6 mW in all. These are the specification's figures
 and not the Liberty's. The cells' power comes from the workload run's activity
-on the final netlist. The fourth release-candidate run's final block (commit
-f5b8175) drew 107.4 mW at the typical corner, 71.5 mW of it in the register
+on the final netlist. The final block of release 1.2's release run (commit
+a263882) drew 107.4 mW at the typical corner, 71.5 mW of it in the register
 files, an estimate because the register files' typical-only Liberty gives
 most of it. The static drop must stay within 2% on each rail, counted from
 the block's M7 pins, which is 14 mV at the typical corner's 0.7 V. The
@@ -1240,15 +1241,18 @@ chain, a four-state reset simulation in Icarus, utilization, keep-out, pin
 sides, macro orientation and routing layers, insertion delay and skew, the skew
 schedule, the SLVT share and the hold-buffer share.
 
-The block has been laid out to GDS in three passes and four
-release-candidate runs. Release 1.1's release run is the third release
-candidate, one ``make signoff`` from a clean clone at commit 95c4406 with an
-empty build folder (run record Third release-candidate run), and its
-sign-off run gives ``SIGNOFF PASS``. Release 1.2's candidate, with the
-revision register and the spare cells, is the fourth, the same at commit
-f5b8175 with the locked files beside it (run record Fourth
-release-candidate run); its sign-off run gives ``SIGNOFF PASS`` with the
-lock check passing, and its release run is still to be made. Its final
+The block has been laid out to GDS in three passes, four
+release-candidate runs and a release run. Release 1.1's release run is the
+third release candidate, one ``make signoff`` from a clean clone at commit
+95c4406 with an empty build folder (run record Third release-candidate
+run), and its sign-off run gives ``SIGNOFF PASS``. Release 1.2, with the
+revision register and the spare cells, was first built by the fourth
+release candidate at commit f5b8175 (run record Fourth release-candidate
+run), which delivered its views. Its release run is one ``make signoff``
+from a clean clone at commit a263882, with an empty build folder and the
+locked files beside it (run record Release run of release 1.2). Its
+sign-off run gives ``SIGNOFF PASS`` with the lock check passing, the
+delivered views rebuilt equal and the record check passing. Its final
 block meets setup at SS (+17.9 ps in func) and hold at FF (+8.5 ps) in both
 modes, has no pin over the 0.32 ns slew limit (worst 0.2736 ns at SS),
 routes with no violation, passes DRC and LVS and drops at most 1.62% on a

@@ -40,6 +40,7 @@ release_candidate_2         6        swap, sign-off   +13.3     0           +6.8
 release_candidate_3         6        swap, sign-off   +13.3     0           +6.8    0         0      11,428 um2
 spare_cells                 6        global route     +40.2     -           +7.5    0         -      11,483 um2
 release_candidate_4         6        swap, sign-off   +17.9     0           +8.5    0         0      11,483 um2
+release_1_2                 6        swap, sign-off   +17.9     0           +8.5    0         0      11,483 um2
 ==========================  =======  ===============  ========  ==========  ======  ========  =====  ============
 
 Hold is the worst hold slack over both corners (the fast corner binds).
@@ -61,3 +62,7 @@ The release_candidate_4 row is the first whole run of release 1.2, one
 ``make signoff SIGNOFF_ARGS=--record`` on a clean clone at f5b8175 from
 synthesis to the hand-off views, with the lock beside it (run record Fourth
 release-candidate run). Its views are the delivered ones.
+The release_1_2 row is release 1.2's release run, one ``make signoff`` on a
+clean clone at a263882 from synthesis to the checked views, with the lock
+beside it and the delivered views compared (run record Release run of
+release 1.2). Every figure equals the release_candidate_4 row's.

@@ -1,8 +1,9 @@
 # Oshogbo-RTM
 
-Release 1.1 is the signed-off release. Release 1.2, a base ready for a
-metal-only change, is on main: its release-candidate run passed sign-off,
-and its release run is still to be made.
+Release 1.2 is the signed-off release: a base ready for a metal-only
+change, with spare cells, a metal-programmable revision register and
+delivered hand-off views. Its figures come from its release run, one clean
+`make signoff` of commit a263882 (run record Release run of release 1.2).
 
 Oshogbo-RTM is one direction of a 64GFC Fibre Channel retimer lane. It takes
 64-bit words from the host-side SerDes, finds the RS(544,514) codeword
@@ -14,66 +15,53 @@ with ten register-file macros, in OpenROAD-flow-scripts with the project's
 own floorplan, power grid, scan and clock hooks, and delivered as a hard
 block with its hand-off views.
 
-![Fourth release candidate (release 1.2), final block: cells shaded by unit, register files, keep-out and pin edges](runs/release_candidate_4.png)
+![Release 1.2, final block of its release run: cells shaded by unit, register files, keep-out and pin edges](runs/release_1_2.png)
 
 The documents are the [*Oshogbo-RTM design specification*](doc/specification.rst),
 [*Oshogbo-RTM interface*](doc/interface.rst) for the ports and registers, the
 [*Oshogbo-RTM design review*](doc/design_review.rst), the
 [*Oshogbo-RTM integration notes*](doc/integration.rst) and the
 [*Oshogbo-RTM skew schedule*](doc/skew_schedule.rst). The run records are
-under [*Runs*](runs/runs.rst); release 1.1's release run is the run
-record Third release-candidate run, and release 1.2's candidate is the run
-record Fourth release-candidate run.
+under [*Runs*](runs/runs.rst); release 1.2's release run is the run record
+Release run of release 1.2, its candidate the run record Fourth
+release-candidate run, and release 1.1's release run the run record Third
+release-candidate run.
 
 ## Status
 
-Release 1.1 is signed off. It is built from the third release-candidate run
-(run record Third release-candidate run): one `make signoff` on a clean
-clone of main at commit 95c4406, with an empty `build/`, at eight threads.
-That one run gives
+Release 1.2 is signed off (tag `v1.2`). Its release run (run record Release
+run of release 1.2) is one `make signoff` on a clean clone of main at commit
+a263882, with an empty `build/`, at eight threads pinned to CPUs 0 to 7,
+from a folder whose parent holds the locked files, run once from synthesis
+to the checked views with no step by hand. That one run gives
 
-    SIGNOFF PASS oshogbo_rtm: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS oshogbo_rtm: 30 passed; not applicable: frozen, antenna, levels, faults
 
-and `scripts/check_targets`, `scripts/handoff` and `scripts/handoff_check`
-pass on its final block.
+with the lock check passing (2 of 2 items), the rebuilt check finding the
+views that it built equal to the delivered ones in `views/` (6 of 6 items),
+and the record check finding its figures within bounds of `runs/signoff.csv`.
+`scripts/check_targets`, `scripts/handoff` and `scripts/handoff_check` pass
+on its final block, and every figure equals that of the fourth
+release-candidate run (commit f5b8175), from which the views were
+delivered.
 
-Release 1.0 (commit 2c40278, run record Release-candidate run) failed its
-sign-off run on crossings and on eight pins over the 0.32 ns slew limit.
-Release 1.1 carries the fix of both: the crossing entry for the merged Gray
-pointer bits, the ECO's split of the loads of every net whose extracted
-slew is over 85% of the limit (`flow/split_loads.tcl`), and the swap
-stage's SLVT swap of the cells on paths within 5 ps of failing setup on the
-routed block (`flow/vt_swap.tcl`), since the split buffers cost the root
-count's paths 40 ps on the new route (run record Second release-candidate
-run).
+Release 1.2 adds to release 1.1 the read-only `revision` register at ring
+address 0x05 (0x00000100, each bit from a tie cell with a tie cell of the
+other polarity fixed beside it), 71 spare-cell clusters placed before global
+placement (1,322 cells, 1.59% of the other standard cells, every cell within
+14.9 um of one, with flops on every clock's tree and off the scan chains),
+`pg_pin` groups and related supply pins in the Liberty abstract, the
+delivered views in `views/`, and `make signoff` building the views before
+the sign-off command (*Oshogbo-RTM design specification*, section ECO
+readiness, and run record Spare cells and revision register).
 
-Release 1.1 stays buildable from its tag: check out `v1.1` (commit
-7c1f2e8, whose figures come from commit 95c4406) in a clean clone and run
-`make signoff` there with an empty `build/`.
-
-Release 1.2 is not released yet. Its changes are on main: the read-only
-`revision` register at ring address 0x05 (0x00000100, each bit from a tie
-cell with a tie cell of the other polarity fixed beside it), 71 spare-cell
-clusters placed before global placement (1,322 cells, 1.62% of the logic,
-every cell within 14.7 um of one, with flops on every clock's tree and off
-the scan chains), `pg_pin` groups and related supply pins in the Liberty
-abstract, the delivered views in `views/`, and `make signoff` building the
-views before the sign-off command (*Oshogbo-RTM design specification*,
-section ECO readiness, and run record Spare cells and revision register).
-
-Its release-candidate run (run record Fourth release-candidate run) is one
-`make signoff SIGNOFF_ARGS=--record` on a clean clone at commit f5b8175,
-with an empty `build/`, at eight threads, from a folder whose parent holds
-the locked files. Its sign-off run gives
-
-    SIGNOFF PASS oshogbo_rtm: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-
-with the lock check passing (2 of 2 items), and `scripts/check_targets`,
-`scripts/handoff` and `scripts/handoff_check` pass on its final block. Its
-LEF, Liberty and SDC views are committed in `views/`, listed under
-`[[rebuilt]]` in the sign-off configuration, and its figures are in
-`runs/signoff.csv`. Release 1.2 is released once one clean `make signoff`
-of main rebuilds those views equal and passes.
+Release 1.1 (tag `v1.1`, commit 7c1f2e8, whose figures come from commit
+95c4406 and its run record Third release-candidate run) stays buildable:
+check out `v1.1` in a clean clone and run `make signoff` there with an empty
+`build/`. Release 1.0 (commit 2c40278, run record Release-candidate run)
+failed its sign-off run on crossings and on eight pins over the 0.32 ns
+slew limit; release 1.1 carries the fix of both (run record Second
+release-candidate run).
 
 RTL freeze is declared: the RTL in `rtl/` is frozen at six symbols a cycle,
 and the outline is fixed from its scan netlist at 244.08 x 122.04 um
@@ -84,15 +72,14 @@ far (commit a945c02).
 
 ## Targets and results
 
-The release 1.1 column comes from the third release-candidate run, one `make
-signoff` on a clean clone at commit 95c4406, and the release 1.2 column from
-the fourth release-candidate run, the same on commit f5b8175: their sign-off
-runs, `scripts/check_targets` and `scripts/handoff_check` on their final
-blocks. The unit bench and `make sizes` rows name their own runs. Slack,
+The release 1.2 column comes from its release run, one `make signoff` on a
+clean clone at commit a263882, and the release 1.1 column from the third
+release-candidate run, the same on commit 95c4406: their sign-off runs,
+`scripts/check_targets` and `scripts/handoff_check` on their final blocks. The unit bench and `make sizes` rows name their own runs. Slack,
 power and IR drop rest on the typical-only register file views, so they are
 estimates.
 
-| Target | Requirement | Release 1.1 | Release 1.2 candidate | Run |
+| Target | Requirement | Release 1.1 | Release 1.2 | Run |
 | --- | --- | --- | --- | --- |
 | Latency, RX port to TX port | at most 200 core cycles | 193 | 193 | signoff bench, test=workload |
 | Core cycles a codeword carried | at most 91 | 91 at P = 6 | 91 at P = 6 | signoff bench, test=capacity |
@@ -121,14 +108,11 @@ estimates.
 | Spare cells | about 1.5% of standard-cell area, every cell within about 15 um | none | 71 clusters, 1,322 cells, 1.59%, every cell within 14.9 um | scripts/check_floorplan |
 | Revision register | 0x00000100, each bit from a tie cell | none | 16 bits traced from their tie cells, partners 0.16 um away | scripts/check_floorplan |
 | Hand-off views | timed again in plain STA | 12 figures (2 modes, 3 corners, setup and hold) within 0.01 ps of sign-off | 12 figures within 0.01 ps of sign-off | scripts/handoff_check |
+| Delivered views | equal to the ones that the release run builds | not delivered | LEF, 3 Liberty models and 2 SDC files equal (6 of 6) | signoff rebuilt |
+| Locked limits | compared with the locked copy | not compared in the release run (N/A lock) | 2 of 2 items pass | signoff lock |
 
 ## Open
 
-- Release 1.2 needs its release run: one clean `make signoff` of main, with
-  an empty `build/`, at eight threads, from a folder whose parent holds the
-  locked files. Its sign-off run compares the committed views with the ones
-  that it builds (`[[rebuilt]]`) and its figures with `runs/signoff.csv`.
-  Until it passes, release 1.1 stays the signed-off release.
 - The ECO stage routes every net again. A metal-only change will need an
   ECO stage that routes only the changed nets (*Oshogbo-RTM design review*,
   R16).
@@ -163,6 +147,7 @@ Icarus Verilog, KLayout and Python 3.
 | `scripts/deliver_views` | copies the LEF, Liberty and SDC views from `build/handoff` into `views/`, after a release-candidate run |
 | `scripts/spare_table DB` | the spare clusters of a placed database, as a table for the integration notes |
 | `make handoff` | the hand-off views of the final block in `build/handoff` (GDS, LEF, Liberty, netlist, SPEF, SDC) |
+| `scripts/gds_checksum.py FILE.gds` | the SHA-256 of a GDS with the write dates of its headers zeroed, which repeats from build to build |
 | `scripts/handoff_check` | the hand-off views timed in plain OpenSTA against the sign-off report, within 2 ps |
 | `scripts/check_targets` | floorplan and scan check, scan shift, four-state reset and clock report on the final database |
 | `scripts/layout_picture DB PNG` | the layout picture of a database, cells shaded by unit |
