@@ -57,8 +57,8 @@ readiness, and run record Spare cells and revision register).
 
 Release 1.1 (tag `v1.1`, commit 7c1f2e8, whose figures come from commit
 95c4406 and its run record Third release-candidate run) stays buildable:
-check out `v1.1` in a clean clone and run `make signoff` there with an empty
-`build/`. Release 1.0 (commit 2c40278, run record Release-candidate run)
+check out commit 7c1f2e8 in a clean clone and run `make signoff` there with
+an empty `build/`. Release 1.0 (commit 2c40278, run record Release-candidate run)
 failed its sign-off run on crossings and on eight pins over the 0.32 ns
 slew limit; release 1.1 carries the fix of both (run record Second
 release-candidate run).
