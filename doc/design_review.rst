@@ -214,8 +214,14 @@ covering run has not been made yet, the row says so.
      - medium
      - None for release 1.2, whose ECO stage runs before sign-off and may
        route the whole block. The first metal-only change needs an ECO stage
-       of its own that routes only the changed nets.
-     - open, for the first metal-only change
+       of its own that routes only the changed nets: ``flow/orfs.sh
+       metal_eco``, written since. Its trial changed only the one net's
+       geometry and passed the frozen check, but the router took two whole
+       passes over the die at 29.7 GB and dropped the ``TAPER`` flags of 41
+       clock nets, so that it counted 111 spacing violations that are not
+       in the geometry.
+     - open, for the first metal-only change; trial in run record
+       Metal-only ECO trial
    * - R17
      - A spare flop with a tied clock stops the flow at the global-place
        setup check as an unclocked register, and a dont_touch clock net

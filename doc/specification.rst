@@ -979,6 +979,27 @@ structure, equiv, rtl and crossings checks passed on a globally routed block
 with spare clusters, the unread spare flops included (run record Spare cells
 and revision register).
 
+Metal-only ECO stage
+~~~~~~~~~~~~~~~~~~~~
+
+A metal-only change is written as a Tcl file of ``rtm_eco_disconnect`` and
+``rtm_eco_connect`` calls on the spare cells and tie cells that the base
+holds, and ``flow/orfs.sh metal_eco`` (``RTM_METAL_ECO_EDITS`` names the
+file) applies it to the final block in a flow variant of its own. The stage
+keeps every cell, every place and the fill, destroys the wires of the nets
+whose pins changed and of no other net, routes them again, and hands the
+block to the final report and the GDS merge. It stops if the change adds or
+removes a cell or moves no connection. The sign-off configuration for such
+a block, ``signoff/oshogbo_rtm_metal_eco.toml``, adds to the release
+configuration a frozen section that keeps the ports, the base layers, the
+clock tree, the pins, their order and the outline of the block that the
+change starts from. Its first trial, which moved one revision bit to its
+partner, changed only that net's geometry and passed the frozen check, but
+took the router two whole passes over the die at 29.7 GB, and the router
+dropped the ``TAPER`` flags of 41 clock nets, so that its own count read
+111 spacing violations that are not in the geometry (run record Metal-only
+ECO trial).
+
 First change: lock_lost
 ~~~~~~~~~~~~~~~~~~~~~~~
 

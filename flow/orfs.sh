@@ -18,7 +18,7 @@ dont_use_layout="*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*"
 
 usage() {
   echo "usage: flow/orfs.sh STAGE..." >&2
-  echo "stages: synth floorplan global_place place cts grt route finish eco swap" >&2
+  echo "stages: synth floorplan global_place place cts grt route finish eco swap metal_eco" >&2
   exit 2
 }
 
@@ -133,6 +133,19 @@ for stage in "$@"; do
         "FLOW_VARIANT=swap RTM_SWAP_SOURCE_DIR=$eco \
          run RUN_SCRIPT=$flow_dir/swap.tcl RUN_LOG_NAME_STEM=6_0_swap do-6_report do-gds" \
         "$eco/6_final.odb" "$eco/6_final.sdc" "$eco/6_final.spef" "$flow_dir/config.mk" "$flow_dir/swap.tcl" "$flow_dir/vt_swap.tcl"
+      results=$base
+      ;;
+    metal_eco)
+      # Route a metal-only change on the final block in a variant of its own
+      [[ -n ${RTM_METAL_ECO_EDITS:-} ]] || { echo "metal_eco: set RTM_METAL_ECO_EDITS to the change's Tcl file" >&2; exit 2; }
+      base=$results
+      source_dir=${RTM_METAL_ECO_SOURCE_DIR:-$work/results/asap7/oshogbo_rtm/swap}
+      edits=$(cd "$(dirname "$RTM_METAL_ECO_EDITS")" && pwd)/$(basename "$RTM_METAL_ECO_EDITS")
+      results=$work/results/asap7/oshogbo_rtm/metal_eco
+      run_stage metal_eco "$dont_use_layout" 6_final.odb \
+        "FLOW_VARIANT=metal_eco RTM_METAL_ECO_SOURCE_DIR=$source_dir RTM_METAL_ECO_EDITS=$edits \
+         run RUN_SCRIPT=$flow_dir/metal_eco.tcl RUN_LOG_NAME_STEM=6_0_metal_eco do-6_report do-gds" \
+        "$source_dir/6_final.odb" "$source_dir/6_final.sdc" "$edits" "$flow_dir/config.mk" "$flow_dir/metal_eco.tcl"
       results=$base
       ;;
     *)

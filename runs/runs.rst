@@ -41,6 +41,7 @@ release_candidate_3         6        swap, sign-off   +13.3     0           +6.8
 spare_cells                 6        global route     +40.2     -           +7.5    0         -      11,483 um2
 release_candidate_4         6        swap, sign-off   +17.9     0           +8.5    0         0      11,483 um2
 release_1_2                 6        swap, sign-off   +17.9     0           +8.5    0         0      11,483 um2
+metal_eco_trial             6        metal ECO        +17.9     0           -       -         111    11,483 um2
 ==========================  =======  ===============  ========  ==========  ======  ========  =====  ============
 
 Hold is the worst hold slack over both corners (the fast corner binds).
@@ -66,3 +67,8 @@ The release_1_2 row is release 1.2's release run, one ``make signoff`` on a
 clean clone at a263882 from synthesis to the checked views, with the lock
 beside it and the delivered views compared (run record Release run of
 release 1.2). Every figure equals the release_candidate_4 row's.
+The metal_eco_trial row is the metal-only ECO stage on the fourth release
+candidate's block with one revision bit moved to its partner; its DRC count
+is the router's, 111 markers that come from the clock nets' dropped taper
+flags, not from the geometry, and its hold was not reported (run record
+Metal-only ECO trial).

@@ -113,9 +113,13 @@ estimates.
 
 ## Open
 
-- The ECO stage routes every net again. A metal-only change will need an
-  ECO stage that routes only the changed nets (*Oshogbo-RTM design review*,
-  R16).
+- The ECO stage routes every net again. A metal-only change needs one that
+  routes only the changed nets (*Oshogbo-RTM design review*, R16).
+  `flow/orfs.sh metal_eco` does so and its first trial passed the frozen
+  check, but the router took two whole passes over the die at 29.7 GB and
+  dropped the taper flags of 41 clock nets, so that it counted 111 spacing
+  violations that are not in the geometry (run record Metal-only ECO
+  trial).
 - The drc check covers 65 of the die's 325 windows, as every run does, and
   the rtl check leaves 1,024 of 25,947 compare points to random cycles.
 - The test plan's known gaps are listed in the specification, section
@@ -144,6 +148,7 @@ Icarus Verilog, KLayout and Python 3.
 | `make synth`, `make place` | the flow through synthesis, or through detailed placement |
 | `make early`, `make check-floorplan` | `signoff run --early` and the floorplan and scan check on the placed database |
 | `make signoff` | the whole flow to GDS with the routed ECO (load split, repair, SLVT swap, new route) and the slew and setup swap, the hand-off views, the whole sign-off run, the project's own scripts and the views timed again; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `RTM_METAL_ECO_EDITS=FILE flow/orfs.sh metal_eco` | a metal-only change, written as connection edits in FILE, on the final block, routing only the changed nets (variant `metal_eco`); signoff/oshogbo_rtm_metal_eco.toml adds the frozen check |
 | `scripts/deliver_views` | copies the LEF, Liberty and SDC views from `build/handoff` into `views/`, after a release-candidate run |
 | `scripts/spare_table DB` | the spare clusters of a placed database, as a table for the integration notes |
 | `make handoff` | the hand-off views of the final block in `build/handoff` (GDS, LEF, Liberty, netlist, SPEF, SDC) |
