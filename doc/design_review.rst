@@ -213,15 +213,17 @@ covering run has not been made yet, the row says so.
        nets it changes, or it moves wires on layers that are frozen.
      - medium
      - None for release 1.2, whose ECO stage runs before sign-off and may
-       route the whole block. The first metal-only change needs an ECO stage
-       of its own that routes only the changed nets: ``flow/orfs.sh
-       metal_eco``, written since. Its trial changed only the one net's
-       geometry and passed the frozen check, but the router took two whole
-       passes over the die at 29.7 GB and dropped the ``TAPER`` flags of 41
-       clock nets, so that it counted 111 spacing violations that are not
-       in the geometry.
-     - open, for the first metal-only change; trial in run record
-       Metal-only ECO trial
+       route the whole block. The first metal-only change has a stage of
+       its own, ``flow/orfs.sh metal_eco``. It holds every untouched net
+       as fixed special wiring around the router and gives each its own
+       wire and guides back after it, so that the router routes the changed
+       nets alone, and it checks the rules around them in a session of its
+       own (a short planted on the routed net stops it with 38 markers).
+       Its first form let the router read every net: two whole passes over
+       the die at 29.7 GB, and the clock nets' ``TAPER`` flags dropped.
+     - closed: run record Metal-only ECO with held nets (730 s, one net's
+       wiring changed in the DEF, frozen 6 of 6, routing and drc pass);
+       first form in run record Metal-only ECO trial
    * - R17
      - A spare flop with a tied clock stops the flow at the global-place
        setup check as an unclocked register, and a dont_touch clock net

@@ -986,19 +986,31 @@ A metal-only change is written as a Tcl file of ``rtm_eco_disconnect`` and
 ``rtm_eco_connect`` calls on the spare cells and tie cells that the base
 holds, and ``flow/orfs.sh metal_eco`` (``RTM_METAL_ECO_EDITS`` names the
 file) applies it to the final block in a flow variant of its own. The stage
-keeps every cell, every place and the fill, destroys the wires of the nets
-whose pins changed and of no other net, routes them again, and hands the
-block to the final report and the GDS merge. It stops if the change adds or
-removes a cell or moves no connection. The sign-off configuration for such
-a block, ``signoff/oshogbo_rtm_metal_eco.toml``, adds to the release
-configuration a frozen section that keeps the ports, the base layers, the
-clock tree, the pins, their order and the outline of the block that the
-change starts from. Its first trial, which moved one revision bit to its
-partner, changed only that net's geometry and passed the frozen check, but
-took the router two whole passes over the die at 29.7 GB, and the router
-dropped the ``TAPER`` flags of 41 clock nets, so that its own count read
-111 spacing violations that are not in the geometry (run record Metal-only
-ECO trial).
+keeps every cell, every place and the fill, and stops if the change adds or
+removes a cell or moves no connection. It destroys the wires of the nets
+whose pins changed and of no other net and updates their global route.
+For the router it then holds every other routed net as fixed special
+wiring: the net gets a special wire with every segment, patch and via of
+its own wire, which is detached from it, and its guides are set aside.
+The router so routes the changed nets alone, in their own windows, with
+the access points that the block's route stored. Afterwards each held net
+gets its own wire and guides back, unchanged to the flag, and a rule check
+in a window of 2 um around each routed net, run on the written block in a
+session of its own with every net a signal net again, stops the stage on
+any marker. The block then goes to the final report and the GDS merge.
+The sign-off configuration for such a block,
+``signoff/oshogbo_rtm_metal_eco.toml``, adds to the release configuration
+a frozen section that keeps the ports, the base layers, the clock tree, the
+pins, their order and the outline of the block that the change starts
+from. On release 1.2's block, with one revision bit moved to its partner,
+the stage took 730 s (about 3 minutes for the change itself, at 7.0 GB), the
+block's DEF differed from the released one in that net alone, and a
+sign-off run passed frozen, routing, drc, lvs, slack and every other
+layout and timing check, while equiv, rtl and gatesim failed on the one
+revision bit, as they must for a change without its RTL (run record
+Metal-only ECO with held nets). The stage's first form, which let the
+router read every net, took 69 minutes at 29.7 GB and dropped the clock
+nets' ``TAPER`` flags (run record Metal-only ECO trial).
 
 First change: lock_lost
 ~~~~~~~~~~~~~~~~~~~~~~~

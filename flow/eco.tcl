@@ -46,16 +46,7 @@ proc rtm_report {label} {
 rtm_report before
 
 # Note each cell's master and place, and each net's pins, before the repair
-proc rtm_net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
+source $::env(FLOW_DIR)/net_pins.tcl
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]

@@ -121,7 +121,7 @@ for stage in "$@"; do
       run_stage eco "$dont_use_layout" 6_final.odb \
         "FLOW_VARIANT=eco RTM_ECO_SOURCE_DIR=$base RTM_ECO_SOURCE=$eco_source \
          run RUN_SCRIPT=$flow_dir/eco.tcl RUN_LOG_NAME_STEM=6_0_eco do-6_report do-gds" \
-        "$base/$eco_source.odb" "$base/$eco_source.sdc" "$base/$eco_source.spef" "$flow_dir/config.mk" "$flow_dir/eco.tcl" "$flow_dir/split_loads.tcl" "$flow_dir/vt_swap.tcl"
+        "$base/$eco_source.odb" "$base/$eco_source.sdc" "$base/$eco_source.spef" "$flow_dir/config.mk" "$flow_dir/eco.tcl" "$flow_dir/net_pins.tcl" "$flow_dir/split_loads.tcl" "$flow_dir/vt_swap.tcl"
       results=$base
       ;;
     swap)
@@ -142,10 +142,13 @@ for stage in "$@"; do
       source_dir=${RTM_METAL_ECO_SOURCE_DIR:-$work/results/asap7/oshogbo_rtm/swap}
       edits=$(cd "$(dirname "$RTM_METAL_ECO_EDITS")" && pwd)/$(basename "$RTM_METAL_ECO_EDITS")
       results=$work/results/asap7/oshogbo_rtm/metal_eco
+      inputs=("$source_dir/6_final.odb" "$source_dir/6_final.sdc" "$edits" "$flow_dir/config.mk" "$flow_dir/metal_eco.tcl" "$flow_dir/metal_eco_check.tcl" "$flow_dir/net_pins.tcl")
+      # A fault case's file, sourced after the router, is an input too
+      [[ -n ${RTM_METAL_ECO_AFTER_ROUTE:-} ]] && inputs+=("$RTM_METAL_ECO_AFTER_ROUTE")
       run_stage metal_eco "$dont_use_layout" 6_final.odb \
         "FLOW_VARIANT=metal_eco RTM_METAL_ECO_SOURCE_DIR=$source_dir RTM_METAL_ECO_EDITS=$edits \
          run RUN_SCRIPT=$flow_dir/metal_eco.tcl RUN_LOG_NAME_STEM=6_0_metal_eco do-6_report do-gds" \
-        "$source_dir/6_final.odb" "$source_dir/6_final.sdc" "$edits" "$flow_dir/config.mk" "$flow_dir/metal_eco.tcl"
+        "${inputs[@]}"
       results=$base
       ;;
     *)

@@ -124,3 +124,7 @@ metal-only change: keep the clock nets' taper flags through the router
 non-default rule taken off those nets and put back after), stop after the
 first pass once the changed nets are routed, and judge the changed block
 with the whole sign-off run, routing and frozen included.
+
+The stage has since been changed to hold every untouched net as fixed
+wiring around the router; its run is in run record Metal-only ECO with held
+nets.

@@ -42,6 +42,7 @@ spare_cells                 6        global route     +40.2     -           +7.5
 release_candidate_4         6        swap, sign-off   +17.9     0           +8.5    0         0      11,483 um2
 release_1_2                 6        swap, sign-off   +17.9     0           +8.5    0         0      11,483 um2
 metal_eco_trial             6        metal ECO        +17.9     0           -       -         111    11,483 um2
+metal_eco_held_nets         6        metal ECO        +17.9     0           +8.5    -         0      11,483 um2
 ==========================  =======  ===============  ========  ==========  ======  ========  =====  ============
 
 Hold is the worst hold slack over both corners (the fast corner binds).
@@ -72,3 +73,7 @@ candidate's block with one revision bit moved to its partner; its DRC count
 is the router's, 111 markers that come from the clock nets' dropped taper
 flags, not from the geometry, and its hold was not reported (run record
 Metal-only ECO trial).
+The metal_eco_held_nets row is the metal-only ECO stage with every untouched
+net held as fixed wiring, on release 1.2's block with the same change; its
+DRC count is the sign-off routing check's, and its hold is sign-off's at FF
+(run record Metal-only ECO with held nets).

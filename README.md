@@ -113,13 +113,12 @@ estimates.
 
 ## Open
 
-- The ECO stage routes every net again. A metal-only change needs one that
-  routes only the changed nets (*Oshogbo-RTM design review*, R16).
-  `flow/orfs.sh metal_eco` does so and its first trial passed the frozen
-  check, but the router took two whole passes over the die at 29.7 GB and
-  dropped the taper flags of 41 clock nets, so that it counted 111 spacing
-  violations that are not in the geometry (run record Metal-only ECO
-  trial).
+- The metal-only ECO stage has run on one trial change, revision bit 0 moved
+  to its partner on release 1.2's block: 730 s, one net's wiring changed,
+  the frozen, routing, drc, lvs and timing checks passed, and equiv, rtl and
+  gatesim failed on that bit, since the trial did not change the RTL (run
+  record Metal-only ECO with held nets). No real metal-only change has been
+  made; it must change the RTL's metal revision with it.
 - The drc check covers 65 of the die's 325 windows, as every run does, and
   the rtl check leaves 1,024 of 25,947 compare points to random cycles.
 - The test plan's known gaps are listed in the specification, section
@@ -148,7 +147,8 @@ Icarus Verilog, KLayout and Python 3.
 | `make synth`, `make place` | the flow through synthesis, or through detailed placement |
 | `make early`, `make check-floorplan` | `signoff run --early` and the floorplan and scan check on the placed database |
 | `make signoff` | the whole flow to GDS with the routed ECO (load split, repair, SLVT swap, new route) and the slew and setup swap, the hand-off views, the whole sign-off run, the project's own scripts and the views timed again; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
-| `RTM_METAL_ECO_EDITS=FILE flow/orfs.sh metal_eco` | a metal-only change, written as connection edits in FILE, on the final block, routing only the changed nets (variant `metal_eco`); signoff/oshogbo_rtm_metal_eco.toml adds the frozen check |
+| `RTM_METAL_ECO_EDITS=FILE flow/orfs.sh metal_eco` | a metal-only change, written as connection edits in FILE, on the final block, routing only the changed nets with every other net held as fixed wiring, then checking the rules around them (variant `metal_eco`); signoff/oshogbo_rtm_metal_eco.toml adds the frozen check |
+| `scripts/eco_window_picture.py BEFORE.gds AFTER.gds X0 Y0 X1 Y1 OUT.png` | M1 to M4 of one window of two GDS files side by side, with what a change removed and added in black |
 | `scripts/deliver_views` | copies the LEF, Liberty and SDC views from `build/handoff` into `views/`, after a release-candidate run |
 | `scripts/spare_table DB` | the spare clusters of a placed database, as a table for the integration notes |
 | `make handoff` | the hand-off views of the final block in `build/handoff` (GDS, LEF, Liberty, netlist, SPEF, SDC) |
