@@ -72,6 +72,26 @@ proc rtm_eco_connect {inst_name pin net_name} {
   puts "metal_eco: connect $inst_name/$pin to $net_name"
 }
 
+# Move a pin from its net, a tie net for a spare cell's input, to another
+proc rtm_eco_move {inst_name pin net_name} {
+  set iterm [rtm_eco_find_iterm $inst_name $pin]
+  if {[$iterm getNet] ne "NULL"} {
+    rtm_eco_disconnect $inst_name $pin
+  }
+  rtm_eco_connect $inst_name $pin $net_name
+}
+
+# Every spare cell's output is open in the base, so a change makes its own nets
+proc rtm_eco_create_net {net_name} {
+  set block [ord::get_db_block]
+  if {[$block findNet $net_name] ne "NULL"} {
+    utl::error FLW 772 "metal_eco: net $net_name exists already"
+  }
+  set net [odb::dbNet_create $block $net_name]
+  $net setSigType SIGNAL
+  puts "metal_eco: create net $net_name"
+}
+
 # Note each net's pins before the edits
 source $::env(FLOW_DIR)/net_pins.tcl
 set pins_before {}
@@ -102,6 +122,23 @@ foreach net [$block getNets] {
 if {[dict size $dirty] == 0} {
   utl::error FLW 767 "metal_eco: the edits changed no net"
 }
+
+# Each changed net needs one driver and a load
+dict for {name net} $dirty {
+  set drivers 0
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      incr drivers
+    } elseif {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  incr loads [llength [$net getBTerms]]
+  if {$drivers != 1 || $loads == 0} {
+    utl::error FLW 773 "metal_eco: net $name has $drivers drivers and $loads loads"
+  }
+}
 dict for {name net} $dirty {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -111,127 +148,87 @@ dict for {name net} $dirty {
 puts "metal_eco: [dict size $dirty] nets to route again of [llength [$block getNets]]"
 global_route -end_incremental
 
-# Hold every other routed net as fixed special wiring
-# Left as signal nets, the untouched nets are read by the router, which then
-# works over every window of the die (two whole passes, 69 minutes and
-# 29.7 GB for one changed net in this stage's first trial) and writes them
-# back without the TAPER flags of the clock nets' default-width segments.
-# Each held net instead gets its wire's every segment, patch and via as a
-# special wire, which the router reads as a fixed obstacle of that net, and
-# loses its guides, which the router would otherwise route it on. Its wire
-# is detached from it, not copied, and is attached again after the router
-# with its guides, so that no held net changes by a single flag.
-proc rtm_eco_hold {block dirty} {
-  set itr [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set pshape [odb::dbWirePathShape]
-  set held {}
-  set shapes 0
-  set guides 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $dirty [$net getName]]} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-      continue
-    }
-    set swire [odb::dbSWire_create $net ROUTED]
-    $itr begin $wire
-    while {[$itr getNextPath $path]} {
-      while {[$itr getNextShape $pshape]} {
-        set shape [$pshape cget -shape]
-        if {[$shape isVia]} {
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} {
-            set via [$shape getVia]
-          }
-          set point [$pshape cget -point]
-          odb::dbSBox_create $swire $via [$point x] [$point y] NONE
-        } else {
-          odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-        }
-        incr shapes
-      }
-    }
-    set kept {}
-    foreach guide [$net getGuides] {
-      lappend kept [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
-        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-    }
-    incr guides [llength $kept]
-    $net clearGuides
-    $wire detach
-    $net setSpecial
-    lappend held [list $net $wire $swire $kept]
-  }
-  puts "metal_eco: held [llength $held] nets as $shapes special shapes, $guides guides kept"
-  return $held
-}
-
-proc rtm_eco_release {held} {
-  foreach item $held {
-    lassign $item net wire swire kept
-    odb::dbSWire_destroy $swire
-    $net clearSpecial
-    $wire attach $net
-    foreach guide $kept {
-      lassign $guide layer via_layer box congested jumper to_term
-      set new [odb::dbGuide_create $net $layer $via_layer $box $congested]
-      $new setIsJumper $jumper
-      $new setIsConnectedToTerm $to_term
-    }
-  }
-  # Every held net must be a signal net again with its own wire and guides
-  set broken 0
-  foreach item $held {
-    lassign $item net wire swire kept
-    if {[$net isSpecial] || [$net getWire] ne $wire || [llength [$net getSWires]] || [llength [$net getGuides]] != [llength $kept]} {
-      incr broken
-    }
-  }
-  if {$broken} {
-    utl::error FLW 769 "metal_eco: $broken held nets did not get their wire and guides back"
-  }
-  puts "metal_eco: released [llength $held] held nets with their wires and guides"
-}
-
-set held [rtm_eco_hold $block $dirty]
-# A pin access pass with the nets held stopped the router with signal 11 as
-# it wrote the access points back (dbITerm::setAccessPoint), so the router
-# takes the access points that the block's own route stored.
-detailed_route -output_drc $::env(REPORTS_DIR)/metal_eco_route_drc.rpt -no_pin_access -verbose 1
-if {[info exists ::env(RTM_METAL_ECO_AFTER_ROUTE)]} {
-  # A fault case may change the routed nets here, to see the check below fail
-  source $::env(RTM_METAL_ECO_AFTER_ROUTE)
-}
-rtm_eco_release $held
-if {![design_is_routed]} {
-  utl::error FLW 768 "metal_eco: nets are left unrouted"
-}
-
-# Hand the block to the final report as a filled database, written before
-# extraction could rewrite its wires
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-orfs_write_sdc $::env(RESULTS_DIR)/6_final.sdc
-
-# Check the design rules around each routed net, on the written block in a
-# session of its own with every net a signal net again, so that the clock
-# nets' non-default spacing counts too. Run in this session, drt::check_drc
-# read the router's own copy of the design, in which the other nets were
-# still held, and missed a short planted on the routed net.
+# Hand the edited block, with the new nets' guides, to the sessions below
+set edited $::env(RESULTS_DIR)/6_0_edited.odb
 set nets_file $::env(REPORTS_DIR)/metal_eco_nets.txt
 set handle [open $nets_file w]
 puts $handle [join [dict keys $dirty] "\n"]
 close $handle
+orfs_write_db $edited
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+orfs_write_sdc $::env(RESULTS_DIR)/6_final.sdc
+
+# Run a step in an OpenROAD session of its own, and clear the results if it fails
 set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
-set status [catch {
-  exec env RTM_METAL_ECO_CHECK_ODB=$::env(RESULTS_DIR)/6_1_fill.odb RTM_METAL_ECO_CHECK_NETS=$nets_file \
-    $openroad -no_init -no_splash -exit -threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 1}] \
-    $::env(FLOW_DIR)/metal_eco_check.tcl >@ stdout 2>@ stderr
-} message]
-if {$status} {
-  file delete $::env(RESULTS_DIR)/6_1_fill.odb $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sdc
-  utl::error FLW 771 "metal_eco: the design rule check around the routed nets failed: $message"
+set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 1}]
+proc rtm_eco_session {script code summary args} {
+  set status [catch {
+    exec env {*}$args $::openroad -no_init -no_splash -exit -threads $::threads \
+      $::env(FLOW_DIR)/$script >@ stdout 2>@ stderr
+  } message]
+  if {$status} {
+    file delete $::env(RESULTS_DIR)/6_1_fill.odb $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sdc
+    utl::error FLW $code "metal_eco: $summary: $message"
+  }
 }
+
+# Find access points for the changed pins in a session of its own
+# A spare cell's output is open in the base, so the block's route stored no
+# access point for it, and the router, which takes the stored points, leaves
+# the new net's guides unconnected to it (DRT-0218). Run in the routing
+# session, pin access left the router holding every net as routable, and it
+# set out to route the whole die at 29.7 GB; run there after the nets are
+# held, it stopped with signal 11 as it stored the points.
+rtm_eco_session metal_eco_access.tcl 774 "pin access failed" \
+  RTM_METAL_ECO_IN=$edited RTM_METAL_ECO_OUT=$::env(RESULTS_DIR)/6_0_access.odb
+
+# Route the changed nets with every other net held, then check them
+# The router keeps its spacing rules against held special wiring only in
+# part. On the first real change it reported no violation but left corner
+# and metal spacing markers between a rerouted reset net and held nets. So
+# each further round gives the router the routed nets and the untouched nets
+# that the markers name, with every other net held, until no marker names a
+# routed net. The rule check runs on the written block in a session of its
+# own with every net a signal net again, so that the clock nets'
+# non-default spacing counts too. Run in the router's session, it read the
+# router's own copy of the design, in which the other nets were still held,
+# and missed a short planted on the routed net.
+set route_in $::env(RESULTS_DIR)/6_0_access.odb
+set routed [dict keys $dirty]
+set rounds 4
+for {set round 1} {1} {incr round} {
+  set routed_file $::env(REPORTS_DIR)/metal_eco_nets_$round.txt
+  set handle [open $routed_file w]
+  puts $handle [join $routed "\n"]
+  close $handle
+  rtm_eco_session metal_eco_route.tcl 775 "routing round $round failed" \
+    RTM_METAL_ECO_IN=$route_in RTM_METAL_ECO_OUT=$::env(RESULTS_DIR)/6_1_fill.odb \
+    RTM_METAL_ECO_NETS=$routed_file
+  set route_in $::env(RESULTS_DIR)/6_1_fill.odb
+
+  set offenders_file $::env(REPORTS_DIR)/metal_eco_offenders_$round.txt
+  set status [catch {
+    exec env RTM_METAL_ECO_CHECK_ODB=$::env(RESULTS_DIR)/6_1_fill.odb RTM_METAL_ECO_CHECK_NETS=$routed_file \
+      RTM_METAL_ECO_CHECK_OFFENDERS=$offenders_file \
+      $openroad -no_init -no_splash -exit -threads $threads $::env(FLOW_DIR)/metal_eco_check.tcl >@ stdout 2>@ stderr
+  } message]
+  if {!$status} {
+    puts "metal_eco: round $round clean, [llength $routed] nets routed"
+    break
+  }
+  if {$round == $rounds || ![file readable $offenders_file]} {
+    file delete $::env(RESULTS_DIR)/6_1_fill.odb $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sdc
+    utl::error FLW 771 "metal_eco: the design rule check around the routed nets failed after round $round: $message"
+  }
+  set handle [open $offenders_file]
+  set offenders [split [string trim [read $handle]] "\n"]
+  close $handle
+  foreach name $offenders {
+    if {$name ne "" && $name ni $routed} {
+      lappend routed $name
+    }
+  }
+  puts "metal_eco: round $round left markers, round [expr {$round + 1}] routes [llength $routed] nets"
+}
+file copy -force $routed_file $nets_file
+file delete $edited $::env(RESULTS_DIR)/6_0_access.odb

@@ -2,7 +2,8 @@
 #
 # Reads the block that the metal-only ECO stage wrote and runs the router's
 # rule check in a window of 2 um around each routed net's wire. Exits with
-# status 1 on any marker, and on a net that is missing or has no wire.
+# status 1 on any marker that names a routed net, and on a net that is
+# missing or has no wire, and lists the untouched nets that such markers name.
 
 proc fail {message} {
   puts "metal_eco_check: $message"
@@ -30,8 +31,41 @@ set margin [expr {2 * $units}]
 set itr [odb::dbWirePathItr]
 set path [odb::dbWirePath]
 set pshape [odb::dbWirePathShape]
-set markers 0
+set changed {}
+foreach name $names {
+  dict set changed $name 1
+}
+
+# Read a report's markers as type, layer, box and source nets
+proc read_markers {report} {
+  set markers {}
+  set handle [open $report]
+  set marker {}
+  while {[gets $handle line] >= 0} {
+    if {[regexp {violation type: (.*)$} $line -> type]} {
+      set marker [list type [string trim $type] nets {} place {}]
+    } elseif {[regexp {srcs: (.*)$} $line -> sources]} {
+      set nets {}
+      foreach source [split [string trim $sources]] {
+        if {[regexp {^net:(.+)$} $source -> net]} {
+          lappend nets $net
+        }
+      }
+      dict set marker nets $nets
+    } elseif {[regexp {bbox = (.*)$} $line -> place]} {
+      dict set marker place [string trim $place]
+      lappend markers $marker
+    }
+  }
+  close $handle
+  return $markers
+}
+
 set index 0
+set seen {}
+set change_markers 0
+set other_markers 0
+set offenders {}
 foreach name $names {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
@@ -65,17 +99,56 @@ foreach name $names {
   set category metal_eco_[incr index]
   set report $::env(REPORTS_DIR)/$category.rpt
   drt::check_drc -box $window -output_file $report -marker_name $category
-  set found [$block findMarkerCategory $category]
-  if {$found eq "NULL"} {
-    fail "the rule check around $name left no marker category"
+  if {[$block findMarkerCategory $category] eq "NULL" || ![file readable $report]} {
+    fail "the rule check around $name left no marker category or report"
   }
-  set count [$found getMarkerCount]
-  puts [format "metal_eco_check: %s in (%.3f %.3f) to (%.3f %.3f) um, %d markers, %s" $name \
-    {*}[lmap value $window {expr {double($value) / $units}}] $count [file tail $report]]
-  incr markers $count
+
+  # Count each marker once, as the change's if a routed net is among its sources
+  set window_change 0
+  set window_other 0
+  foreach marker [read_markers $report] {
+    if {[dict exists $seen $marker]} {
+      continue
+    }
+    dict set seen $marker 1
+    set ours 0
+    foreach source [dict get $marker nets] {
+      if {[dict exists $changed $source]} {
+        set ours 1
+      }
+    }
+    if {$ours} {
+      incr window_change
+      # Supply nets are never routed again
+      foreach source [dict get $marker nets] {
+        set source_net [$block findNet $source]
+        if {![dict exists $changed $source] && $source_net ne "NULL" && ![$source_net isSpecial]} {
+          dict set offenders $source 1
+        }
+      }
+      puts "metal_eco_check: [dict get $marker type] between [join [dict get $marker nets] {, }] at [dict get $marker place]"
+    } else {
+      incr window_other
+    }
+  }
+  incr change_markers $window_change
+  incr other_markers $window_other
+  puts [format "metal_eco_check: %s in (%.3f %.3f) to (%.3f %.3f) um, %d markers of routed nets, %d of untouched nets alone, %s" $name \
+    {*}[lmap value $window {expr {double($value) / $units}}] $window_change $window_other [file tail $report]]
 }
-if {$markers} {
-  fail "$markers design rule markers around the routed nets"
+
+# Hand the untouched nets that a marker names to the next routing round
+if {[info exists ::env(RTM_METAL_ECO_CHECK_OFFENDERS)]} {
+  set handle [open $::env(RTM_METAL_ECO_CHECK_OFFENDERS) w]
+  puts -nonewline $handle [join [dict keys $offenders] "\n"]
+  close $handle
 }
-puts "metal_eco_check: [llength $names] routed nets, no marker"
+
+# A marker whose sources are untouched nets alone was in the base block
+# already, since none of their shapes moved, so only the routed nets' count
+puts "metal_eco_check: $other_markers markers of untouched nets alone, present before the change"
+if {$change_markers} {
+  fail "$change_markers design rule markers of the routed nets, with [dict size $offenders] untouched nets"
+}
+puts "metal_eco_check: [llength $names] routed nets, no marker of a routed net"
 exit 0

@@ -141,12 +141,13 @@ for stage in "$@"; do
       base=$results
       source_dir=${RTM_METAL_ECO_SOURCE_DIR:-$work/results/asap7/oshogbo_rtm/swap}
       edits=$(cd "$(dirname "$RTM_METAL_ECO_EDITS")" && pwd)/$(basename "$RTM_METAL_ECO_EDITS")
-      results=$work/results/asap7/oshogbo_rtm/metal_eco
-      inputs=("$source_dir/6_final.odb" "$source_dir/6_final.sdc" "$edits" "$flow_dir/config.mk" "$flow_dir/metal_eco.tcl" "$flow_dir/metal_eco_check.tcl" "$flow_dir/net_pins.tcl")
+      variant=${RTM_METAL_ECO_VARIANT:-metal_eco}
+      results=$work/results/asap7/oshogbo_rtm/$variant
+      inputs=("$source_dir/6_final.odb" "$source_dir/6_final.sdc" "$edits" "$flow_dir/config.mk" "$flow_dir/metal_eco.tcl" "$flow_dir/metal_eco_access.tcl" "$flow_dir/metal_eco_route.tcl" "$flow_dir/metal_eco_check.tcl" "$flow_dir/net_pins.tcl")
       # A fault case's file, sourced after the router, is an input too
       [[ -n ${RTM_METAL_ECO_AFTER_ROUTE:-} ]] && inputs+=("$RTM_METAL_ECO_AFTER_ROUTE")
       run_stage metal_eco "$dont_use_layout" 6_final.odb \
-        "FLOW_VARIANT=metal_eco RTM_METAL_ECO_SOURCE_DIR=$source_dir RTM_METAL_ECO_EDITS=$edits \
+        "FLOW_VARIANT=$variant RTM_METAL_ECO_SOURCE_DIR=$source_dir RTM_METAL_ECO_EDITS=$edits \
          run RUN_SCRIPT=$flow_dir/metal_eco.tcl RUN_LOG_NAME_STEM=6_0_metal_eco do-6_report do-gds" \
         "${inputs[@]}"
       results=$base
