@@ -10,7 +10,8 @@ export RTM_SYMBOLS_PER_CYCLE := $(SYMBOLS_PER_CYCLE)
 
 .PHONY: test sources layout lock bench mutants coverage unit sizes model vectors \
         synth floorplan global-place place cts route final early check-floorplan \
-        signoff check-targets handoff handoff-check integration-data clean
+        signoff check-targets handoff handoff-check integration-data clean \
+        eco-sources eco-bench eco-synth eco-mutants eco-coverage eco-final signoff-eco
 
 # Landing checks: the source checks run while the flow places the design
 test:
@@ -27,7 +28,7 @@ test:
 	  echo "test: $$passed passed, $$failed failed"; \
 	  test $$failed -eq 0
 
-sources: bench mutants coverage model unit
+sources: bench mutants coverage model unit eco-bench
 
 layout: early check-floorplan
 
@@ -43,6 +44,55 @@ mutants:
 
 coverage:
 	signoff run $(CONFIG) --only coverage --out build/signoff/coverage
+
+# Metal-only change lock_lost, on a patched copy of the frozen sources
+ECO_CONFIG := signoff/oshogbo_rtm_lock_lost.toml
+ECO_PATCH := eco/lock_lost.patch
+ECO_COPY := build/eco/lock_lost
+
+# Copy rtl, tb and model and apply the change's patch to the copy
+# Run below the checkout, git apply takes the patch's paths as the
+# checkout's own, skips them and still exits 0, so the search for a
+# repository is stopped above the copy.
+eco-sources:
+	@echo "eco-sources: copying rtl, tb and model to $(ECO_COPY)"
+	@rm -rf $(ECO_COPY)/rtl $(ECO_COPY)/tb $(ECO_COPY)/model
+	@mkdir -p $(ECO_COPY)
+	@cp -R rtl tb model $(ECO_COPY)/
+	@echo "eco-sources: applying $(ECO_PATCH)"
+	@cd $(ECO_COPY) && GIT_CEILING_DIRECTORIES=$(abspath $(dir $(ECO_COPY))) git apply --verbose $(abspath $(ECO_PATCH))
+
+eco-bench: eco-sources
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/lock_lost_bench
+
+eco-mutants: eco-sources
+	signoff run $(ECO_CONFIG) --only mutants --out build/signoff/lock_lost_mutants
+
+eco-coverage: eco-sources
+	signoff run $(ECO_CONFIG) --only coverage --out build/signoff/lock_lost_coverage
+
+# Synthesis of the patched RTL by the base's own stage, in a work folder of its own
+eco-synth: eco-sources
+	RTM_WORK=$(CURDIR)/$(ECO_COPY)/flow RTM_RTL_DIR=$(CURDIR)/$(ECO_COPY)/rtl $(FLOW) synth
+
+# The change on the base's final block, in flow variant lock_lost
+ECO_EDITS := eco/lock_lost.tcl
+ECO_RESULTS := build/flow/results/asap7/oshogbo_rtm/lock_lost
+ECO_CPUS ?= 0-7
+
+eco-final: final
+	RTM_METAL_ECO_EDITS=$(ECO_EDITS) RTM_METAL_ECO_VARIANT=lock_lost $(FLOW) metal_eco
+
+# Views, sign-off, the project's own checks and the views' plain timing of
+# the change alone, on a built base
+signoff-eco: eco-final eco-synth
+	RTM_HANDOFF_DIR=build/handoff/lock_lost RTM_HANDOFF_CONSTRAINTS=constraints/lock_lost \
+	  taskset -c $(ECO_CPUS) scripts/handoff $(ECO_RESULTS); status=$$?; \
+	  taskset -c $(ECO_CPUS) signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/oshogbo_rtm_lock_lost || status=1; \
+	  RTM_RESULTS=$(ECO_RESULTS) RTM_METAL_ECO_EDITS=$(ECO_EDITS) RTM_CHECK_DIR=build/checks/lock_lost \
+	    scripts/check_targets || status=1; \
+	  scripts/handoff_check build/handoff/lock_lost build/signoff/oshogbo_rtm_lock_lost/report.json || status=1; \
+	  exit $$status
 
 # Unit benches at one size, and the decoder and encoder at every size
 unit:
@@ -98,9 +148,17 @@ check-floorplan: global-place
 # The views are built before the sign-off run, because its rebuilt check
 # compares the committed views with them. A release-candidate run sets
 # SIGNOFF_ARGS=--record to renew runs/signoff.csv from its block.
+# The base's sign-off runs on the CPUs that the flow leaves free, beside
+# the change's stage, views and sign-off.
+BASE_SIGNOFF_CPUS ?= 8-14
+
 signoff: final
 	scripts/handoff; status=$$?; \
-	  signoff run $(CONFIG) $(SIGNOFF_ARGS) --out build/signoff/oshogbo_rtm || status=1; \
+	  echo "signoff: base sign-off on CPUs $(BASE_SIGNOFF_CPUS) beside the lock_lost change, log in build/signoff_base.log"; \
+	  (taskset -c $(BASE_SIGNOFF_CPUS) signoff run $(CONFIG) $(SIGNOFF_ARGS) --out build/signoff/oshogbo_rtm > build/signoff_base.log 2>&1) & base=$$!; \
+	  $(MAKE) --no-print-directory signoff-eco || status=1; \
+	  wait $$base || status=1; \
+	  grep -E '^(SIGNOFF|FAIL|ERROR)' build/signoff_base.log; \
 	  scripts/check_targets || status=1; \
 	  scripts/handoff_check || status=1; \
 	  exit $$status
@@ -119,4 +177,4 @@ integration-data: final
 	scripts/integration_data
 
 clean:
-	rm -rf build/flow build/signoff build/unit build/checks build/handoff build/integration
+	rm -rf build/flow build/signoff build/unit build/checks build/handoff build/integration build/eco

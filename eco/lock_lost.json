@@ -1,0 +1,124 @@
+{
+  "top": "oshogbo_rtm",
+  "files": [
+    "build/eco/lock_lost/rtl/rtm_pkg.sv",
+    "build/eco/lock_lost/rtl/oshogbo_rtm.sv",
+    "build/eco/lock_lost/rtl/rtm_async_fifo.sv",
+    "build/eco/lock_lost/rtl/rtm_chien_forney.sv",
+    "build/eco/lock_lost/rtl/rtm_clock_gate.sv",
+    "build/eco/lock_lost/rtl/rtm_codeword_buffer.sv",
+    "build/eco/lock_lost/rtl/rtm_config_sync.sv",
+    "build/eco/lock_lost/rtl/rtm_counters.sv",
+    "build/eco/lock_lost/rtl/rtm_decoder.sv",
+    "build/eco/lock_lost/rtl/rtm_elastic_buffer.sv",
+    "build/eco/lock_lost/rtl/rtm_fill_word.sv",
+    "build/eco/lock_lost/rtl/rtm_gearbox_lock.sv",
+    "build/eco/lock_lost/rtl/rtm_key_equation.sv",
+    "build/eco/lock_lost/rtl/rtm_regfile_128x64.sv",
+    "build/eco/lock_lost/rtl/rtm_regfile_32x46.sv",
+    "build/eco/lock_lost/rtl/rtm_regfile_64x64.sv",
+    "build/eco/lock_lost/rtl/rtm_reset_sync.sv",
+    "build/eco/lock_lost/rtl/rtm_ring_node.sv",
+    "build/eco/lock_lost/rtl/rtm_root_count.sv",
+    "build/eco/lock_lost/rtl/rtm_rs_encoder.sv",
+    "build/eco/lock_lost/rtl/rtm_rx_capture.sv",
+    "build/eco/lock_lost/rtl/rtm_rx_transcoder.sv",
+    "build/eco/lock_lost/rtl/rtm_snapshot_sync.sv",
+    "build/eco/lock_lost/rtl/rtm_sync.sv",
+    "build/eco/lock_lost/rtl/rtm_syndromes.sv",
+    "build/eco/lock_lost/rtl/rtm_tx_gearbox.sv",
+    "build/eco/lock_lost/rtl/rtm_tx_output.sv",
+    "build/eco/lock_lost/rtl/rtm_tx_transcoder.sv"
+  ],
+  "inc": [],
+  "defines": {},
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.9411,
+      "target_ns": 0.9411
+    },
+    {
+      "port": "rx_clk",
+      "period_ns": 1.1071,
+      "target_ns": 1.1071
+    },
+    {
+      "port": "tx_clk",
+      "period_ns": 1.1071,
+      "target_ns": 1.1071
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "rx_rst_n",
+      "active": "low",
+      "sync": true
+    },
+    {
+      "port": "tx_rst_n",
+      "active": "low",
+      "sync": true
+    },
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "oshogbo_rtm_tb",
+    "files": [
+      "build/eco/lock_lost/tb/rtm_line_pkg.sv",
+      "build/eco/lock_lost/tb/oshogbo_rtm_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=capacity",
+      "+test=errors",
+      "+test=lock",
+      "+test=config",
+      "+test=resets",
+      "+test=review",
+      "+test=rx_sweep",
+      "+test=tx_sweep",
+      "+test=snapshot_sweep"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/eco/lock_lost/model/rtm_model/rs.py",
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeregfile_32x46",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_codeword_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
