@@ -73,6 +73,10 @@ proc um {value} {
   return [expr {double($value) / $units}]
 }
 
+proc clean_name {name} {
+  return [string map {\\ ""} $name]
+}
+
 # Outline
 set die [$block getDieArea]
 set core [$block getCoreArea]
@@ -444,6 +448,133 @@ foreach inst [$block getInsts] {
 puts "scan: $functional_chained of $flops flops chained"
 puts "scan: $spare_flops spare flops exempt from the chains"
 
+# Edits of a metal-only change
+# The edits file is run in a safe interpreter whose edit commands only note
+# the net that each one leaves on a pin (empty for an open pin), so a loop
+# or a variable in the file reads as it does in the flow.
+set edits_file [expr {[info exists ::env(RTM_CHECK_EDITS)] ? $::env(RTM_CHECK_EDITS) : ""}]
+set edit_pins {}
+set edit_nets {}
+set edit_count 0
+set edit_cells {}
+
+proc note_net {name} {
+  global edit_nets edit_count
+  if {[dict exists $edit_nets [clean_name $name]]} {
+    error "net $name is created twice"
+  }
+  dict set edit_nets [clean_name $name] $name
+  incr edit_count
+}
+
+proc note_pin {inst pin net} {
+  global edit_pins edit_count
+  dict set edit_pins [list [clean_name $inst] $pin] [list $inst $net]
+  incr edit_count
+}
+
+proc note_connect {inst pin net} {
+  note_pin $inst $pin $net
+}
+
+proc note_disconnect {inst pin} {
+  note_pin $inst $pin ""
+}
+
+if {$edits_file ne ""} {
+  if {![file readable $edits_file]} {
+    stop "edits: cannot read $edits_file"
+  }
+  set handle [open $edits_file]
+  set edits_text [read $handle]
+  close $handle
+  set reader [interp create -safe]
+  interp alias $reader rtm_eco_create_net {} note_net
+  interp alias $reader rtm_eco_move {} note_connect
+  interp alias $reader rtm_eco_connect {} note_connect
+  interp alias $reader rtm_eco_disconnect {} note_disconnect
+  if {[catch {$reader eval $edits_text} message]} {
+    stop "edits: $edits_file does not read as edits: $message"
+  }
+  interp delete $reader
+  if {!$edit_count} {
+    stop "edits: $edits_file makes no edit"
+  }
+
+  # Check that each pin is where the edits leave it
+  set kinds [dict create "spare flops" 0 "spare gates" 0 "revision partners" 0 "base cells" 0]
+  set pins_checked 0
+  dict for {key entry} $edit_pins {
+    lassign $key name pin
+    lassign $entry raw_name net_name
+    set inst [$block findInst $raw_name]
+    if {$inst eq "NULL"} {
+      fail "edits: no cell $name"
+      continue
+    }
+    if {![dict exists $edit_cells $name]} {
+      dict set edit_cells $name $inst
+      if {[string match spare_revision_* $name]} {
+        dict incr kinds "revision partners"
+      } elseif {[string match spare_* $name]} {
+        dict incr kinds [expr {[[$inst getMaster] isSequential] ? "spare flops" : "spare gates"}]
+      } else {
+        dict incr kinds "base cells"
+      }
+    }
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+      fail "edits: $name has no pin $pin"
+      continue
+    }
+    set actual [expr {[$iterm getNet] eq "NULL" ? "" : [clean_name [[$iterm getNet] getName]]}]
+    if {$actual ne [clean_name $net_name]} {
+      fail "edits: $name/$pin is [expr {$actual eq "" ? "open" : "on $actual"}], but the edits leave it [expr {$net_name eq "" ? "open" : "on [clean_name $net_name]"}]"
+      continue
+    }
+    incr pins_checked
+  }
+
+  # Check that each new net holds the edits' pins and no other
+  dict for {name raw_name} $edit_nets {
+    set net [$block findNet $raw_name]
+    if {$net eq "NULL"} {
+      fail "edits: no net $name"
+      continue
+    }
+    set expected {}
+    dict for {key entry} $edit_pins {
+      if {[clean_name [lindex $entry 1]] eq $name} {
+        lappend expected [join $key /]
+      }
+    }
+    set found {}
+    foreach iterm [$net getITerms] {
+      lappend found "[clean_name [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend found "port [$bterm getName]"
+    }
+    foreach pin $found {
+      if {$pin ni $expected} {
+        fail "edits: net $name has $pin, which the edits do not connect"
+      }
+    }
+    foreach pin $expected {
+      if {$pin ni $found} {
+        fail "edits: net $name lacks $pin"
+      }
+    }
+  }
+
+  set kind_summary {}
+  dict for {kind count} $kinds {
+    lappend kind_summary "$count $kind"
+  }
+  puts "edits: $edit_count edits from $edits_file on [dict size $edit_cells] cells ([join $kind_summary {, }]) and [dict size $edit_nets] new nets"
+  puts "edits: $pins_checked of [dict size $edit_pins] pins as the edits leave them"
+}
+
 # Spare cells
 # A spare cell is free for a metal-only change only while every input is
 # driven by a tie cell alone and its output is open.
@@ -484,14 +615,28 @@ proc is_standard_cell {master} {
   return [expr {![$master isBlock] && [$master getType] ni {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST}}]
 }
 
-proc clean_name {name} {
-  return [string map {\\ ""} $name]
+# Check the pins of a used spare cell that the edits leave alone
+proc check_untouched_pins {inst name skip} {
+  global edit_pins
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {$pin in $skip || [dict exists $edit_pins [list $name $pin]]} {
+      continue
+    }
+    if {[$iterm isInputSignal] && [tie_driver [$iterm getNet]] eq ""} {
+      fail "spares: used cell $name has $pin on [net_name $iterm], not on a tie cell, and the edits do not connect it"
+    } elseif {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      fail "spares: used cell $name drives [net_name $iterm] from $pin, which the edits do not connect"
+    }
+  }
 }
 
 set cluster_box {}
 set free_flops {}
 set free_gates {}
 set partners {}
+set used_flops 0
+set used_gates 0
 set spare_cells 0
 set spare_area 0.0
 set spare_flop_counts [dict create core_clk 0 rx_clk 0 tx_clk 0 ring_clk 0]
@@ -536,6 +681,29 @@ foreach inst [$block getInsts] {
       continue
     }
     dict incr spare_flop_counts $clock
+
+    # Check a flop that the edits use, as a functional flop without scan
+    if {[dict exists $edit_cells $name]} {
+      incr used_flops
+      if {[dict exists $chained $name]} {
+        fail "spares: used flop $name is on scan chain [dict get $chained $name]"
+      }
+      set enable [$inst findITerm SE]
+      set low [tie_driver [$enable getNet]]
+      if {$low eq "" || ![string match TIELO* [[$low getMaster] getName]]} {
+        fail "spares: used flop $name has SE on [net_name $enable], not on a tie-low cell"
+      }
+      if {[tie_driver [[$inst findITerm SI] getNet]] eq ""} {
+        fail "spares: used flop $name has SI on [net_name [$inst findITerm SI]], not on a tie cell"
+      }
+      set actual [flop_clock [$inst findITerm CLK]]
+      if {$actual ne $clock} {
+        fail "spares: used flop $name is clocked from [expr {$actual eq "" ? "no clock port" : $actual}], not $clock"
+      }
+      check_untouched_pins $inst $name {CLK SE SI}
+      continue
+    }
+
     set free 1
     if {[dict exists $chained $name]} {
       fail "spares: flop $name is on scan chain [dict get $chained $name]"
@@ -580,6 +748,11 @@ foreach inst [$block getInsts] {
   # Check a gate's inputs and output
   if {![$inst isDoNotTouch]} {
     fail "spares: gate $name is not dont_touch"
+  }
+  if {[dict exists $edit_cells $name]} {
+    incr used_gates
+    check_untouched_pins $inst $name {}
+    continue
   }
   set free 1
   foreach iterm [$inst getITerms] {
@@ -657,6 +830,9 @@ dict for {clock count} $spare_flop_counts {
 }
 puts "spares: [dict size $cluster_box] clusters of $spare_cells cells, [dict size $partners] revision partners"
 puts "spares: flops [join $flop_summary {, }]"
+if {$edits_file ne ""} {
+  puts "spares: $used_flops flops and $used_gates gates used by the edits, every other spare cell checked as unused"
+}
 puts [format "spares: %.1f um2, %.2f%% of the %.1f um2 of other standard cells" \
   $spare_area [expr {100.0 * $spare_area / $logic_area}] $logic_area]
 puts [format "spares: utilization %.1f%% without the spare cells, %.1f%% with them" \
@@ -796,7 +972,15 @@ proc data_path {tie target} {
 }
 
 # Read the revision value from the package
-set package_file rtl/rtm_pkg.sv
+# A change's value is in its patched copy of the package, named after the
+# edits file, since the base's rtl/ stays frozen.
+if {[info exists ::env(RTM_CHECK_PACKAGE)] && $::env(RTM_CHECK_PACKAGE) ne ""} {
+  set package_file $::env(RTM_CHECK_PACKAGE)
+} elseif {$edits_file ne ""} {
+  set package_file build/eco/[file rootname [file tail $edits_file]]/rtl/rtm_pkg.sv
+} else {
+  set package_file rtl/rtm_pkg.sv
+}
 set revision_value ""
 if {[file readable $package_file]} {
   set handle [open $package_file]
@@ -827,37 +1011,56 @@ if {$revision_value eq ""} {
   for {set bit 0} {$bit < 16} {incr bit} {
     set high [expr {($revision_value >> $bit) & 1}]
     set branch [expr {$high ? "high" : "low"}]
-    set wanted [expr {$high ? "TIEHI*" : "TIELO*"}]
-    set other [expr {$high ? "TIELO*" : "TIEHI*"}]
-    set tie ""
     set errors 0
-    foreach entry [expr {[dict exists $revision_ties $bit] ? [dict get $revision_ties $bit] : {}}] {
-      lassign $entry found inst
-      if {$found eq $branch} {
-        set tie $inst
-      } else {
-        fail "revision: bit $bit has a tie cell [clean_name [$inst getName]], but the value needs $branch"
-        incr errors
-      }
-    }
-    if {$tie eq ""} {
+
+    # Find the bit's tie cell
+    # A bit that a metal change has flipped keeps the tie cell of its base
+    # value, open, and takes its constant from the partner beside it.
+    set ties [expr {[dict exists $revision_ties $bit] ? [dict get $revision_ties $bit] : {}}]
+    if {![llength $ties]} {
       fail "revision: bit $bit has no tie cell u_ring_node.g_revision\[$bit\].g_$branch.u_tie, so its constant was folded"
       continue
     }
+    if {[llength $ties] > 1} {
+      fail "revision: bit $bit has [llength $ties] tie cells"
+      continue
+    }
+    lassign [lindex $ties 0] tie_branch tie
     set tie_name [clean_name [$tie getName]]
-    if {![string match $wanted [[$tie getMaster] getName]]} {
-      fail "revision: bit $bit tie cell $tie_name is a [[$tie getMaster] getName], not $wanted"
+    set tie_wanted [expr {$tie_branch eq "high" ? "TIEHI*" : "TIELO*"}]
+    set other [expr {$tie_branch eq "high" ? "TIELO*" : "TIEHI*"}]
+    if {![string match $tie_wanted [[$tie getMaster] getName]]} {
+      fail "revision: bit $bit tie cell $tie_name is a [[$tie getMaster] getName], not $tie_wanted"
       incr errors
     }
     if {![$tie isDoNotTouch]} {
       fail "revision: bit $bit tie cell $tie_name is not dont_touch"
       incr errors
     }
+    set partner [expr {[dict exists $partners $bit] ? [dict get $partners $bit] : ""}]
+    set moved [expr {$tie_branch ne $branch}]
+    if {$moved} {
+      if {$partner eq "" || ![dict exists $edit_cells spare_revision_$bit]} {
+        fail "revision: bit $bit has the tie cell $tie_name, but the value needs $branch and the edits do not move the bit to spare_revision_$bit"
+        continue
+      }
+      set source $partner
+      set idle $tie
+      puts "revision: bit $bit moved from $tie_name to spare_revision_$bit by the edits"
+    } else {
+      set source $tie
+      set idle $partner
+    }
+    set source_name [clean_name [$source getName]]
 
-    # Check that the tie alone drives its net
-    set net [[output_of $tie] getNet]
+    # Check that the source alone drives its net
+    set net [[output_of $source] getNet]
     if {$net eq "NULL"} {
-      fail "revision: bit $bit tie cell $tie_name drives no net, so its constant was folded"
+      if {$moved} {
+        fail "revision: bit $bit partner $source_name drives no net"
+      } else {
+        fail "revision: bit $bit tie cell $tie_name drives no net, so its constant was folded"
+      }
       continue
     }
     set drivers [llength [$net getBTerms]]
@@ -867,7 +1070,7 @@ if {$revision_value eq ""} {
       }
     }
     if {$drivers != 1} {
-      fail "revision: bit $bit net [$net getName] has $drivers drivers, not its tie cell alone"
+      fail "revision: bit $bit net [$net getName] has $drivers drivers, not $source_name alone"
       incr errors
     }
     if {![$net isDoNotTouch]} {
@@ -880,30 +1083,23 @@ if {$revision_value eq ""} {
       fail "revision: bit $bit has no flop u_ring_node.ring_out_data\[$bit\]"
       continue
     }
-    set path [data_path $tie [dict get $revision_flops $bit]]
+    set path [data_path $source [dict get $revision_flops $bit]]
     if {![llength $path]} {
-      fail "revision: bit $bit tie net [$net getName] reaches no ring_out_data\[$bit\] D pin through logic alone, so its constant was folded"
+      fail "revision: bit $bit net [$net getName] of $source_name reaches no ring_out_data\[$bit\] D pin through logic alone, so its constant was folded"
       continue
     }
     puts "revision: bit $bit $branch: [join $path { > }]"
 
     # Check the partner of the other polarity
-    if {$partners_due} {
-      if {![dict exists $partners $bit]} {
+    if {$partners_due || $moved} {
+      if {$partner eq ""} {
         fail "revision: bit $bit has no partner spare_revision_$bit"
         continue
       }
-      set partner [dict get $partners $bit]
       set partner_master [[$partner getMaster] getName]
       if {![string match $other $partner_master]} {
         fail "revision: spare_revision_$bit is a $partner_master, not $other"
         incr errors
-      }
-      foreach iterm [$partner getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-          fail "revision: spare_revision_$bit drives [net_name $iterm]"
-          incr errors
-        }
       }
       if {[$partner getPlacementStatus] ni {FIRM LOCKED}} {
         fail "revision: spare_revision_$bit is [$partner getPlacementStatus], not FIRM or LOCKED"
@@ -912,6 +1108,16 @@ if {$revision_value eq ""} {
       if {![$partner isDoNotTouch]} {
         fail "revision: spare_revision_$bit is not dont_touch"
         incr errors
+      }
+      foreach iterm [$idle getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          if {$moved} {
+            fail "revision: bit $bit tie cell $tie_name still drives [net_name $iterm]"
+          } else {
+            fail "revision: spare_revision_$bit drives [net_name $iterm]"
+          }
+          incr errors
+        }
       }
       set tie_box [$tie getBBox]
       set partner_box [$partner getBBox]
