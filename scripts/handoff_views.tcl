@@ -175,8 +175,10 @@ if {$task eq "constraints"} {
   read_block
   read_parasitics $corners
   set ::clock_tree_built 1
-  if {[catch {read_sdc constraints/$mode.sdc} message]} {
-    stop "cannot read constraints/$mode.sdc: $message"
+  # A metal-only change reads its own constraints (RTM_HANDOFF_CONSTRAINTS)
+  set constraints [expr {[info exists ::env(RTM_HANDOFF_CONSTRAINTS)] ? $::env(RTM_HANDOFF_CONSTRAINTS) : "constraints"}]
+  if {[catch {read_sdc $constraints/$mode.sdc} message]} {
+    stop "cannot read $constraints/$mode.sdc: $message"
   }
   set_propagated_clock [all_clocks]
 
