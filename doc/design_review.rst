@@ -6,7 +6,9 @@ any design work, and again after it was fixed. Each finding below is a case
 that was worked through the plan and failed. Findings R1 to R8 come from the
 first review and R9 to R12 from the second. Findings R13 to R19 come from the
 review of release 1.1's hand-off and of the plan for release 1.2, and R20
-from release 1.2's release run; they are in their own table below. Every high and medium finding is covered by a named
+from release 1.2's release run; they are in their own table below. F1 to F5
+come from the review of the plan for release 1.3, the lock_lost change, and
+F6 and F7 from its first runs; they are in the last table. Every high and medium finding is covered by a named
 top-level run, unit bench or sign-off run, or is listed as open, and no limit
 was relaxed to close one.
 
@@ -267,3 +269,98 @@ covering run has not been made yet, the row says so.
      - the release run of release 1.2 and the fourth release candidate:
        both GDS files give the same checksum without their dates (run
        record Release run of release 1.2)
+
+Release 1.3 findings
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - F1
+     - The change's sign-off configuration cannot include the base's, whose
+       ``design``, ``files.synth`` and modes it must set again, and no
+       constraint matches the new crossing bit, because
+       ``rtm_capture_pins ring_clk u_snapshot_sync.`` finds no spare flop.
+     - high
+     - The shared tables moved to ``signoff/oshogbo_rtm_common.toml``, which
+       both configurations include. ``constraints/lock_lost`` reads the
+       base's constraints and gives the ring-side spare flop the 941.1 ps
+       bound and the hold exception by name, and the change's configuration
+       gives it the qualified crossing.
+     - the base's configuration gave the same 106 items and 30 figures as
+       release 1.2 on its block, and the change's candidate run passed
+       crossings, sdc, constrained and exceptions (run record Release 1.3
+       candidate)
+   * - F2
+     - The metal-only stage cannot create a net, and every spare output is
+       open in the base, so the block's route stored no access point for
+       it. The router then left the first new net's guides unconnected
+       (DRT-0218).
+     - high
+     - ``rtm_eco_create_net`` makes a net, and each changed net must end
+       with one driver and a load. Pin access runs on the edited block in
+       an OpenROAD session of its own before the routing session.
+     - the change's stage, which routed 17 new nets, each from a spare
+       output that was open in the base (run record Release 1.3 candidate)
+   * - F3
+     - The floorplan check fails every used spare cell as unused and the
+       moved revision bit as a tie cell that drives nothing.
+     - medium
+     - ``scripts/check_floorplan --edits`` reads the edits file, checks the
+       cells that it connects as used and every other spare as before,
+       reads the revision from the patched copy and traces a moved bit from
+       its partner.
+     - the check on the changed block, and its fault case
+       ``tests/cases/lock_lost_spare_fault.tcl`` (run record Release 1.3
+       candidate)
+   * - F4
+     - The plan's lock_lost gate list gives the complement of the next state,
+       and ``spare_45`` holds one AO22, not one for each snapshot side.
+     - low
+     - The lock unit uses a NOR2 and an OA21, the core side an OA22 and a
+       NAND2, the ring side the AO22 (*Oshogbo-RTM design specification*,
+       section Release 1.3: lock_lost).
+     - equiv and rtl on the changed block (run record Release 1.3
+       candidate)
+   * - F5
+     - The trial configuration judges release 1.2's RTL, so it fails equiv,
+       rtl and gatesim on a change, and its figures ``cells_added`` and
+       ``cells_removed`` count a reconnection as a cell.
+     - medium
+     - ``signoff/oshogbo_rtm_lock_lost.toml`` judges the patched copy and
+       replaces the trial's configuration. It bounds ``cells_resized`` and
+       ``cells_moved`` at 0 and ``nets_rerouted`` at the change's count, and
+       says what each figure counts.
+     - the change's candidate run (run record Release 1.3 candidate)
+   * - F6
+     - With every untouched net held as special wiring, the router reported
+       no violation but left 12 corner spacing markers between rerouted nets
+       and held nets, most beside the rerouted core reset net.
+     - medium
+     - The stage routes in rounds. Each round after the first gives the
+       router the routed nets and the untouched nets that the markers name,
+       with every other net held. The rule check fails only on a marker that
+       names a routed net. The markers of untouched nets alone in the same
+       windows were found in release 1.2's block too.
+     - the change's stage, clean in its second round with 9 neighbouring
+       nets routed again (run record Release 1.3 candidate)
+   * - F7
+     - equiv against a fresh synthesis of the patched RTL leaves 485
+       registers of the decoder and the encoder undecided, 1,027 s by
+       default and 2,565 s at four times the patience. The flat synthesis
+       maps their unchanged XOR trees differently.
+     - medium
+     - Open as a ``tool:`` row in signoff/pending. Every register that the
+       change touches was decided equal, and ``scripts/eco_cone_check``
+       shows that no edited cell lies in the input cone of any undecided
+       register, so their logic is release 1.2's, which release 1.2's equiv
+       proved.
+     - the change's candidate run and ``scripts/eco_cone_check`` with its
+       failing case (run record Release 1.3 candidate)
+

@@ -266,6 +266,19 @@ Chain  Clock       Flops  Scan input       Scan output       Polarity
 All 8,166 flops are chained; the 186 spare flops are on no chain. The shift budgets of ``scan_in`` and
 ``scan_out`` are in the port budgets above.
 
+Release 1.3 keeps these chains and puts three spare flops to use for
+``lock_lost``. They are functional flops without scan, with SE tied low and
+SI tied, so a test program neither loads nor observes them through the
+chains:
+
+================================  ========  =====================================
+Flop                              Clock     Holds
+================================  ========  =====================================
+``spare_32_b_flop_core_clk_0``    core_clk  ``lock_lost`` in the lock unit
+``spare_45_b_flop_core_clk_0``    core_clk  status bit 4 of the held snapshot
+``spare_45_b_flop_ring_clk_2``    ring_clk  status bit 4 on the ring side
+================================  ========  =====================================
+
 Hand-off views
 --------------
 
@@ -336,11 +349,16 @@ flops are ``SDFHx1`` cells on the clock tree that their name gives
 are on no scan chain. A change that uses a spare cell connects it in metal
 and leaves the base layers as they are.
 
-The ``revision`` register (ring address 0x05) reads 0x00000100. Each bit
-comes from its own tie cell, ``u_ring_node.g_revision[N].g_high.u_tie`` or
-``.g_low.u_tie``, with an unconnected tie cell of the other polarity,
-``spare_revision_N``, fixed beside it. To step the metal revision, move the
-bit's net from its tie cell to the partner.
+The ``revision`` register (ring address 0x05) reads 0x00000100 in release
+1.2. Each bit comes from its own tie cell,
+``u_ring_node.g_revision[N].g_high.u_tie`` or ``.g_low.u_tie``, with an
+unconnected tie cell of the other polarity, ``spare_revision_N``, fixed
+beside it. To step the metal revision, move the bit's net from its tie cell
+to the partner. Release 1.3 moves bit 0 to ``spare_revision_0`` and reads
+0x00000101. It uses 17 spare cells of clusters 32, 45 and 68 for
+``lock_lost`` (*Oshogbo-RTM design specification*, section Release 1.3:
+lock_lost), and ``scripts/check_floorplan --edits eco/lock_lost.tcl``
+checks every other spare cell as unused.
 
 The table gives each cluster's centre from the die's south-west corner, as
 ``scripts/spare_table`` prints it from the placed block. The placement of

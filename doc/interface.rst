@@ -219,9 +219,10 @@ Address    Register                     Access  Reset    Function
 ``0x02``   ``eb_low``                   RW      9        bits 5:0, a write below 9 stores 9
 ``0x03``   ``eb_high``                  RW      11       bits 5:0, a write below 11 stores 11
 ``0x04``   ``status``                   RO      0        bit 0 locked, bit 1 configuration applied,
-                                                         bit 2 RX in reset, bit 3 TX in reset
-``0x05``   ``revision``                 RO      0x100    bits 15:8 base-layer revision (1),
-                                                         bits 7:0 metal revision (0)
+                                                         bit 2 RX in reset, bit 3 TX in reset,
+                                                         bit 4 lock lost (from metal revision 1)
+``0x05``   ``revision``                 RO      0x101    bits 15:8 base-layer revision (1),
+                                                         bits 7:0 metal revision (1)
 ``0x08``   ``corrected_symbols``        RO      0        symbols corrected
 ``0x09``   ``corrected_codewords``      RO      0        codewords with one or more corrections
 ``0x0a``   ``uncorrectable_codewords``  RO      0        uncorrectable codewords
@@ -236,12 +237,44 @@ are cleared only by a core reset. The status and counters are snapshots that
 the core sends to the ring side continually. A read returns the latest
 snapshot that the ring side holds when the read is answered, so a snapshot
 that lands in the same ring cycle as a read is seen by the next read. A
-snapshot is at most 1 us old.
+snapshot is at most 1 us old while the core is out of reset. While the
+core is held in reset no snapshot is sent, and the ring side keeps the last
+one until the first snapshot after the release.
 
 The value of ``revision`` is fixed in the layout, so it reads the same before
 and after every reset. The metal revision is the field that a metal-only
 change steps. The base-layer revision changes only with a new set of base
-layers.
+layers. Release 1.2 reads 0x100. Release 1.3, on the same base layers, reads
+0x101 and adds ``lock_lost``.
+
+Lock lost
+~~~~~~~~~
+
+Bit 4 of ``status`` (``lock_lost``) tells software that the lane has lost
+lock at least once since the last core reset. The core sets it in any core
+cycle in which ``locked`` is 1 and its next value is 0 while the core is out
+of reset. That covers a loss through the ``lock_bad`` hysteresis and an RX
+reset that drops lock. The first lock after a reset does not set it, and
+neither does relocking. Only a core reset clears it, synchronously, and a
+core reset that starts in the cycle of a loss leaves it clear. It reaches
+the ring side in the status snapshot like bits 0 to 3. In metal revision 0
+(release 1.2) the bit does not exist and reads 0.
+
+A reader on the ring sees the following after each reset ends. The first
+ring cycle after any reset answers a read with a defined value.
+
+==============  ===========================================================
+Reset           ``lock_lost`` as read on the ring
+==============  ===========================================================
+``core_rst_n``  the value from before the reset until the first snapshot
+                after the core leaves reset, then 0 until the next loss
+``ring_rst_n``  0 until the first snapshot after the ring leaves reset,
+                then the core's value again, so a set bit reads 1 again
+``rx_rst_n``    1 once the next snapshot arrives, if the lane was locked
+                when the reset reached the core, otherwise unchanged
+``tx_rst_n``    unchanged
+==============  ===========================================================
+
 
 Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -982,69 +982,112 @@ and revision register).
 Metal-only ECO stage
 ~~~~~~~~~~~~~~~~~~~~
 
-A metal-only change is written as a Tcl file of ``rtm_eco_disconnect`` and
-``rtm_eco_connect`` calls on the spare cells and tie cells that the base
-holds, and ``flow/orfs.sh metal_eco`` (``RTM_METAL_ECO_EDITS`` names the
-file) applies it to the final block in a flow variant of its own. The stage
-keeps every cell, every place and the fill, and stops if the change adds or
-removes a cell or moves no connection. It destroys the wires of the nets
-whose pins changed and of no other net and updates their global route.
-For the router it then holds every other routed net as fixed special
-wiring: the net gets a special wire with every segment, patch and via of
-its own wire, which is detached from it, and its guides are set aside.
-The router so routes the changed nets alone, in their own windows, with
-the access points that the block's route stored. Afterwards each held net
-gets its own wire and guides back, unchanged to the flag, and a rule check
-in a window of 2 um around each routed net, run on the written block in a
-session of its own with every net a signal net again, stops the stage on
-any marker. The block then goes to the final report and the GDS merge.
-The sign-off configuration for such a block,
-``signoff/oshogbo_rtm_metal_eco.toml``, adds to the release configuration
-a frozen section that keeps the ports, the base layers, the clock tree, the
-pins, their order and the outline of the block that the change starts
-from. On release 1.2's block, with one revision bit moved to its partner,
-the stage took 730 s (about 3 minutes for the change itself, at 7.0 GB), the
-block's DEF differed from the released one in that net alone, and a
-sign-off run passed frozen, routing, drc, lvs, slack and every other
-layout and timing check, while equiv, rtl and gatesim failed on the one
-revision bit, as they must for a change without its RTL (run record
-Metal-only ECO with held nets). The stage's first form, which let the
-router read every net, took 69 minutes at 29.7 GB and dropped the clock
-nets' ``TAPER`` flags (run record Metal-only ECO trial).
+A metal-only change is written as a Tcl file of ``rtm_eco_create_net``,
+``rtm_eco_move``, ``rtm_eco_connect`` and ``rtm_eco_disconnect`` calls on
+the spare cells and tie cells that the base holds, and ``flow/orfs.sh
+metal_eco`` (``RTM_METAL_ECO_EDITS`` names the file,
+``RTM_METAL_ECO_VARIANT`` the flow variant) applies it to the final block.
+The stage keeps every cell, every place and the fill. It stops if the change
+adds or removes a cell, moves no connection, or leaves a changed net without
+one driver and a load. It destroys the wires of the nets whose pins changed
+and of no other net and updates their global route.
 
-First change: lock_lost
-~~~~~~~~~~~~~~~~~~~~~~~
+The routing runs in OpenROAD sessions of their own on the written block.
+The first finds access points for every pin, because a spare cell's output
+is open in the base and the block's route stored none for it. The router is
+then given the changed nets alone. Every other net is held as fixed special
+wiring: it gets a special wire with every segment, patch and via of its own
+wire, which is detached from it, and its guides are set aside, and
+afterwards it gets its own wire and guides back, unchanged to the flag. A
+rule check in a window of 2 um around each routed net then runs on the
+written block with every net a signal net again, and fails on any marker
+that names a routed net. The router does not keep all its spacing rules
+against held wiring, so where such markers remain, the next round gives the
+router the routed nets and the untouched nets that the markers name, with
+every other net held, up to four rounds. A marker that names untouched nets
+alone was in the base already, because none of their shapes moved. The
+block then goes to the final report and the GDS merge.
 
-The first change that the base must take is a sticky status bit, status bit
-4 (``lock_lost``). It is set in the core when the lock unit leaves lock,
-cleared only by a core reset, and carried to the ring side in the status
-snapshot like bits 0 to 3. It is not built in this release. It needs these
-cells. The floorplan and scan check finds, for each place, the nearest
-cluster with a free flop of the needed clock, and fails if it is more than
-30 um away. On the final global placement they lie 10.8, 8.5, 11.0 and
-9.0 um away, in the order of the table, and each holds 14 free gates.
+On release 1.2's block, with one revision bit moved to its partner, the
+stage's first form of one routing session took 730 s and the block's DEF
+differed from the released one in that net alone (run record Metal-only ECO
+with held nets). The form before it, which let the router read every net,
+took 69 minutes at 29.7 GB and dropped the clock nets' ``TAPER`` flags (run
+record Metal-only ECO trial). The lock_lost change below took two rounds.
+
+Release 1.3: lock_lost
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 is the first metal-only change. It adds status bit 4
+(``lock_lost``, *Oshogbo-RTM interface*, section Lock lost) on release
+1.2's base layers and steps the metal revision to 1, so ``revision`` reads
+0x00000101. In the RTL the lock unit compares ``locked`` with its next value
+and sets ``lock_lost`` on a loss, only a core reset clears it, and the
+snapshot carries it as status bit 4 to the ring side, which reads it at
+address 0x04. The frozen sources of release 1.2 stay as they are, so that
+make still builds release 1.2's block. The RTL, bench and reference model
+change is the patch ``eco/lock_lost.patch``, which ``make eco-sources``
+applies to a copy in ``build/eco/lock_lost``, and the gate-level change is
+``eco/lock_lost.tcl``, which ``flow/orfs.sh metal_eco`` applies to release
+1.2's final block in flow variant ``lock_lost``.
+
+The gates are spare cells of three clusters beside the places that the
+function needs. Each flop keeps the true value, because SDFHx1 has only a
+QN output, and an inverter of QN gives the value to the logic that reads it.
+The change makes 17 new nets and moves 53 pins. No cell is added, removed,
+resized or moved.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 54
+   :widths: 18 14 24 44
 
    * - Place
-     - Flops
+     - Cluster
+     - Flop
      - Gates
-   * - lock unit (``locked``)
-     - 1 on core_clk
-     - inverter of the next lock state, AO21 as set-or-hold, NOR2 with the
-       core reset, inverter of QN
-   * - snapshot, core side (``held``)
-     - 1 on core_clk
-     - AO22 and inverter as the capture multiplexer, inverter of QN
-   * - snapshot, ring side (``ring_status``)
-     - 1 on ring_clk
-     - AO22 and inverter as the load multiplexer, NOR2 with the ring reset,
-       inverter of QN
-   * - ring node read multiplexer
+   * - lock unit
+     - ``spare_32``
+     - ``lock_lost`` on core_clk
+     - NOR2 of the ``locked`` flop's QN and D pins (a loss), OA21 that sets
+       or holds and clears on the core reset's low-active tree, inverter of
+       QN
+   * - snapshot, core side
+     - ``spare_45``
+     - held bit 164 on core_clk
+     - NAND2 of QN and the complement of the snapshot's idle term (the
+       hold term), OA22 as the capture multiplexer, inverter of QN
+   * - snapshot, ring side
+     - ``spare_45``
+     - ``ring_status`` bit 4 on ring_clk
+     - XOR2 and XNOR2 of the request and acknowledge flops' QN pins (load
+       and its complement), AO22 as the load multiplexer, OA21 with its A2
+       tied low as an AND with the ring reset's low-active net, inverter of
+       QN
+   * - read multiplexer
+     - ``spare_68``
      - none
-     - AO21 that adds bit 4 to the status read
+     - NAND2 of the answer term and the decode of addresses 0x04 and 0x0c,
+       NAND2 of the complement of address bit 3 and the ring-side bit, OA21
+       that clears the complement of ``ring_out_data[4]``'s next value on a
+       status read of a set bit
+   * - revision
+     - ``spare_revision_0``
+     - none
+     - TIEHI for bit 0, in place of its TIELO
+
+The plan of release 1.2 listed an inverter of the next lock state, an AO21
+as set-or-hold and a NOR2 with the reset for the lock unit. That gives the
+complement of the next state, so the lock unit uses a NOR2 and an OA21
+instead. The plan's AO22 with an inverter for each snapshot side needs two
+AO22 cells, which ``spare_45`` does not hold, so the core side uses its
+OA22 and a NAND2 and the ring side its AO22.
+
+The three flops are functional flops off the chains, with SE tied low and
+SI tied, so scan does not reach them (*Oshogbo-RTM integration notes*,
+section Scan). The ring-side flop gets the 941.1 ps bound and the hold
+exception of status bits 0 to 3 by name in ``constraints/lock_lost``, and
+the sign-off configuration ``signoff/oshogbo_rtm_lock_lost.toml`` gives it
+the qualified crossing of the held snapshot.
 
 Power
 -----
@@ -1169,6 +1212,26 @@ configuration field. After each write ``config_values`` must hold its value
 and ``config_written`` must stay low, and the registers must read back
 unchanged.
 
+Release 1.3's benches are in the patched copy (``eco/lock_lost.patch``).
+They expect ``revision`` to read 0x00000101, read it also after core, RX and
+TX resets alone, and in the first ring cycle after an RX or TX reset alone.
+The top bench keeps its own record of ``lock_lost``: a loss of lock through
+the hysteresis or an RX reset while locked sets it, and a core reset clears
+it. Every status read is checked against that record, with either value
+allowed for 1 us after an event, since a snapshot can be that old, and
+exact reads after the first lock, after losses and relocks, after TX, ring,
+RX and core resets and at the end of every run. ``test=lock`` also reads
+bit 4 during a TX reset and for 1 us after a ring reset, in which it must
+not drop back to 0 once it has read 1. The ``rtm_gearbox_lock`` unit bench
+compares ``lock_lost`` with its model in every cycle, including a core reset
+that starts at the edge where ``lock_bad`` uncorrectable codewords drop lock
+and one that starts with an RX reset. The ``rtm_ring_node`` unit bench reads
+bit 4 through ring and core resets, reads status in the first ring cycle
+after a core reset, and fails on any unknown bit of ``ring_out_valid`` or
+``ring_out_data``. On the patched copy the bench passed 16 of 16 items,
+coverage was 99.5% of lines and 99.2% of branches, and mutants were caught
+30 of 30 and 20 of 20 (run record Release 1.3 candidate).
+
 No top-level run has back-to-back maximum frames at +200 ppm for longer than 40
 us. The workload run comes nearest, and it shows deletions and every block
 delivered, but without deletions its traffic would need about 280 us to fill
@@ -1263,10 +1326,20 @@ pass:
   an unknown type is tested only in its unit bench.
 * RTL simulation cannot show a FIFO flush whose two synchronizers resolve a
   cycle apart.
-* ``revision`` is read a few ring cycles after a ring reset ends, never in
-  its first cycle, and is not read after a core, RX or TX reset alone. Both
-  benches hold the expected value as a constant of their own, so a
-  metal-only change that steps the metal revision must step it there too.
+* In release 1.2's benches ``revision`` is read a few ring cycles after a
+  ring reset ends, never in its first cycle, and is not read after a core,
+  RX or TX reset alone. Both benches hold the expected value as a constant
+  of their own, so a metal-only change that steps the metal revision must
+  step it there too, as release 1.3's patch does.
+* At the top level a snapshot lands before the first read after a ring
+  reset, so the cleared ring-side copy of ``lock_lost`` is seen only in the
+  ring node's unit bench, and a core reset that starts in the cycle of a
+  loss only in the lock unit's. Verilator is two-state, so a defined value
+  in the first ring cycle after a reset is checked as an exact value, and
+  a missing reset there shows only in the gate-level check's random start.
+* A mutant draw with another seed than the sign-off command's left one
+  survivor that predates release 1.3: ``beat_valid``'s reset value in
+  ``rtm_codeword_buffer`` inverted.
 
 The installed ``signoff`` command judges the block with the configuration for
 ``oshogbo_rtm``. The project's own scripts cover the scan shift through every
