@@ -86,7 +86,7 @@ eco-final: final
 # Views, sign-off, the project's own checks and the views' plain timing of
 # the change alone, on a built base
 signoff-eco: eco-final eco-synth
-	RTM_HANDOFF_DIR=build/handoff/lock_lost RTM_HANDOFF_CONSTRAINTS=constraints/lock_lost \
+	RTM_HANDOFF_DIR=build/handoff/lock_lost RTM_HANDOFF_CONSTRAINTS=constraints/lock_lost RTM_HANDOFF_THREADS=8 \
 	  taskset -c $(ECO_CPUS) scripts/handoff $(ECO_RESULTS); status=$$?; \
 	  taskset -c $(ECO_CPUS) signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/oshogbo_rtm_lock_lost || status=1; \
 	  RTM_RESULTS=$(ECO_RESULTS) RTM_METAL_ECO_EDITS=$(ECO_EDITS) RTM_CHECK_DIR=build/checks/lock_lost \
@@ -148,17 +148,24 @@ check-floorplan: global-place
 # The views are built before the sign-off run, because its rebuilt check
 # compares the committed views with them. A release-candidate run sets
 # SIGNOFF_ARGS=--record to renew runs/signoff.csv from its block.
-# The base's sign-off runs on the CPUs that the flow leaves free, beside
-# the change's stage, views and sign-off.
+# The change's synthesis runs on the CPUs that the base's flow leaves free,
+# and the base's views and sign-off on the same CPUs beside the change's
+# stage, views and sign-off.
 BASE_SIGNOFF_CPUS ?= 8-14
 
-signoff: final
-	scripts/handoff; status=$$?; \
-	  echo "signoff: base sign-off on CPUs $(BASE_SIGNOFF_CPUS) beside the lock_lost change, log in build/signoff_base.log"; \
-	  (taskset -c $(BASE_SIGNOFF_CPUS) signoff run $(CONFIG) $(SIGNOFF_ARGS) --out build/signoff/oshogbo_rtm > build/signoff_base.log 2>&1) & base=$$!; \
+signoff:
+	@mkdir -p build
+	@echo "signoff: the change's synthesis on CPUs $(BASE_SIGNOFF_CPUS) beside the base's flow, log in build/eco_synth.log"
+	($(MAKE) --no-print-directory eco-synth RTM_CPUS=$(BASE_SIGNOFF_CPUS) > build/eco_synth.log 2>&1) & synth=$$!; \
+	  $(MAKE) --no-print-directory final; status=$$?; \
+	  wait $$synth || { tail -5 build/eco_synth.log; exit 1; }; \
+	  [ $$status -eq 0 ] || exit 1; \
+	  echo "signoff: base views and sign-off on CPUs $(BASE_SIGNOFF_CPUS) beside the lock_lost change, log in build/signoff_base.log"; \
+	  (taskset -c $(BASE_SIGNOFF_CPUS) scripts/handoff && \
+	    taskset -c $(BASE_SIGNOFF_CPUS) signoff run $(CONFIG) $(SIGNOFF_ARGS) --out build/signoff/oshogbo_rtm) > build/signoff_base.log 2>&1 & base=$$!; \
 	  $(MAKE) --no-print-directory signoff-eco || status=1; \
 	  wait $$base || status=1; \
-	  grep -E '^(SIGNOFF|FAIL|ERROR)' build/signoff_base.log; \
+	  grep -E '^(PASS handoff|FAIL|ERROR|SIGNOFF)' build/signoff_base.log; \
 	  scripts/check_targets || status=1; \
 	  scripts/handoff_check || status=1; \
 	  exit $$status

@@ -1,7 +1,8 @@
 # Design rule check around the nets that a metal-only change routed
 #
 # Reads the block that the metal-only ECO stage wrote and runs the router's
-# rule check in a window of 2 um around each routed net's wire. Exits with
+# rule check in a window of 2 um around each routed net's wire, with
+# overlapping windows merged. Exits with
 # status 1 on any marker that names a routed net, and on a net that is
 # missing or has no wire, and lists the untouched nets that such markers name.
 
@@ -61,11 +62,10 @@ proc read_markers {report} {
   return $markers
 }
 
-set index 0
-set seen {}
-set change_markers 0
-set other_markers 0
-set offenders {}
+# Take each routed net's window, the bounding box of its wire shapes and
+# vias with the margin, and merge windows that overlap, so that a change
+# whose nets share an area is checked in one call
+set windows {}
 foreach name $names {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
@@ -75,7 +75,6 @@ foreach name $names {
   if {$wire eq "NULL"} {
     fail "$name has no wire"
   }
-  # The window is the bounding box of the net's wire shapes and vias
   set box {}
   $itr begin $wire
   while {[$itr getNextPath $path]} {
@@ -95,12 +94,43 @@ foreach name $names {
     fail "$name has a wire without shapes"
   }
   lassign $box x0 y0 x1 y1
-  set window [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+  lappend windows [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}] [list $name]]
+}
+set merged 1
+while {$merged} {
+  set merged 0
+  set kept {}
+  foreach window $windows {
+    lassign $window x0 y0 x1 y1 members
+    set joined 0
+    for {set i 0} {$i < [llength $kept]} {incr i} {
+      lassign [lindex $kept $i] a0 b0 a1 b1 others
+      if {$x0 <= $a1 && $a0 <= $x1 && $y0 <= $b1 && $b0 <= $y1} {
+        lset kept $i [list [expr {min($x0, $a0)}] [expr {min($y0, $b0)}] [expr {max($x1, $a1)}] [expr {max($y1, $b1)}] [concat $others $members]]
+        set joined 1
+        set merged 1
+        break
+      }
+    }
+    if {!$joined} {
+      lappend kept $window
+    }
+  }
+  set windows $kept
+}
+
+set index 0
+set seen {}
+set change_markers 0
+set other_markers 0
+set offenders {}
+foreach window $windows {
+  lassign $window x0 y0 x1 y1 members
   set category metal_eco_[incr index]
   set report $::env(REPORTS_DIR)/$category.rpt
-  drt::check_drc -box $window -output_file $report -marker_name $category
+  drt::check_drc -box [list $x0 $y0 $x1 $y1] -output_file $report -marker_name $category
   if {[$block findMarkerCategory $category] eq "NULL" || ![file readable $report]} {
-    fail "the rule check around $name left no marker category or report"
+    fail "the rule check in window $index left no marker category or report"
   }
 
   # Count each marker once, as the change's if a routed net is among its sources
@@ -133,8 +163,8 @@ foreach name $names {
   }
   incr change_markers $window_change
   incr other_markers $window_other
-  puts [format "metal_eco_check: %s in (%.3f %.3f) to (%.3f %.3f) um, %d markers of routed nets, %d of untouched nets alone, %s" $name \
-    {*}[lmap value $window {expr {double($value) / $units}}] $window_change $window_other [file tail $report]]
+  puts [format "metal_eco_check: window %d of %d routed nets, (%.3f %.3f) to (%.3f %.3f) um, %d markers of routed nets, %d of untouched nets alone, %s" \
+    $index [llength $members] {*}[lmap value [list $x0 $y0 $x1 $y1] {expr {double($value) / $units}}] $window_change $window_other [file tail $report]]
 }
 
 # Hand the untouched nets that a marker names to the next routing round
