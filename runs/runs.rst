@@ -43,6 +43,7 @@ release_candidate_4         6        swap, sign-off   +17.9     0           +8.5
 release_1_2                 6        swap, sign-off   +17.9     0           +8.5    0         0      11,483 um2
 metal_eco_trial             6        metal ECO        +17.9     0           -       -         111    11,483 um2
 metal_eco_held_nets         6        metal ECO        +17.9     0           +8.5    -         0      11,483 um2
+release_1_3_candidate       6        ECO, sign-off    +17.9     0           +8.5    -         0      11,483 um2
 ==========================  =======  ===============  ========  ==========  ======  ========  =====  ============
 
 Hold is the worst hold slack over both corners (the fast corner binds).
@@ -77,3 +78,8 @@ The metal_eco_held_nets row is the metal-only ECO stage with every untouched
 net held as fixed wiring, on release 1.2's block with the same change; its
 DRC count is the sign-off routing check's, and its hold is sign-off's at FF
 (run record Metal-only ECO with held nets).
+The release_1_3_candidate row is the lock_lost change, release 1.3's
+metal-only change, made by the metal-only stage in two routing rounds on
+release 1.2's block from its release run and judged by the change's own
+sign-off configuration; slack and hold are sign-off's, and its DRC count is
+the sign-off routing check's (run record Release 1.3 candidate).

@@ -14,3 +14,18 @@ oshogbo_rtm,setup_slack_ns,0.017852
 oshogbo_rtm,synth_cells,80769
 oshogbo_rtm,timed_endpoints,34036
 oshogbo_rtm,wire_length_um,548274
+oshogbo_rtm_lock_lost,bench_codeword_cycles,91
+oshogbo_rtm_lock_lost,bench_latency_cycles,193
+oshogbo_rtm_lock_lost,cell_area_um2,12118.4
+oshogbo_rtm_lock_lost,core_area_um2,29262.6
+oshogbo_rtm_lock_lost,die_area_um2,29787.5
+oshogbo_rtm_lock_lost,excepted_endpoints,916
+oshogbo_rtm_lock_lost,exceptions,34
+oshogbo_rtm_lock_lost,hold_slack_ns,0.008481
+oshogbo_rtm_lock_lost,max_delays_ns,1.9411
+oshogbo_rtm_lock_lost,period_ns,0.9411
+oshogbo_rtm_lock_lost,power_mw,107.391
+oshogbo_rtm_lock_lost,setup_slack_ns,0.017949
+oshogbo_rtm_lock_lost,synth_cells,80546
+oshogbo_rtm_lock_lost,timed_endpoints,34042
+oshogbo_rtm_lock_lost,wire_length_um,548530

@@ -29,6 +29,39 @@ release-candidate run.
 
 ## Status
 
+Release 1.3 is in progress and not signed off: release 1.2's base layers with
+metal revision 1, which adds the sticky status bit `lock_lost` as a
+metal-only change (*Oshogbo-RTM design specification*, section Release 1.3:
+lock_lost). Its candidate on release 1.2's block (run record Release 1.3
+candidate) gave
+
+    SIGNOFF OPEN oshogbo_rtm_lock_lost (not signed off): 29 passed; open: equiv; not applicable: antenna, levels, faults, record
+
+with equiv in `signoff/pending` as a `tool:` row: 485 decoder and encoder
+registers, whose RTL the change does not touch, stay undecided against a
+fresh synthesis of the patched RTL, and `scripts/eco_cone_check` shows that
+no edited cell lies in their input cones. `scripts/check_targets` passed on
+the changed block, and its views are delivered in `views/lock_lost`. Its
+release run, one `make signoff` that builds release 1.2's block and then
+the change, is still to come, so release 1.2 stays the signed-off release,
+and `make signoff` still builds it first, with a final DEF that must equal
+release 1.2's.
+
+| Target | Limit | Release 1.3 candidate |
+| --- | --- | --- |
+| Setup, SS, func and shift | 0 or more | +17.9 ps, +464.6 ps |
+| Hold, FF and SS | 0 or more | +8.5 ps, +25.7 ps |
+| Insertion, core_clk, rx_clk, tx_clk | 350 ps | 291.7, 82.4, 85.4 ps |
+| Skew among unscheduled flops | 80 ps | core 58.1, rx 10.1, tx 12.8, ring 27.8 ps |
+| Schedule groups | within 40 ps of plan, offsets within 150 ps | -29.8, -42.9, -8.4 ps against -50, -50, 0 |
+| Hold buffers, SLVT | under 8%, at most 25% | 1.17%, 1.35% |
+| Routing, DRC, LVS | clean on M1 to M7 | 0 violations, DRC 0 judged, LVS clean |
+| Static IR drop | 2% per rail | 1.62% VSS, 1.48% VDD (estimate) |
+| Latency, codeword cycles | 200, 91 core cycles | 193, 91 |
+| Scan chains | one clock each, at most 1,000 flops | 16 chains, longest 588, 3 spare flops in use off the chains |
+| Frozen base layers | ports, base layers, clock tree, pins, pin order, outline | 6 of 6; 0 cells resized or moved, 43 nets routed again |
+| Function on the patched copy | bench, mutants, coverage, gate level | 16 of 16, 30 of 30 and 20 of 20, 99.5% lines and 99.2% branches, 20 of 20 |
+
 Release 1.2 is signed off (tag `v1.2`). Its release run (run record Release
 run of release 1.2) is one `make signoff` on a clean clone of main at commit
 a263882, with an empty `build/`, at eight threads pinned to CPUs 0 to 7,
@@ -113,12 +146,13 @@ estimates.
 
 ## Open
 
-- The metal-only ECO stage has run on one trial change, revision bit 0 moved
-  to its partner on release 1.2's block: 730 s, one net's wiring changed,
-  the frozen, routing, drc, lvs and timing checks passed, and equiv, rtl and
-  gatesim failed on that bit, since the trial did not change the RTL (run
-  record Metal-only ECO with held nets). No real metal-only change has been
-  made; it must change the RTL's metal revision with it.
+- Release 1.3 has no release run yet. Its candidate's equiv check leaves
+  485 registers of the decoder and encoder undecided against a fresh
+  synthesis of the patched RTL (a `tool:` row in `signoff/pending`);
+  `scripts/eco_cone_check` shows that no edited cell is in their input
+  cones. The metal-only stage's rule check runs in a window around each
+  routed net and takes about 7 minutes a round; a whole-die check needs
+  about 32 GB.
 - The drc check covers 65 of the die's 325 windows, as every run does, and
   the rtl check leaves 1,024 of 25,947 compare points to random cycles.
 - The test plan's known gaps are listed in the specification, section
@@ -129,8 +163,10 @@ estimates.
 ## Tools
 
 The project needs these tools on the machine: the `signoff` command (the
-project's sign-off, configured in `signoff/oshogbo_rtm.toml`; only its
-`SIGNOFF PASS` counts as signed off), OpenROAD with OpenROAD-flow-scripts
+project's sign-off, configured in `signoff/oshogbo_rtm.toml` and, for
+release 1.3's change, `signoff/oshogbo_rtm_lock_lost.toml`; only its
+`SIGNOFF PASS` counts as signed off, and where a `tool:` row stands open the
+project's own stand-in check named in it covers the item meanwhile), OpenROAD with OpenROAD-flow-scripts
 in `$FLOW_HOME` and its ASAP7 platform, Yosys with `read_slang`, Verilator,
 Icarus Verilog, KLayout and Python 3.
 
@@ -147,9 +183,16 @@ Icarus Verilog, KLayout and Python 3.
 | `make synth`, `make place` | the flow through synthesis, or through detailed placement |
 | `make early`, `make check-floorplan` | `signoff run --early` and the floorplan and scan check on the placed database |
 | `make signoff` | the whole flow to GDS with the routed ECO (load split, repair, SLVT swap, new route) and the slew and setup swap, the hand-off views, the whole sign-off run, the project's own scripts and the views timed again; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
-| `RTM_METAL_ECO_EDITS=FILE flow/orfs.sh metal_eco` | a metal-only change, written as connection edits in FILE, on the final block, routing only the changed nets with every other net held as fixed wiring, then checking the rules around them (variant `metal_eco`); signoff/oshogbo_rtm_metal_eco.toml adds the frozen check |
+| `make signoff-eco` | release 1.3's lock_lost change alone on a built base: the metal-only stage, its hand-off views in `build/handoff/lock_lost`, its sign-off run (`signoff/oshogbo_rtm_lock_lost.toml`), the project's scripts and its views timed again |
+| `make eco-sources`, `make eco-bench` | the patched copy of `rtl/`, `tb/` and `model/` in `build/eco/lock_lost` (`eco/lock_lost.patch`), and `signoff run --only lock,design,bench` on it |
+| `make eco-synth`, `make eco-mutants`, `make eco-coverage` | the base's synthesis of the patched RTL, and the mutant and coverage checks on the patched copy |
+| `make eco-final` | the change's metal-only stage on the base's final block, in flow variant `lock_lost` |
+| `RTM_METAL_ECO_EDITS=FILE RTM_METAL_ECO_VARIANT=NAME flow/orfs.sh metal_eco` | a metal-only change, written as connection edits in FILE, on the final block, routing only the changed nets with every other net held as fixed wiring, in rounds until the rule check around them finds no marker of a routed net |
+| `scripts/check_floorplan --edits FILE DB` | the floorplan and scan check of a changed block, with the cells that the edits connect taken as used |
+| `scripts/eco_timing DB PARASITICS CONSTRAINTS FLOPS PINS` | the worst setup and hold path into and out of each named flop and through each named pin, in both modes at SS and FF |
+| `scripts/eco_cone_check DB EDITS POINTS` | fails if an edited cell lies in the input cone of a register that an equiv points list names |
 | `scripts/eco_window_picture.py BEFORE.gds AFTER.gds X0 Y0 X1 Y1 OUT.png` | M1 to M4 of one window of two GDS files side by side, with what a change removed and added in black |
-| `scripts/deliver_views` | copies the LEF, Liberty and SDC views from `build/handoff` into `views/`, after a release-candidate run |
+| `scripts/deliver_views [BUILT] [VIEWS]` | copies the LEF, Liberty and SDC views from `build/handoff` into `views/`, after a release-candidate run (for the change, from `build/handoff/lock_lost` into `views/lock_lost`) |
 | `scripts/spare_table DB` | the spare clusters of a placed database, as a table for the integration notes |
 | `make handoff` | the hand-off views of the final block in `build/handoff` (GDS, LEF, Liberty, netlist, SPEF, SDC) |
 | `scripts/gds_checksum.py FILE.gds` | the SHA-256 of a GDS with the write dates of its headers zeroed, which repeats from build to build |
