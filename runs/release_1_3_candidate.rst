@@ -3,7 +3,9 @@ Release 1.3 candidate: lock_lost on release 1.2's block
 
 This run made the first real metal-only change, ``lock_lost`` (status bit
 4) with metal revision 1, on the final block of release 1.2's release run
-(commit a263882), kept from that run's build. ``flow/orfs.sh metal_eco``
+(commit a263882), kept from that run's build. The stage ran with the
+scripts of commit 5e70145, whose rule check then looked at each routed net
+in a window of its own. ``flow/orfs.sh metal_eco``
 applied ``eco/lock_lost.tcl`` at eight threads pinned to CPUs 0 to 7, in
 flow variant ``lock_lost``. The sign-off runs judged the block with
 ``signoff/oshogbo_rtm_lock_lost.toml`` against the patched copy of the
@@ -588,8 +590,9 @@ checked every other spare cell as unused, and traced revision bit 0 from
 Sign-off
 --------
 
-The change's configuration, one whole run on the changed block at commit
-8d34c2e's sources with ``--record``, on CPUs 8 to 14 (62 minutes)::
+The change's configuration, one whole run on the changed block with the
+configuration, patch and constraints of commit c5e53a6 and ``--record``, on
+CPUs 8 to 14 (62 minutes)::
 
     OPEN  equiv        5 of 6 items passed, 1352 s
             error registers: 485 of 8169 registers' next states are undecided: u_decoder.u_chien_forney.evaluator_next[11][8], ...
