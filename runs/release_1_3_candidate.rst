@@ -4,8 +4,9 @@ Release 1.3 candidate: lock_lost on release 1.2's block
 This run made the first real metal-only change, ``lock_lost`` (status bit
 4) with metal revision 1, on the final block of release 1.2's release run
 (commit a263882), kept from that run's build. The stage ran with the
-scripts of commit 5e70145, whose rule check then looked at each routed net
-in a window of its own. ``flow/orfs.sh metal_eco``
+scripts of commit 5e70145 but for two later changes to its rule check: it
+looked at each routed net in a window of its own, and it had not yet kept
+supply nets out of the next round, which named none here. ``flow/orfs.sh metal_eco``
 applied ``eco/lock_lost.tcl`` at eight threads pinned to CPUs 0 to 7, in
 flow variant ``lock_lost``. The sign-off runs judged the block with
 ``signoff/oshogbo_rtm_lock_lost.toml`` against the patched copy of the
