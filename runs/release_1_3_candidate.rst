@@ -645,6 +645,10 @@ read multiplexer's new gates::
 
     FAIL eco_cone_check: edited cells in the cones: _117967_, spare_45_a_inv_1, spare_45_b_flop_ring_clk_2, spare_68_b_nand2_0, spare_68_b_nand2_1, spare_68_b_oa21_0
 
+``scripts/handoff_check build/handoff/lock_lost`` timed the delivered views
+of the change again in plain OpenSTA against this run's report, and every
+mode, corner and check came within 0.01 ps (PASS, 12 figures).
+
 The base's configuration was not run whole here. Split into the shared
 file and its own, it gave the same 106 items and 30 figures as release
 1.2's report in a partial run on release 1.2's block (structure, crossings,
