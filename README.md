@@ -62,6 +62,9 @@ release 1.2's.
 | Frozen base layers | ports, base layers, clock tree, pins, pin order, outline | 6 of 6; 0 cells resized or moved, 43 nets routed again |
 | Function on the patched copy | bench, mutants, coverage, gate level | 16 of 16, 30 of 30 and 20 of 20, 99.5% lines and 99.2% branches, 20 of 20 |
 
+The candidate's slack and IR drop rest on the typical-only register file
+views, so they are estimates, as release 1.2's are.
+
 Release 1.2 is signed off (tag `v1.2`). Its release run (run record Release
 run of release 1.2) is one `make signoff` on a clean clone of main at commit
 a263882, with an empty `build/`, at eight threads pinned to CPUs 0 to 7,
