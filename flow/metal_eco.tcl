@@ -2,12 +2,14 @@
 #
 # Applies a list of connection changes to the final block and routes only
 # the nets whose pins changed, with every other net held as fixed wiring,
-# then checks the design rules around the routed nets. No cell is added, removed, resized or moved
-# and the fill stays in place, so the base layers stay as they were; the
-# sign-off command's frozen check judges that. The changes come from a Tcl
-# file (RTM_METAL_ECO_EDITS) that calls rtm_eco_connect and
-# rtm_eco_disconnect, on spare cells and tie cells that the base already
-# holds (Oshogbo-RTM design specification, section ECO readiness).
+# then checks the design rules around the routed nets. No cell is added,
+# removed, resized or moved and the fill stays in place, so the base layers
+# stay as they were; the sign-off command's frozen check judges that. The
+# changes come from a Tcl file (RTM_METAL_ECO_EDITS) that calls
+# rtm_eco_create_net, rtm_eco_move, rtm_eco_connect and rtm_eco_disconnect
+# on spare cells and tie cells that the base already holds (Oshogbo-RTM
+# design specification, section ECO readiness). Pin access, routing and the
+# rule check run in OpenROAD sessions of their own.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
