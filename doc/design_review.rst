@@ -293,10 +293,10 @@ Release 1.3 findings
        base's constraints and gives the ring-side spare flop the 941.1 ps
        bound and the hold exception by name, and the change's configuration
        gives it the qualified crossing.
-     - the base's configuration gave the same 106 items and 30 figures as
-       release 1.2 on its block, and the change's candidate run passed
-       crossings, sdc, constrained and exceptions (run record Release 1.3
-       candidate)
+     - the base's configuration gave SIGNOFF PASS with 107 of 108 figures
+       equal to release 1.2's release run on its block, and the change's
+       candidate run passed crossings, sdc, constrained and exceptions (run
+       record Release 1.3 candidate)
    * - F2
      - The metal-only stage cannot create a net, and every spare output is
        open in the base, so the block's route stored no access point for

@@ -649,12 +649,17 @@ read multiplexer's new gates::
 of the change again in plain OpenSTA against this run's report, and every
 mode, corner and check came within 0.01 ps (PASS, 12 figures).
 
-The base's configuration was not run whole here. Split into the shared
-file and its own, it gave the same 106 items and 30 figures as release
-1.2's report in a partial run on release 1.2's block (structure, crossings,
-placement, macros, slack, electrical and sdc), and release 1.2's release
-run gave ``SIGNOFF PASS oshogbo_rtm: 30 passed``. The release run of
-release 1.3 runs both whole.
+The base's configuration, split into the shared file and its own, was run
+whole on release 1.2's block from its release run (the block's own
+synthesis netlist and views in ``build/``, CPUs 0 to 14, 31 minutes)::
+
+    SIGNOFF PASS oshogbo_rtm: 30 passed; not applicable: frozen, antenna, levels, faults
+
+107 of its 108 figures equal release 1.2's release run, and the one that
+differs, ``rtl_simulation_s``, is a time. Its items equal that run's but
+for the report paths, the lock's 43 files where that run had 1, and rtl,
+which proved 7,938 registers' next states where that run proved 7,166 and
+left the rest to random cycles in both. record passed 17 of 17.
 
 Checksums
 ---------
