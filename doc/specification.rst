@@ -1337,9 +1337,19 @@ pass:
   loss only in the lock unit's. Verilator is two-state, so a defined value
   in the first ring cycle after a reset is checked as an exact value, and
   a missing reset there shows only in the gate-level check's random start.
-* A mutant draw with another seed than the sign-off command's left one
-  survivor that predates release 1.3: ``beat_valid``'s reset value in
-  ``rtm_codeword_buffer`` inverted.
+* A mutant draw with another seed than the sign-off command's (``--seed
+  2``) left one survivor that predates release 1.3: ``beat_valid``'s reset
+  value in ``rtm_codeword_buffer`` inverted. It sends one beat without a
+  first flag out of the decoder in the first cycle after a core reset, and
+  the RX transcoder ignores every beat before the first codeword start after
+  reset, so no output of the block changes and the top bench cannot catch
+  it; the command's proof did not decide it within its time. The decoder's
+  unit bench, which ``make test`` runs, fails on it: with the mutant applied
+  by hand to a copy of the RTL, its first output beat came 4 cycles after
+  the first input beat, where the bench expects 140, and it printed 7,425
+  errors and ``UNIT FAIL``; unchanged, it passes. The
+  sign-off command's draw does not run the unit benches, so the survivor
+  stays listed.
 
 The installed ``signoff`` command judges the block with the configuration for
 ``oshogbo_rtm``. The project's own scripts cover the scan shift through every
