@@ -315,10 +315,11 @@ Release 1.3 findings
      - ``scripts/check_floorplan --edits`` reads the edits file, checks the
        cells that it connects as used and every other spare as before,
        reads the revision from the patched copy and traces a moved bit from
-       its partner.
-     - the check on the changed block, and its fault case
-       ``tests/cases/lock_lost_spare_fault.tcl`` (run record Release 1.3
-       candidate)
+       its partner. With ``--base`` it compares every pin's net with the
+       base's, and fails on a change that the edits do not name.
+     - the check on the changed block, and its fault cases
+       ``tests/cases/lock_lost_spare_fault.tcl`` (run records Release 1.3
+       candidate and Release run of release 1.3)
    * - F4
      - The plan's lock_lost gate list gives the complement of the next state,
        and ``spare_45`` holds one AO22, not one for each snapshot side.

@@ -358,7 +358,9 @@ to the partner. Release 1.3 moves bit 0 to ``spare_revision_0`` and reads
 0x00000101. It uses 17 spare cells of clusters 32, 45 and 68 for
 ``lock_lost`` (*Oshogbo-RTM design specification*, section Release 1.3:
 lock_lost), and ``scripts/check_floorplan --edits eco/lock_lost.tcl``
-checks every other spare cell as unused.
+checks every other spare cell as unused. Given the base's database with
+``--base``, it also compares every pin of the changed block with the base
+and fails on a pin that changed net where the edits do not name it.
 
 The table gives each cluster's centre from the die's south-west corner, as
 ``scripts/spare_table`` prints it from the placed block. The placement of

@@ -1089,6 +1089,14 @@ exception of status bits 0 to 3 by name in ``constraints/lock_lost``, and
 the sign-off configuration ``signoff/oshogbo_rtm_lock_lost.toml`` gives it
 the qualified crossing of the held snapshot.
 
+``scripts/check_floorplan --edits eco/lock_lost.tcl --base BASE.odb`` checks
+the changed block. It reads the edits file, takes every cell that the edits
+connect as used, checks every other spare cell as unused and traces the
+moved revision bit from its partner. It then compares the net of each of
+the block's 677,898 cell pins with the base's, and fails on a pin that
+changed net where the edits do not name it, so a load that a change adds to
+an existing net outside its edits is found as well.
+
 Power
 -----
 

@@ -573,6 +573,53 @@ if {$edits_file ne ""} {
   }
   puts "edits: $edit_count edits from $edits_file on [dict size $edit_cells] cells ([join $kind_summary {, }]) and [dict size $edit_nets] new nets"
   puts "edits: $pins_checked of [dict size $edit_pins] pins as the edits leave them"
+
+  # Check every other pin against the base's connections
+  set base_pins_file [expr {[info exists ::env(RTM_CHECK_BASE_PINS)] ? $::env(RTM_CHECK_BASE_PINS) : ""}]
+  if {$base_pins_file ne ""} {
+    set base_nets {}
+    set handle [open $base_pins_file]
+    while {[gets $handle line] >= 0} {
+      if {[llength $line] != 3} {
+        stop "edits: unexpected line in the base's pin connections: $line"
+      }
+      dict set base_nets [lrange $line 0 1] [lindex $line 2]
+    }
+    close $handle
+    if {![dict size $base_nets]} {
+      stop "edits: the base's pin connections are empty"
+    }
+    set pins_compared 0
+    set pins_moved 0
+    set pins_unnamed 0
+    foreach inst [$block getInsts] {
+      set name [clean_name [$inst getName]]
+      foreach iterm [$inst getITerms] {
+        set key [list $name [[$iterm getMTerm] getName]]
+        set net [$iterm getNet]
+        set actual [expr {$net eq "NULL" ? "-" : [clean_name [$net getName]]}]
+        if {![dict exists $base_nets $key]} {
+          fail "edits: [join $key /] is not in the base"
+          continue
+        }
+        set before [dict get $base_nets $key]
+        dict unset base_nets $key
+        incr pins_compared
+        if {$actual eq $before} {
+          continue
+        }
+        incr pins_moved
+        if {![dict exists $edit_pins $key]} {
+          incr pins_unnamed
+          fail "edits: [join $key /] moved from [expr {$before eq "-" ? "open" : $before}] to [expr {$actual eq "-" ? "open" : $actual}], which the edits do not name"
+        }
+      }
+    }
+    dict for {key before} $base_nets {
+      fail "edits: [join $key /] of the base is not in the block"
+    }
+    puts "edits: $pins_compared pins compared with the base, $pins_moved moved, $pins_unnamed of them not named by the edits"
+  }
 }
 
 # Spare cells

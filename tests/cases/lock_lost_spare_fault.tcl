@@ -5,6 +5,7 @@
 #           and "edits: net eco_held_lock_lost has spare_45_b_nand2_1/A"
 #   used:   "spares: used cell spare_45_b_oa21_0 has A2 on net9358"
 #   enable: "spares: used flop spare_45_b_flop_ring_clk_2 has SE on"
+#   load:   with --base, "edits: ... moved from _042432_ to _042412_, which the edits do not name"
 
 read_db $::env(RTM_DB)
 set block [ord::get_db_block]
@@ -58,6 +59,21 @@ switch $::env(RTM_FAULT) {
       error "scan_en is missing or unconnected"
     }
     move_pin [find_pin spare_45_b_flop_ring_clk_2 SE] [$port getNet]
+  }
+  load {
+    # A cell of the base moves from one existing net to another, which
+    # leaves every spare as the edits leave it
+    set moved 0
+    foreach iterm [[find_net _042432_] getITerms] {
+      if {[$iterm isInputSignal] && ![string match spare_* [[$iterm getInst] getName]]} {
+        move_pin $iterm [find_net _042412_]
+        set moved 1
+        break
+      }
+    }
+    if {!$moved} {
+      error "no load of a base cell on _042432_"
+    }
   }
   default {
     error "unknown RTM_FAULT $::env(RTM_FAULT)"

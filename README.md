@@ -191,7 +191,7 @@ Icarus Verilog, KLayout and Python 3.
 | `make eco-synth`, `make eco-mutants`, `make eco-coverage` | the base's synthesis of the patched RTL, and the mutant and coverage checks on the patched copy |
 | `make eco-final` | the change's metal-only stage on the base's final block, in flow variant `lock_lost` |
 | `RTM_METAL_ECO_EDITS=FILE RTM_METAL_ECO_VARIANT=NAME flow/orfs.sh metal_eco` | a metal-only change, written as connection edits in FILE, on the final block, routing only the changed nets with every other net held as fixed wiring, in rounds until the rule check around them finds no marker of a routed net |
-| `scripts/check_floorplan --edits FILE DB` | the floorplan and scan check of a changed block, with the cells that the edits connect taken as used |
+| `scripts/check_floorplan --edits FILE [--base BASE] DB` | the floorplan and scan check of a changed block, with the cells that the edits connect taken as used; with the base's database, every pin that changed net must be one that the edits name |
 | `scripts/eco_timing DB PARASITICS CONSTRAINTS FLOPS PINS` | the worst setup and hold path into and out of each named flop and through each named pin, in both modes at SS and FF |
 | `scripts/eco_cone_check DB EDITS POINTS` | fails if an edited cell lies in the input cone of a register that an equiv points list names |
 | `scripts/eco_window_picture.py BEFORE.gds AFTER.gds X0 Y0 X1 Y1 OUT.png` | M1 to M4 of one window of two GDS files side by side, with what a change removed and added in black |
