@@ -253,17 +253,46 @@ if {$task eq "constraints"} {
     puts $handle "# $line"
   }
 
-  # Drop the repeated derates
+  # Drop the repeated derates, and write the library ones in a fixed order
   # The register file libraries are read once for each corner, and write_sdc
-  # gives each copy its own derate lines, in no fixed number.
+  # gives each copy its own derate lines, in no fixed number and in an order
+  # that changed between two builds of one block. Each library's lines go
+  # where the first one stood, in the order in which the libraries are read.
+  set library_order {}
+  foreach file [handoff_libraries SS] {
+    lappend library_order [lindex [split [file tail $file] .] 0]
+  }
   set seen {}
+  set library_lines {}
+  set library_place -1
+  set lines {}
   foreach line [split [string trimright $text "\n"] "\n"] {
     if {[string match "set_timing_derate *" $line]} {
       if {[dict exists $seen $line]} {
         continue
       }
       dict set seen $line 1
+      if {[regexp {\[get_lib_cells \{([^/\}]+)/[^\}]+\}\]$} $line -> library]} {
+        if {$library_place < 0} {
+          set library_place [llength $lines]
+        }
+        dict lappend library_lines $library $line
+        continue
+      }
     }
+    lappend lines $line
+  }
+  if {$library_place >= 0} {
+    set ordered {}
+    foreach library [concat $library_order [lsort [dict keys $library_lines]]] {
+      if {[dict exists $library_lines $library]} {
+        lappend ordered {*}[lsort [dict get $library_lines $library]]
+        dict unset library_lines $library
+      }
+    }
+    set lines [linsert $lines $library_place {*}$ordered]
+  }
+  foreach line $lines {
     puts $handle $line
   }
   close $handle
