@@ -8,7 +8,7 @@ first review and R9 to R12 from the second. Findings R13 to R19 come from the
 review of release 1.1's hand-off and of the plan for release 1.2, and R20
 from release 1.2's release run; they are in their own table below. F1 to F5
 come from the review of the plan for release 1.3, the lock_lost change, and
-F6 and F7 from its first runs; they are in the last table. Every high and medium finding is covered by a named
+F6 and F7 from its first runs and F8 from its release run; they are in the last table. Every high and medium finding is covered by a named
 top-level run, unit bench or sign-off run, or is listed as open, and no limit
 was relaxed to close one.
 
@@ -295,8 +295,9 @@ Release 1.3 findings
        gives it the qualified crossing.
      - the base's configuration gave SIGNOFF PASS with 107 of 108 figures
        equal to release 1.2's release run on its block, and the change's
-       candidate run passed crossings, sdc, constrained and exceptions (run
-       record Release 1.3 candidate)
+       candidate run and release run passed crossings, sdc, constrained and
+       exceptions (run records Release 1.3 candidate and Release run of
+       release 1.3)
    * - F2
      - The metal-only stage cannot create a net, and every spare output is
        open in the base, so the block's route stored no access point for
@@ -307,7 +308,8 @@ Release 1.3 findings
        with one driver and a load. Pin access runs on the edited block in
        an OpenROAD session of its own before the routing session.
      - the change's stage, which routed 17 new nets, each from a spare
-       output that was open in the base (run record Release 1.3 candidate)
+       output that was open in the base (run records Release 1.3 candidate
+       and Release run of release 1.3)
    * - F3
      - The floorplan check fails every used spare cell as unused and the
        moved revision bit as a tie cell that drives nothing.
@@ -327,8 +329,9 @@ Release 1.3 findings
      - The lock unit uses a NOR2 and an OA21, the core side an OA22 and a
        NAND2, the ring side the AO22 (*Oshogbo-RTM design specification*,
        section Release 1.3: lock_lost).
-     - equiv and rtl on the changed block (run record Release 1.3
-       candidate)
+     - rtl, and equiv on every register that the change touches, on the
+       changed block (run records Release 1.3 candidate and Release run of
+       release 1.3)
    * - F5
      - The trial configuration judges release 1.2's RTL, so it fails equiv,
        rtl and gatesim on a change, and its figures ``cells_added`` and
@@ -338,7 +341,8 @@ Release 1.3 findings
        replaces the trial's configuration. It bounds ``cells_resized`` and
        ``cells_moved`` at 0 and ``nets_rerouted`` at the change's count, and
        says what each figure counts.
-     - the change's candidate run (run record Release 1.3 candidate)
+     - the change's candidate run and release run (run records Release 1.3
+       candidate and Release run of release 1.3)
    * - F6
      - With every untouched net held as special wiring, the router reported
        no violation but left 12 corner spacing markers between rerouted nets
@@ -350,11 +354,13 @@ Release 1.3 findings
        names a routed net. The markers of untouched nets alone in the same
        windows were found in release 1.2's block too.
      - the change's stage, clean in its second round with 9 neighbouring
-       nets routed again (run record Release 1.3 candidate)
+       nets routed again, in the candidate and again in the release run
+       (run records Release 1.3 candidate and Release run of release 1.3)
    * - F7
      - equiv against a fresh synthesis of the patched RTL leaves 485
-       registers of the decoder and the encoder undecided, 1,027 s by
-       default and 2,565 s at four times the patience. The flat synthesis
+       registers of the decoder and the encoder undecided, 1,352 s by
+       default in the candidate run, 2,661 s in the release run, and 2,565 s
+       at four times the patience. The flat synthesis
        maps their unchanged XOR trees differently.
      - medium
      - Open as a ``tool:`` row in signoff/pending. Every register that the
@@ -362,6 +368,22 @@ Release 1.3 findings
        shows that no edited cell lies in the input cone of any undecided
        register, so their logic is release 1.2's, which release 1.2's equiv
        proved.
-     - the change's candidate run and ``scripts/eco_cone_check`` with its
-       failing case (run record Release 1.3 candidate)
+     - the change's candidate run and release run, and
+       ``scripts/eco_cone_check`` with its failing case (run records
+       Release 1.3 candidate and Release run of release 1.3)
+   * - F8
+     - ``write_sdc`` lists the derate of each register file library cell in
+       hash order, which differed between two builds of one block. Release
+       1.3's release run built the base's SDC views with the three derates
+       in another order than the delivered views, and the base's rebuilt
+       check failed on both files (``SIGNOFF FAIL``), with every other
+       check passing.
+     - medium
+     - ``scripts/handoff`` writes the library derates where the first one
+       stood, in the order in which the libraries are read, which is the
+       delivered views' order. No delivered view changed.
+     - the fixed script on the release run's base block, which built all
+       six views equal to the delivered ones, and a whole sign-off run of
+       the base on that block with them (run record Release run of release
+       1.3)
 

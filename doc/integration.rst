@@ -289,10 +289,15 @@ release-candidate run. ``make signoff`` builds the views again before its
 sign-off run, which checks that they equal the delivered files, since the
 sign-off configuration lists them under ``[[rebuilt]]``. The delivered
 views come from the fourth release-candidate run (commit f5b8175), and the
-release run of release 1.2 (commit a263882) built them again, equal. Each
-delivered file begins with a comment that names ``scripts/handoff`` as its
-generator and holds no date, host or path, so two builds of the same block
-give the same bytes.
+release run of release 1.2 (commit a263882) built them again, equal. Release
+1.3's views in ``views/lock_lost`` come from its candidate run, and its
+release run (commit 94e7615) built them again, equal. Each delivered file
+begins with a comment that names ``scripts/handoff`` as its generator and
+holds no date, host or path. The same release run built the base's two SDC
+files with the register file derates in another order, because
+``write_sdc`` lists them in hash order; ``scripts/handoff`` now writes them
+in the order in which the libraries are read, so two builds of the same
+block give the same bytes (*Oshogbo-RTM design review*, F8).
 
 The GDS, netlist and SPEF are built, not committed. ``scripts/handoff``
 prints the SHA-256 of each and writes it to ``build/handoff/sha256.txt``, so

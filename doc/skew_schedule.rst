@@ -44,7 +44,9 @@ Routed offsets are the project's clock report on the final block of the
 release run of release 1.2 (run record Release run of release 1.2, commit
 a263882, with the spare cells), with the routed block's extracted
 parasitics at SS. The fourth release-candidate run (commit f5b8175) gave
-the same figures. Every group lands within 40 ps of its plan: the
+the same figures, and so did the changed block of release 1.3's release run
+(run record Release run of release 1.3, commit 94e7615), whose metal-only
+change leaves the clock trees as they are. Every group lands within 40 ps of its plan: the
 codeword buffer 20.2 ps from it, the elastic buffer 7.1 ps and the FIFO pins
 8.4 ps. At global route the groups read -39.7, -56.9 and -1.4 ps after the
 correction, so the route moved each by 7 to 14 ps, the register file groups

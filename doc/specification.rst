@@ -1238,7 +1238,8 @@ bit 4 through ring and core resets, reads status in the first ring cycle
 after a core reset, and fails on any unknown bit of ``ring_out_valid`` or
 ``ring_out_data``. On the patched copy the bench passed 16 of 16 items,
 coverage was 99.5% of lines and 99.2% of branches, and mutants were caught
-30 of 30 and 20 of 20 (run record Release 1.3 candidate).
+30 of 30 and 20 of 20 (run records Release 1.3 candidate and Release run
+of release 1.3).
 
 No top-level run has back-to-back maximum frames at +200 ppm for longer than 40
 us. The workload run comes nearest, and it shows deletions and every block
@@ -1383,9 +1384,17 @@ routes with no violation, passes DRC and LVS and drops at most 1.62% on a
 rail. Its core_clk tree reads 291.6 ps of insertion at SS with 58.0 ps of
 skew among unscheduled flops, spare flops included, and every schedule
 group lands within 20.2 ps of its plan (release 1.1: 313.7 ps, 59.3 ps and
-25.0 ps). Slack through the register files, their
-power and the IR drop rest on the typical-only register file views and are
-estimates.
+25.0 ps). Release 1.3's release run is one ``make signoff`` from a clean
+clone at commit 94e7615, which built release 1.2's block again with a final
+DEF byte-equal to release 1.2's and then the lock_lost change on it (run
+record Release run of release 1.3). The change's sign-off gives ``SIGNOFF
+OPEN`` with equiv alone open, as a ``tool:`` row. The base's failed its
+rebuilt check on the order of six derate lines in the SDC views, which
+``scripts/handoff`` now writes in a fixed order, and its sign-off run on the
+same block with the fixed views gives ``SIGNOFF PASS``. Every figure above
+holds on the changed block. Slack through
+the register files, their power and the IR drop rest on the typical-only
+register file views and are estimates.
 
 The first release candidate (commit 2c40278) failed its sign-off run on two
 clock-domain crossings of merged Gray pointer bits, now listed, and on eight

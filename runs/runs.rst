@@ -44,6 +44,7 @@ release_1_2                 6        swap, sign-off   +17.9     0           +8.5
 metal_eco_trial             6        metal ECO        +17.9     0           -       -         111    11,483 um2
 metal_eco_held_nets         6        metal ECO        +17.9     0           +8.5    -         0      11,483 um2
 release_1_3_candidate       6        ECO, sign-off    +17.9     0           +8.5    -         0      11,483 um2
+release_1_3                 6        ECO, sign-off    +17.9     0           +8.5    -         0      11,483 um2
 ==========================  =======  ===============  ========  ==========  ======  ========  =====  ============
 
 Hold is the worst hold slack over both corners (the fast corner binds).
@@ -83,3 +84,7 @@ metal-only change, made by the metal-only stage in two routing rounds on
 release 1.2's block from its release run and judged by the change's own
 sign-off configuration; slack and hold are sign-off's, and its DRC count is
 the sign-off routing check's (run record Release 1.3 candidate).
+The release_1_3 row is release 1.3's release run, one ``make signoff`` on a
+clean clone at 94e7615 that built release 1.2's block again and then the
+lock_lost change on it; its figures are the change's, from its sign-off run
+(run record Release run of release 1.3).

@@ -1,9 +1,13 @@
 # Oshogbo-RTM
 
-Release 1.2 is the signed-off release: a base ready for a metal-only
-change, with spare cells, a metal-programmable revision register and
-delivered hand-off views. Its figures come from its release run, one clean
-`make signoff` of commit a263882 (run record Release run of release 1.2).
+Release 1.3 is the current release: release 1.2's base layers with metal
+revision 1, which adds the `lock_lost` status bit as a metal-only change.
+Its figures come from its release run, one clean `make signoff` of commit
+94e7615 (run record Release run of release 1.3). It is not signed off,
+because the sign-off command's equiv check cannot decide part of the
+unchanged decoder and encoder against the patched synthesis (a `tool:`
+row). Release
+1.2 is the last signed-off release (run record Release run of release 1.2).
 
 Oshogbo-RTM is one direction of a 64GFC Fibre Channel retimer lane. It takes
 64-bit words from the host-side SerDes, finds the RS(544,514) codeword
@@ -17,37 +21,54 @@ block with its hand-off views.
 
 ![Release 1.2, final block of its release run: cells shaded by unit, register files, keep-out and pin edges](runs/release_1_2.png)
 
+![Release 1.3, the lock_lost change in cluster spare_45 from its release run: release 1.2 on the left, the change on the right, removed and added shapes in black](runs/release_1_3.png)
+
 The documents are the [*Oshogbo-RTM design specification*](doc/specification.rst),
 [*Oshogbo-RTM interface*](doc/interface.rst) for the ports and registers, the
 [*Oshogbo-RTM design review*](doc/design_review.rst), the
 [*Oshogbo-RTM integration notes*](doc/integration.rst) and the
 [*Oshogbo-RTM skew schedule*](doc/skew_schedule.rst). The run records are
-under [*Runs*](runs/runs.rst); release 1.2's release run is the run record
-Release run of release 1.2, its candidate the run record Fourth
-release-candidate run, and release 1.1's release run the run record Third
-release-candidate run.
+under [*Runs*](runs/runs.rst); release 1.3's release run is the run record
+Release run of release 1.3, its candidate the run record Release 1.3
+candidate, release 1.2's release run the run record Release run of release
+1.2, and release 1.1's release run the run record Third release-candidate
+run.
 
 ## Status
 
-Release 1.3 is in progress and not signed off: release 1.2's base layers with
-metal revision 1, which adds the sticky status bit `lock_lost` as a
-metal-only change (*Oshogbo-RTM design specification*, section Release 1.3:
-lock_lost). Its candidate on release 1.2's block (run record Release 1.3
-candidate) gave
+Release 1.3 is release 1.2's base layers with metal revision 1, which adds
+the sticky status bit `lock_lost` as a metal-only change (*Oshogbo-RTM
+design specification*, section Release 1.3: lock_lost). It is not signed
+off. Its figures come from its release run (run record Release run of
+release 1.3), one `make signoff` on a clean clone of main at commit
+94e7615, with an empty `build/`, at eight threads pinned to CPUs 0 to 7,
+from a folder whose parent holds the locked files. That run built release
+1.2's block again, with a final DEF byte-equal to release 1.2's, and then
+the change on it, and gave
 
-    SIGNOFF OPEN oshogbo_rtm_lock_lost (not signed off): 29 passed; open: equiv; not applicable: antenna, levels, faults, record
+    SIGNOFF OPEN oshogbo_rtm_lock_lost (not signed off): 30 passed; open: equiv; not applicable: antenna, levels, faults
+    SIGNOFF FAIL oshogbo_rtm (not signed off): 29 passed; failed: rebuilt; not applicable: frozen, antenna, levels, faults
 
-with equiv in `signoff/pending` as a `tool:` row: 485 decoder and encoder
-registers, whose RTL the change does not touch, stay undecided against a
-fresh synthesis of the patched RTL, and `scripts/eco_cone_check` shows that
-no edited cell lies in their input cones. `scripts/check_targets` passed on
-the changed block, and its views are delivered in `views/lock_lost`. Its
-release run, one `make signoff` that builds release 1.2's block and then
-the change, is still to come, so release 1.2 stays the signed-off release,
-and `make signoff` still builds it first, with a final DEF that must equal
-release 1.2's.
+The base failed only its rebuilt check. Its two SDC views were built with
+the register file derates in another order than the delivered views,
+because `write_sdc` lists them in hash order. `scripts/handoff` now writes
+them in a fixed order (*Oshogbo-RTM design review*, F8). Run again on the
+release run's base block, it built all six views equal to the delivered
+ones, and a whole sign-off run of the base with them gave
 
-| Target | Limit | Release 1.3 candidate |
+    SIGNOFF PASS oshogbo_rtm: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The change's one open item is equiv, a `tool:` row in `signoff/pending`:
+485 of the decoder's and encoder's registers, whose RTL the change does
+not touch, stay undecided against a fresh synthesis of the patched RTL by
+the base's own script, while every register that the change touches is
+decided equal. `scripts/eco_cone_check` stands in for them and shows that
+no edited cell lies in their input cones. Every target below is met on the
+changed block, and `scripts/check_targets` and `scripts/handoff_check` pass
+on both blocks. Release 1.2 stays the last release with `SIGNOFF PASS`, and
+`make signoff` still builds it first.
+
+| Target | Limit | Release 1.3 |
 | --- | --- | --- |
 | Setup, SS, func and shift | 0 or more | +17.9 ps, +464.6 ps |
 | Hold, FF and SS | 0 or more | +8.5 ps, +25.7 ps |
@@ -62,8 +83,10 @@ release 1.2's.
 | Frozen base layers | ports, base layers, clock tree, pins, pin order, outline | 6 of 6; 0 cells resized or moved, 43 nets routed again |
 | Function on the patched copy | bench, mutants, coverage, gate level | 16 of 16, 30 of 30 and 20 of 20, 99.5% lines and 99.2% branches, 20 of 20 |
 
-The candidate's slack and IR drop rest on the typical-only register file
-views, so they are estimates, as release 1.2's are.
+Slack and IR drop rest on the typical-only register file views, so they are
+estimates, as release 1.2's are. The change's views are delivered in
+`views/lock_lost` from its candidate run (run record Release 1.3
+candidate), and the release run built them again, equal (rebuilt 6 of 6).
 
 Release 1.2 is signed off (tag `v1.2`). Its release run (run record Release
 run of release 1.2) is one `make signoff` on a clean clone of main at commit
@@ -108,8 +131,9 @@ far (commit a945c02).
 
 ## Targets and results
 
-The release 1.2 column comes from its release run, one `make signoff` on a
-clean clone at commit a263882, and the release 1.1 column from the third
+Release 1.3's figures are in the table under Status, from its release run
+at commit 94e7615. The release 1.2 column comes from its release run, one
+`make signoff` on a clean clone at commit a263882, and the release 1.1 column from the third
 release-candidate run, the same on commit 95c4406: their sign-off runs,
 `scripts/check_targets` and `scripts/handoff_check` on their final blocks. The unit bench and `make sizes` rows name their own runs. Slack,
 power and IR drop rest on the typical-only register file views, so they are
@@ -149,15 +173,18 @@ estimates.
 
 ## Open
 
-- Release 1.3 has no release run yet. Its candidate's equiv check leaves
-  485 registers of the decoder and encoder undecided against a fresh
-  synthesis of the patched RTL (a `tool:` row in `signoff/pending`);
+- Release 1.3 is not signed off: its equiv check leaves 485 registers
+  of the decoder and encoder undecided against a fresh synthesis of the
+  patched RTL (a `tool:` row in `signoff/pending`), and
   `scripts/eco_cone_check` shows that no edited cell is in their input
-  cones. The metal-only stage's rule check runs in a window around each
-  routed net and takes about 7 minutes a round; a whole-die check needs
-  about 32 GB.
+  cones. The metal-only stage's rule check runs in windows around the routed
+  nets, merged where they overlap; a whole-die check needs about 32 GB.
+- CI takes about 35 minutes, against the 20 aimed at: the flow through
+  global placement takes most of it, beside the sign-off command's source
+  checks of both configurations.
 - The drc check covers 65 of the die's 325 windows, as every run does, and
-  the rtl check leaves 1,024 of 25,947 compare points to random cycles.
+  the rtl check leaves 1,024 of 25,947 compare points of release 1.2 and
+  1,025 of 25,956 of release 1.3 to random cycles.
 - The test plan's known gaps are listed in the specification, section
   Verification plan. The LEF abstract has no antenna data, because the
   kit's cell and technology LEFs carry none. Release 1.1's Liberty abstract
