@@ -12,8 +12,12 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # Register files have only a typical view, so they take 10% instead of 5%.
+# A cell delay derate leaves their setup and hold checks at the library's
+# value, so the checks get a derate of their own.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_*]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeregfile_*]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeregfile_*]
 
 # Port drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
