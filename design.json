@@ -1,34 +1,34 @@
 {
   "top": "oshogbo_rtm",
   "files": [
-    "rtl/rtm_pkg.sv",
-    "rtl/oshogbo_rtm.sv",
-    "rtl/rtm_async_fifo.sv",
-    "rtl/rtm_chien_forney.sv",
-    "rtl/rtm_clock_gate.sv",
-    "rtl/rtm_codeword_buffer.sv",
-    "rtl/rtm_config_sync.sv",
-    "rtl/rtm_counters.sv",
-    "rtl/rtm_decoder.sv",
-    "rtl/rtm_elastic_buffer.sv",
-    "rtl/rtm_fill_word.sv",
-    "rtl/rtm_gearbox_lock.sv",
-    "rtl/rtm_key_equation.sv",
-    "rtl/rtm_regfile_128x64.sv",
-    "rtl/rtm_regfile_32x46.sv",
-    "rtl/rtm_regfile_64x64.sv",
-    "rtl/rtm_reset_sync.sv",
-    "rtl/rtm_ring_node.sv",
-    "rtl/rtm_root_count.sv",
-    "rtl/rtm_rs_encoder.sv",
-    "rtl/rtm_rx_capture.sv",
-    "rtl/rtm_rx_transcoder.sv",
-    "rtl/rtm_snapshot_sync.sv",
-    "rtl/rtm_sync.sv",
-    "rtl/rtm_syndromes.sv",
-    "rtl/rtm_tx_gearbox.sv",
-    "rtl/rtm_tx_output.sv",
-    "rtl/rtm_tx_transcoder.sv"
+    "build/eco/repairs/rtl/rtm_pkg.sv",
+    "build/eco/repairs/rtl/oshogbo_rtm.sv",
+    "build/eco/repairs/rtl/rtm_async_fifo.sv",
+    "build/eco/repairs/rtl/rtm_chien_forney.sv",
+    "build/eco/repairs/rtl/rtm_clock_gate.sv",
+    "build/eco/repairs/rtl/rtm_codeword_buffer.sv",
+    "build/eco/repairs/rtl/rtm_config_sync.sv",
+    "build/eco/repairs/rtl/rtm_counters.sv",
+    "build/eco/repairs/rtl/rtm_decoder.sv",
+    "build/eco/repairs/rtl/rtm_elastic_buffer.sv",
+    "build/eco/repairs/rtl/rtm_fill_word.sv",
+    "build/eco/repairs/rtl/rtm_gearbox_lock.sv",
+    "build/eco/repairs/rtl/rtm_key_equation.sv",
+    "build/eco/repairs/rtl/rtm_regfile_128x64.sv",
+    "build/eco/repairs/rtl/rtm_regfile_32x46.sv",
+    "build/eco/repairs/rtl/rtm_regfile_64x64.sv",
+    "build/eco/repairs/rtl/rtm_reset_sync.sv",
+    "build/eco/repairs/rtl/rtm_ring_node.sv",
+    "build/eco/repairs/rtl/rtm_root_count.sv",
+    "build/eco/repairs/rtl/rtm_rs_encoder.sv",
+    "build/eco/repairs/rtl/rtm_rx_capture.sv",
+    "build/eco/repairs/rtl/rtm_rx_transcoder.sv",
+    "build/eco/repairs/rtl/rtm_snapshot_sync.sv",
+    "build/eco/repairs/rtl/rtm_sync.sv",
+    "build/eco/repairs/rtl/rtm_syndromes.sv",
+    "build/eco/repairs/rtl/rtm_tx_gearbox.sv",
+    "build/eco/repairs/rtl/rtm_tx_output.sv",
+    "build/eco/repairs/rtl/rtm_tx_transcoder.sv"
   ],
   "inc": [],
   "defines": {},
@@ -79,8 +79,8 @@
   "bench": {
     "top": "oshogbo_rtm_tb",
     "files": [
-      "tb/rtm_line_pkg.sv",
-      "tb/oshogbo_rtm_tb.sv"
+      "build/eco/repairs/tb/rtm_line_pkg.sv",
+      "build/eco/repairs/tb/oshogbo_rtm_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -100,7 +100,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "model/rtm_model/rs.py",
+  "model": "build/eco/repairs/model/rtm_model/rs.py",
   "macros": [
     "fakeregfile_128x64",
     "fakeregfile_32x46",

@@ -40,8 +40,9 @@ was relaxed to close one.
        slips a second time, the framing walks past the true offset, and the
        hunt never ends.
      - high
-     - Slips only at codeword boundaries, an alignment epoch in every tag, and
-       verdicts from before the latest slip ignored. Each offset costs two
+     - Slips only at codeword boundaries, a new alignment epoch at every slip
+       and RX reset, known by the sequence number of its first codeword, and
+       verdicts from before that codeword ignored. Each offset costs two
        codewords, and the worst-case hunt is about 1.02 ms plus ``lock_good``
        codewords.
      - ``test=lock``
@@ -123,7 +124,9 @@ was relaxed to close one.
        insertion is armed at or below ``eb_low``. The fill moves in pairs and
        can touch ``eb_low`` - 1, so ``eb_low`` resets to 9 and a write below 9
        stores 9, which keeps the fill at 8 or more.
-     - ``test=errors``, and the fill-word unit bench at 200 ppm
+     - ``test=errors``, ``test=review`` with every gap on blocks 0 and 1, and
+       the fill-word unit bench at 200 ppm and with gaps on a codeword's first
+       blocks
    * - R10
      - One EOF is lost, for example inside an uncorrectable codeword, and the
        link then goes idle. The unit stays in the frame state, so it never

@@ -71,12 +71,13 @@ Before scrambling:
 * Otherwise bit 0 is 0. Bits 1 to 4 are one flag for each 66b block in
   order, 1 for a data block and 0 for a control block. Bits 5 to 256 are the
   four payloads in order, except that the block type byte of the first
-  control block is shortened to its upper four bits (payload bits 7 to 4).
+  control block is shortened to its lower four bits (payload bits 3 to 0),
+  which are sent first. Its bits 7 to 4 are dropped.
 
 The payload of a 66b block is its bits 2 to 65, so payload bit 0 is block
-bit 2. On receive, the shortened block type is restored by the table of
-block types below, since each type has a different upper nibble. A nibble
-that matches no type gives an error block (see below).
+bit 2. On receive, bits 7 to 4 of the shortened block type are restored by
+the table of block types below, since each type has a different lower
+nibble. A nibble that matches no type gives an error block (see below).
 
 The scrambler is x^58 + x^39 + 1, self-synchronous, and runs over bits 1 to
 256 of each 257b block as one continuous stream:
@@ -139,13 +140,14 @@ Lock
 ----
 
 The lock unit frames codewords at a bit offset. It starts in hunt. A
-codeword framed after the latest slip counts. In hunt, a counting
+codeword framed after the latest slip and the latest RX reset counts. In hunt, a counting
 uncorrectable codeword slips the framing by one bit, applied at the next
 codeword boundary, and a counting correctable codeword adds one to the good
 count. After ``lock_good`` consecutive counting correctable codewords the
 unit is locked. A locked unit returns to hunt after ``lock_bad`` consecutive
 uncorrectable codewords. Verdicts of codewords framed before the latest slip
-are ignored, so each offset costs two codewords. A verdict that arrives in
+or RX reset are ignored, however close together slips and resets come, so
+each offset costs two codewords. A verdict that arrives in
 the cycle of a codeword boundary acts at that boundary.
 
 While the unit is not locked, the fill-word unit writes idle blocks, so that
@@ -220,9 +222,9 @@ Address    Register                     Access  Reset    Function
 ``0x03``   ``eb_high``                  RW      11       bits 5:0, a write below 11 stores 11
 ``0x04``   ``status``                   RO      0        bit 0 locked, bit 1 configuration applied,
                                                          bit 2 RX in reset, bit 3 TX in reset,
-                                                         bit 4 lock lost (from metal revision 1)
-``0x05``   ``revision``                 RO      0x101    bits 15:8 base-layer revision (1),
-                                                         bits 7:0 metal revision (1)
+                                                         bit 4 lock lost
+``0x05``   ``revision``                 RO      0x200    bits 15:8 base-layer revision (2),
+                                                         bits 7:0 metal revision (0)
 ``0x08``   ``corrected_symbols``        RO      0        symbols corrected
 ``0x09``   ``corrected_codewords``      RO      0        codewords with one or more corrections
 ``0x0a``   ``uncorrectable_codewords``  RO      0        uncorrectable codewords
@@ -245,7 +247,8 @@ The value of ``revision`` is fixed in the layout, so it reads the same before
 and after every reset. The metal revision is the field that a metal-only
 change steps. The base-layer revision changes only with a new set of base
 layers. Release 1.2 reads 0x100. Release 1.3, on the same base layers, reads
-0x101 and adds ``lock_lost``.
+0x101 and adds ``lock_lost``. Release 1.4 has new base layers and reads
+0x200.
 
 Lock lost
 ~~~~~~~~~
@@ -257,8 +260,8 @@ of reset. That covers a loss through the ``lock_bad`` hysteresis and an RX
 reset that drops lock. The first lock after a reset does not set it, and
 neither does relocking. Only a core reset clears it, synchronously, and a
 core reset that starts in the cycle of a loss leaves it clear. It reaches
-the ring side in the status snapshot like bits 0 to 3. In metal revision 0
-(release 1.2) the bit does not exist and reads 0.
+the ring side in the status snapshot like bits 0 to 3. In release 1.2
+(revision 0x100) the bit does not exist and reads 0.
 
 A reader on the ring sees the following after each reset ends. The first
 ring cycle after any reset answers a read with a defined value.
@@ -304,15 +307,17 @@ sees it. A reset of one domain leaves the others running.
      - Effect
    * - ``rx_rst_n``
      - Flushes the RX FIFO on both sides, sends the lock unit to hunt and ends
-       a codeword in progress as uncorrectable.
+       a codeword in progress as uncorrectable. Blocks of whole codewords
+       received before the reset leave in order, then the cut codeword's error
+       blocks, then idle blocks.
    * - ``core_rst_n``
      - Resets the core, flushes both FIFOs, clears the counters and returns
        the configuration in use to the reset values.
    * - ``tx_rst_n``
      - Flushes the TX FIFO and holds ``tx_data`` at zero. The core holds its
        TX path in restart and discards RX blocks. On release the TX path
-       starts a new codeword with 16 idle blocks and admits RX blocks again
-       from the next gap between frames.
+       starts a new codeword with idle blocks and admits RX blocks again from
+       the first gap between frames after the elastic fill is back at 16.
    * - ``ring_rst_n``
      - Resets the ring registers. The core returns to the reset values until
        the ring side sends the whole set again.
@@ -330,5 +335,6 @@ Ring write and counter snapshot             independent, and the write has no ef
 Ring write during a configuration transfer  new value read back at once, sent by the next transfer
 Insertion and deletion decision             insertion wins
 Slip and verdict at one codeword boundary   the verdict acts at that boundary
+RX resets and slips close together          no verdict from before the latest of them counts
 Reset of a partner during a transfer        the transfer is repeated after the reset ends
 ==========================================  ===================================================

@@ -185,20 +185,23 @@ Framing and lock
 ----------------
 
 The gearbox cuts the word stream into codewords of 5,440 bits at its current
-bit offset and gives every framed codeword a tag of ``TAG_BITS`` = 6 bits. The
+bit offset and gives every framed codeword a tag of ``TAG_BITS`` = 5 bits. The
 tag travels with the codeword's beats, its 66b blocks and its verdict. It holds
-a 3-bit sequence number, the alignment epoch, the lock state at framing, and an
-invalid bit. The invalid bit marks a codeword cut short by an RX or core reset,
+a 3-bit sequence number, the lock state at framing, and an invalid bit. The invalid bit marks a codeword cut short by an RX or core reset,
 or one with 15 or fewer nonzero symbols, which the syndrome unit counts as the
 codeword passes. It can rise on a later beat, so every unit samples the tag at
 the last beat.
 
 A verdict comes back about 55 cycles after its codeword's last beat (see
 `Verdict timing`_), when the next codeword is already framed at the same
-offset. A slip is therefore applied only at a codeword boundary, and it toggles
-the epoch. A verdict whose epoch differs from the current one belongs to a
-codeword framed before the latest slip and is ignored. An RX reset toggles the
-epoch too, so no verdict from before the reset counts.
+offset. A slip is therefore applied only at a codeword boundary. Each slip and
+each RX reset starts a new alignment epoch, and the lock unit records the
+sequence number of the next codeword that it frames. It ignores every verdict
+until the verdict with that sequence number arrives, and counts verdicts from
+then on. Verdicts return in framing order, and at most three codewords lie
+between a codeword's first beat and its verdict, fewer than the eight sequence
+numbers. No verdict of a codeword framed before a slip or an RX reset
+therefore counts, however close together the slips and resets come.
 
 The slipped bit is dropped in the cycle after the boundary, from a register,
 so that the verdict reaches only the lock registers and not the bit-count
@@ -346,7 +349,8 @@ codeword of the write stream, the unit takes the lowest fill seen during that
 codeword and arms one action for the next codeword. It arms an insertion when
 that fill is at or below ``eb_low`` and a deletion when it is above
 ``eb_high``, and the insertion when both hold. The action is spent at the first
-idle block where it is allowed and is dropped if the codeword ends first. At
+idle block where it is allowed, from the first two blocks of the codeword on,
+and is dropped if the codeword ends first. At
 most one block is therefore inserted or deleted in a codeword. This gives up to
 1 block in 80, far above the 1 block in 5,000 that 200 ppm needs, and the loop
 cannot overshoot, since its measure is only renewed once a codeword. The
@@ -397,17 +401,22 @@ RX blocks are admitted only from codewords framed while locked, and only from
 an idle block onwards, so forwarding always begins in a gap. While no RX block
 is admitted (in hunt, while the RX domain is in reset, or before the first gap
 after lock), RX blocks are not written, and the unit writes idle blocks of its
-own, up to two a cycle, to hold the fill at the nominal 16. The TX side
-therefore keeps sending valid codewords when nothing arrives, and the fill is
-at 16 when forwarding begins. The unit's own blocks are not insertions and are
+own, up to two a cycle, to hold the fill at the nominal 16. Admission ends
+once no RX block has arrived for 11 cycles, longer than the longest pause of a
+flowing stream (8 cycles), so after an RX reset these idle blocks follow the
+last block of the codeword that the reset cut. The TX side therefore keeps
+sending valid codewords when nothing arrives, and the fill is at 16 when
+forwarding begins. The unit's own blocks are not insertions and are
 not counted.
 
 While the TX domain is in reset, the core holds the TX transcoder, the encoder
 and the TX gearbox in restart, empties the elastic buffer and writes no RX
 blocks. Verdicts, lock and the counters go on. When the reset ends, the
-fill-word unit fills the buffer with 16 idle blocks of its own and the TX path
-starts a new codeword with them. RX blocks are admitted again from the next
-gap, so the part of a frame that the restart cut is never forwarded.
+fill-word unit writes idle blocks of its own until the fill is back at 16, and
+the TX path starts a new codeword with them. The TX path reads these blocks as
+they are written, so RX blocks are admitted again from the first gap after the
+fill has reached 16. The part of a frame that the restart cut is never
+forwarded.
 
 TX path
 -------
@@ -512,7 +521,7 @@ The design behind it follows.
    * - ``rx_rst_n``
      - Resets RX capture and the RX FIFO's write side. The core sees it through
        its synchronizer (status bit 2), flushes the read side, sets the invalid
-       bit of the codeword in progress, toggles the epoch and sends the lock
+       bit of the codeword in progress, starts a new epoch and sends the lock
        unit to hunt. The fill-word unit then keeps the TX side fed with idle
        blocks of its own.
    * - ``core_rst_n``
@@ -652,9 +661,9 @@ Sizes and margins
      - 125 rows
    * - Codeword buffer row
      - 64 bits a macro
-     - ceil(P/2) symbols and 9 bits of flags and tag in the low macro (39 bits
-       at P = 6, 59 at P = 10), the other symbols in the high one
-     - 25 bits at P = 6, 5 at P = 10
+     - ceil(P/2) symbols and 8 bits of flags and tag in the low macro (38 bits
+       at P = 6, 58 at P = 10), the other symbols in the high one
+     - 26 bits at P = 6, 6 at P = 10
    * - Elastic buffer depth
      - 64 blocks
      - about 29 blocks with the reset values
@@ -1130,7 +1139,10 @@ Bench                   Figures at P = 6
                         rate (20.7 at P = 8), no underrun
 ``rtm_fill_word``       fill floor of ``eb_low`` - 1 with tx_clk 200 ppm fast,
                         fill held at 2,000 ppm either way, every marked block
-                        checked
+                        checked, gaps on a codeword's first blocks corrected,
+                        no block held after the write stream stops, and the
+                        fill at 14 or more when RX blocks are first admitted
+                        after a restart
 ``rtm_rs_encoder``      91 cycles a codeword at full rate
 ``rtm_gearbox_lock``    one codeword every 91 cycles at full rate
 ======================  =====================================================
@@ -1169,14 +1181,19 @@ error blocks. Its runs are these.
        after an even and an odd number of writes, checking the thresholds that
        lock and the fill-word unit obey against the values read back.
    * - ``test=resets``
-     - each reset alone in mid-traffic (RX at three phases, core, TX long and
+     - each reset alone in mid-traffic (RX at words 8 to 83 of a codeword, with
+       the blocks before it checked in order and the forwarding restart
+       predicted, core, TX long and
        at 50 ns, ring with an access in its first cycle), a ring reset and a
        core reset at each ring cycle of a configuration transfer, and all four
        together at 50 ns from a random point.
    * - ``test=review``
      - a lost EOF followed by a long idle stretch, once with the fill below
        ``eb_low`` (an insertion must follow) and once above ``eb_high`` (a
-       deletion must follow), then an all-zero line, which must never lock.
+       deletion must follow), then gaps of two idle blocks on blocks 0 and 1
+       of every codeword with every fourth codeword uncorrectable, where at
+       least five insertions and then five deletions must follow, then an
+       all-zero line, which must never lock.
    * - ``test=rx_sweep``
      - an RX reset, a core reset and all four resets at 50 ns, each in core
        cycles 0 to 6 after an rx_clk edge, which covers the crossing of the

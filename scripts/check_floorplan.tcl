@@ -1020,11 +1020,14 @@ proc data_path {tie target} {
 
 # Read the revision value from the package
 # A change's value is in its patched copy of the package, named after the
-# edits file, since the base's rtl/ stays frozen.
+# edits file, and a release's in the RTL that the flow read, since rtl/
+# stays frozen.
 if {[info exists ::env(RTM_CHECK_PACKAGE)] && $::env(RTM_CHECK_PACKAGE) ne ""} {
   set package_file $::env(RTM_CHECK_PACKAGE)
 } elseif {$edits_file ne ""} {
   set package_file build/eco/[file rootname [file tail $edits_file]]/rtl/rtm_pkg.sv
+} elseif {[info exists ::env(RTM_RTL_DIR)] && $::env(RTM_RTL_DIR) ne ""} {
+  set package_file $::env(RTM_RTL_DIR)/rtm_pkg.sv
 } else {
   set package_file rtl/rtm_pkg.sv
 }
