@@ -8,7 +8,10 @@ first review and R9 to R12 from the second. Findings R13 to R19 come from the
 review of release 1.1's hand-off and of the plan for release 1.2, and R20
 from release 1.2's release run; they are in their own table below. F1 to F5
 come from the review of the plan for release 1.3, the lock_lost change, and
-F6 and F7 from its first runs and F8 from its release run; they are in the last table. Every high and medium finding is covered by a named
+F6 and F7 from its first runs and F8 from its release run; they are in the
+third table. F9 to F15 come from a review of release 1.3 against the
+requirements, the standard's 256B/257B transcoder and the project's own
+documents, and are repaired in release 1.4; they are in the last table. Every high and medium finding is covered by a named
 top-level run, unit bench or sign-off run, or is listed as open, and no limit
 was relaxed to close one.
 
@@ -390,3 +393,85 @@ Release 1.3 findings
        the base on that block with them (run record Release run of release
        1.3)
 
+Release 1.4 findings
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - F9
+     - The 257b transcoding kept type bits 7:4 of the first control block and
+       dropped bits 3:0, where the standard keeps bits 3:0, which are sent
+       first. A standard partner read the block's idle blocks as EOFs (type
+       0xe1), and the block read the partner's idle blocks and SOFs as EOFs.
+     - high
+     - Both transcoders, the line package, the unit benches and the model
+       keep bits 3:0 and restore bits 7:4 by the lower nibble.
+     - every top-level run (the unmended RTL fails all ten), 15 known
+       answers in the RX transcoder bench and the model, and the nibble of
+       every block that the TX path bench sends
+   * - F10
+     - After an RX reset the fill-word unit kept admitting with no block
+       arriving, so it wrote no idle blocks, the buffer drained, and the last
+       block of the last whole codeword waited behind the read safeguard's
+       idle blocks until traffic came back.
+     - high
+     - Admission ends after 11 cycles with no block, longer than the longest
+       pause of a flowing stream (8 cycles), and the unit's own idle blocks
+       follow the last block.
+     - ``test=resets`` with RX resets at words 8 to 83 of a codeword, each
+       block checked in order, and the fill-word bench with the write stream
+       stopped
+   * - F11
+     - After a TX reset admission was primed once 16 idle blocks had been
+       written, while the TX path read them as they came, so forwarding began
+       at a fill of about 8, and at P = 10 blocks left before their verdict.
+     - high
+     - Admission is primed once the fill has reached 16.
+     - the fill-word bench, 8 TX restarts with the fill at the first
+       admission checked; no top-level run fails on the unmended RTL at P = 6
+   * - F12
+     - Two RX resets, or a slip and an RX reset, within a verdict's time
+       brought the one-bit epoch back to an old value, so a stale verdict
+       slipped the framing and the lane hunted every other offset for about
+       1 ms.
+     - high
+     - Each slip and RX reset records the sequence number of the next framed
+       codeword, and verdicts count only from that codeword on. At most three
+       codewords wait for verdicts, fewer than the eight sequence numbers, so
+       no bound on resets is needed. The epoch bit leaves the tag.
+     - ``test=resets`` with pairs of RX resets 1 to 16 rx_clk cycles apart,
+       and the lock unit bench with close resets and a reset after a slip
+   * - F13
+     - The cycle that carries blocks 0 and 1 of a codeword held the old
+       decision and never corrected, so with every gap there (frames of 236
+       data blocks and two-block gaps) rate matching stopped, the fill sank
+       to 2 with tx_clk fast and the buffer overflowed with rx_clk fast.
+     - high
+     - The boundary cycle acts on the decision that it arms.
+     - ``test=review`` with every gap on blocks 0 and 1, and the fill-word
+       bench with gaps of one and two idle blocks at a codeword's start
+   * - F14
+     - A cell delay derate leaves the register files' setup and hold checks at
+       the library's 50 ps, where the documents count 55 ps.
+     - medium
+     - ``constraints/common.sdc`` derates the checks by 10% with
+       ``-cell_check``, so the flow and the views carry it.
+     - ``scripts/check_regfile_derate``, which fails on the old constraints
+       and on release 1.2's views
+   * - F15
+     - The latency bound was held on the mean of a run below the nominal fill.
+       Every block at the nominal fill must meet it, and the longest took 206
+       cycles.
+     - high
+     - The workload run measures every block at the nominal fill in the phase
+       with the largest swing. The RX FIFO's output register and an early TX
+       fetch are removed, for 204 cycles. The rest is open, listed in
+       ``signoff/pending``.
+     - ``test=workload``, ``FIGURE latency_max_cycles``

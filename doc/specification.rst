@@ -318,8 +318,9 @@ pairs and are read in pairs, so the fill moves in steps of two, and it can
 touch ``eb_low`` - 1 before the insertion lands. The fill-word bench shows this
 floor with tx_clk 200 ppm fast, and so does the reference model's
 rate-matching test. The reset value and legal minimum of ``eb_low`` are 9, so
-the fill stays at 8 or more and the verdict is about 4.5 cycles ahead. The
-figures hold to about a cycle, since reads come in pairs. The errors run checks
+the fill stays at 8 or more. Over every phase of the RX line against the TX
+line, the verdict was measured at least 3 cycles ahead at P = 6 and P = 10.
+The figures hold to about a cycle, since reads come in pairs. The errors run checks
 every block of every uncorrectable codeword with tx_clk 200 ppm fast, which
 holds the fill at its floor, and the elastic buffer's assertion (below) did not
 fire in any top-level run.
@@ -424,7 +425,12 @@ TX path
 The TX transcoder reads four blocks for each 257b block, two a cycle. The
 elastic buffer answers a read request 3 cycles later, since the marking is
 registered, and the transcoder gives its first message beat 4 cycles after the
-first response. It replaces every block whose sync header is invalid by an
+first response. It fetches the next 257b block while fewer message bits are
+ahead than the encoder can take before the block arrives. That is 6 cycles at
+the TX gearbox's drain rate (60 bits a cycle at P = 6, 64 above) plus one
+beat, or 420 bits at P = 6 and 484 at P = 10. Once every block of the codeword
+in progress has been fetched, the threshold is lower by the parity beats (300
+bits), because the output pauses for them. It replaces every block whose sync header is invalid by an
 error block, so every block of an uncorrectable codeword arrives on
 ``tx_data`` as an error block, and it then scrambles bits 1 to 256. The encoder
 is systematic and passes the 514 message symbols through one register while
@@ -563,10 +569,16 @@ Latency budget
 Latency is counted for each 66b block from the rx_clk edge that captures the
 first bit of its 257b block on ``rx_data`` to the tx_clk edge that launches the
 first bit of the 257b block that carries it on ``tx_data``, in core_clk periods
-of 0.9411 ns. The bound is the specification's 200 core cycles (188 ns) with
-the elastic buffer at its nominal fill. The workload run measures it in steady
-state with the reset values of ``eb_low`` and ``eb_high``, and prints the mean
-as ``FIGURE latency_cycles``.
+of 0.9411 ns. The bound is the specification's 200 core cycles (188 ns) for
+every block with the elastic buffer at its nominal fill. The workload run
+measures every block with tx_clk 200 ppm above rx_clk and the reset values of
+``eb_low`` and ``eb_high``, so the lowest fill sits at its floor of 8 and the
+mean fill is the nominal 16. Its window opens at the first insertion, and the
+RX line starts 145 ns late, which puts the parity gaps of the written and read
+streams in the phase with the largest swing. It prints the mean as ``FIGURE
+latency_cycles`` and the longest block as ``FIGURE latency_max_cycles``. The
+worst phase moves whenever a pipeline on either side of the elastic buffer
+changes length, so the RX start must then be swept over a codeword again.
 
 The table gives each stage at P = 6 as planned and as built, with the source
 of the as-built figure.
@@ -581,10 +593,11 @@ of the as-built figure.
      - Source
    * - RX capture, FIFO write, pointer synchronizer, read, occupancy
      - 9
-     - 9
+     - 8
      - Planned. Capture and macro write take one rx_clk cycle each (2.4),
        the write pointer's launch register and two-flop synchronizer about 3,
-       the macro read and output register 2, and about one word waits (1.2).
+       the macro read 1, since the gearbox's bit ring takes the macro output
+       directly, and about one word waits (1.2).
    * - Gearbox
      - 2
      - 2
@@ -610,38 +623,41 @@ of the as-built figure.
    * - TX path, from a block leaving the elastic buffer to its first bit on
        ``tx_data``
      - 13
-     - 19.1
+     - 17.3
      - Measured by the TX path bench at the line rate as the mean over every
-       257b block (20.7 at P = 8). It holds the TX transcoder's 4 cycles and
-       about 5 words in the TX FIFO.
+       257b block (19.7 at P = 8, 21.6 at P = 10). It holds the TX
+       transcoder's 4 cycles and about 5 words in the TX FIFO.
    * - Sum of the stages
      - 191
-     - 202
+     - 199
      -
    * - Measured end to end
      -
-     - 193
-     - Measured by the top-level workload run at P = 6
-       (``bench_latency_cycles`` in the sign-off bench check, from commit
-       bb01f8e on). The mean is 192.8 over 33,573 blocks, each between 188.8
-       and 197.8.
+     - 194, longest 204
+     - Measured by the top-level workload run at P = 6. The mean is 193.1
+       over 25,192 blocks, each between 182.6 and 203.7.
 
-The measured 193 is the figure held against the bound, and it leaves 7
-cycles. The stage sum is higher for two reasons. First, the workload run does
-not hold the buffer at the nominal fill. A probe of the fill, which is not part
-of the bench, read a mean of 13.5 blocks (11 to 21) over the run's latency
-window, so at 16 the run would come to about 196. Second, the other 6 cycles
-lie in stages that no bench measures in place (the first two rows and the RX
-transcoder) or that a unit bench measures under its own traffic (the TX path),
-and their split is still open.
+The mean meets the bound with 6.9 cycles to spare, but the longest block
+misses it by 3.7 cycles, and 204 stands as a miss in ``signoff/pending``. At P
+= 10 the figures are 196.9 and 208.0. The longest blocks are written at the
+top of the fill swing, 16 to 19 blocks, and wait about 30 cycles in the
+elastic buffer. The swing comes from the parity gaps of the two streams and
+from the regrouping of blocks into 257b blocks on the TX side, and the floor
+under it is set by the verdict (see `Verdict timing`_). A cut ahead of the
+elastic buffer in the RX transcoder, the fill-word unit or the codeword
+buffer's delay moves a codeword's first block ahead of its verdict, and the
+remaining cuts after it either lowered the verdict margin at P = 10 to one
+cycle (the TX FIFO's output register) or would put about 17 gate levels in
+one cycle (a register after the marking). Meeting 200 for every block would
+need the verdict and the corrected beats earlier together, for example a
+solver that runs more than one iteration a cycle.
 
 If you change a unit, no stage may grow unless another shrinks. The elastic
 buffer cannot be made deeper by fill, and the root count runs beside the delay
 line and adds nothing. Each block of mean fill costs 1.25 cycles. In the worst
 phase with the lowest fill at ``eb_high`` + 1 = 12, the mean fill would be
-about 20.4 blocks, which is 5.5 cycles above the nominal case. The swing that
-the probe saw was smaller than the worst-phase estimate of 8.4 blocks either
-way.
+about 20.4 blocks, which is 5.5 cycles above the nominal case. In the worst
+phase at the floor, the mean fill at write is 15.5 blocks.
 
 Sizes and margins
 -----------------
@@ -695,9 +711,9 @@ Sizes and margins
      - before the first block is marked, t0 + 159.6 at a fill of 8
      - 4.6 cycles at a fill of 8
    * - Latency
-     - 200 cycles
-     - 193 cycles measured
-     - 7 cycles
+     - 200 cycles for every block
+     - 194 cycles mean and 204 for the longest block, measured
+     - 6 cycles on the mean, 4 cycles short for the longest block
 
 The codeword buffer has two banks of two macros, and successive rows go to
 alternate banks. The low macro of a bank holds ceil(P/2) symbols with the
@@ -758,7 +774,9 @@ from the start.
    * - Fill decision to the elastic write enable
      - the decision is registered a cycle ahead from the fill count
 
-Every SRAM output is registered before logic. The codeword buffer's read into
+Every SRAM output is registered before logic. The RX FIFO's output is
+registered by the gearbox's bit ring itself, so only the ring's load enable
+lies between the macro and the flop. The codeword buffer's read into
 the corrector and the elastic buffer's read into the TX transcoder start from
 macro clock pins and are the first candidates for scheduled skew.
 
@@ -1134,9 +1152,9 @@ Bench                   Figures at P = 6
 ``rtm_decoder``         ``FIGURE decoder_codeword_cycles 91`` with a beat every
                         cycle, D = 140 and the latest verdict at t0 + 155,
                         both at every P
-``rtm_tx_path``         mean 19.1 core cycles from a block leaving the elastic
+``rtm_tx_path``         mean 17.3 core cycles from a block leaving the elastic
                         buffer to its first bit on ``tx_data`` at the line
-                        rate (20.7 at P = 8), no underrun
+                        rate (19.7 at P = 8), no underrun
 ``rtm_fill_word``       fill floor of ``eb_low`` - 1 with tx_clk 200 ppm fast,
                         fill held at 2,000 ppm either way, every marked block
                         checked, gaps on a codeword's first blocks corrected,
@@ -1160,11 +1178,13 @@ error blocks. Its runs are these.
    * - Run
      - What it does
    * - ``test=workload``
-     - 40 us of traffic at the line rate with rx_clk 200 ppm fast, 70% of the
-       frames at the 2,148-byte maximum and every gap at three idle blocks (six
-       fill words), with the reset values of ``eb_low`` and ``eb_high``. It
-       prints ``FIGURE latency_cycles``, checks the counters, requires at least
-       one deletion and gives the activity for power.
+     - traffic at the line rate with tx_clk 200 ppm fast and the RX line
+       started 145 ns late, 70% of the frames at the 2,148-byte maximum and
+       every gap at three idle blocks (six fill words), with the reset values
+       of ``eb_low`` and ``eb_high``. From the first insertion on it measures
+       every block for 30 us, prints ``FIGURE latency_cycles`` and ``FIGURE
+       latency_max_cycles``, checks the counters and gives the activity for
+       power.
    * - ``test=capacity``
      - core_clk at 85/91 of the SerDes rate, every frame at the maximum. It
        prints ``FIGURE codeword_cycles``, which must be at most 91.
@@ -1258,10 +1278,9 @@ coverage was 99.5% of lines and 99.2% of branches, and mutants were caught
 30 of 30 and 20 of 20 (run records Release 1.3 candidate and Release run
 of release 1.3).
 
-No top-level run has back-to-back maximum frames at +200 ppm for longer than 40
-us. The workload run comes nearest, and it shows deletions and every block
-delivered, but without deletions its traffic would need about 280 us to fill
-the buffer. The fill-word bench covers the long case at the unit level. It runs
+No top-level run has back-to-back maximum frames with rx_clk 200 ppm fast for
+longer than a few microseconds. The config and review runs show deletions, but
+such traffic would need about 280 us to fill the buffer without them. The fill-word bench covers the long case at the unit level. It runs
 265- to 269-block frames and three-block gaps with the RX side 2,000 ppm fast
 for 200 codewords, as much drift as about 190 us at 200 ppm, and requires
 deletions and a fill held at 32 or less.
