@@ -1051,12 +1051,18 @@ Release 1.3 is the first metal-only change. It adds status bit 4
 0x00000101. In the RTL the lock unit compares ``locked`` with its next value
 and sets ``lock_lost`` on a loss, only a core reset clears it, and the
 snapshot carries it as status bit 4 to the ring side, which reads it at
-address 0x04. The frozen sources of release 1.2 stay as they are, so that
-make still builds release 1.2's block. The RTL, bench and reference model
-change is the patch ``eco/lock_lost.patch``, which ``make eco-sources``
-applies to a copy in ``build/eco/lock_lost``, and the gate-level change is
+address 0x04. The frozen sources of release 1.2 stay as they are. The RTL,
+bench and reference model change is the patch ``eco/lock_lost.patch``, which
+``make eco-sources`` at commit 91decb2 applied to a copy in
+``build/eco/lock_lost``, and the gate-level change is
 ``eco/lock_lost.tcl``, which ``flow/orfs.sh metal_eco`` applies to release
 1.2's final block in flow variant ``lock_lost``.
+
+Release 1.4 is laid out anew from the patched RTL, with
+``eco/repairs.patch`` applied after ``eco/lock_lost.patch``, so its
+``lock_lost`` logic is synthesized with the rest and every spare cell is
+unused again. The gates below belong to release 1.3's metal-only change,
+whose make targets run at commit 91decb2.
 
 The gates are spare cells of three clusters beside the places that the
 function needs. Each flop keeps the true value, because SDFHx1 has only a
@@ -1257,8 +1263,9 @@ configuration field. After each write ``config_values`` must hold its value
 and ``config_written`` must stay low, and the registers must read back
 unchanged.
 
-Release 1.3's benches are in the patched copy (``eco/lock_lost.patch``).
-They expect ``revision`` to read 0x00000101, read it also after core, RX and
+The benches of releases 1.3 and 1.4 are in the patched copy
+(``eco/lock_lost.patch``, then ``eco/repairs.patch``). They expect
+``revision`` to read 0x00000200 (0x00000101 in release 1.3), read it also after core, RX and
 TX resets alone, and in the first ring cycle after an RX or TX reset alone.
 The top bench keeps its own record of ``lock_lost``: a loss of lock through
 the hysteresis or an RX reset while locked sets it, and a core reset clears
@@ -1285,26 +1292,50 @@ such traffic would need about 280 us to fill the buffer without them. The fill-w
 for 200 codewords, as much drift as about 190 us at 200 ppm, and requires
 deletions and a fill held at 32 or less.
 
-Every top-level run passed in the sign-off bench check at P = 6.
+Every top-level run passed in the sign-off bench check at P = 6, on release
+1.4's sources at commit 9a6ce71.
 
-=======================  ======  ===========================================================
-Run                      Result  Figures
-=======================  ======  ===========================================================
-``test=workload``        pass    ``FIGURE latency_cycles 193``, 10 idle blocks deleted,
-                                 39,030 blocks matched
-``test=capacity``        pass    ``FIGURE codeword_cycles 91``, 212 codewords end to end
-``test=errors``          pass    mean latency 192.4, 109 uncorrectable and 321 corrected
-                                 codewords, 5 idle blocks inserted
-``test=lock``            pass
-``test=config``          pass
-``test=resets``          pass    30,877 blocks matched across the resets
-``test=review``          pass    lost EOF: 1,162 idle blocks received for 1,146 sent with the
-                                 fill low, 1,134 for 1,148 with it high, and no lock on the
-                                 all-zero line
-``test=rx_sweep``        pass    21 steps, 30,781 blocks matched
-``test=tx_sweep``        pass    21 steps, 32,415 blocks matched
-``test=snapshot_sweep``  pass    27 steps, 61,816 blocks matched
-=======================  ======  ===========================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Run
+     - Result
+     - Figures
+   * - ``test=workload``
+     - pass
+     - ``FIGURE latency_cycles 194`` and ``FIGURE latency_max_cycles 204``
+       over 25,192 blocks (182.6 to 203.7), 8 idle blocks inserted and 1
+       deleted, 27,767 blocks matched
+   * - ``test=capacity``
+     - pass
+     - ``FIGURE codeword_cycles 91``, 288 codewords received
+   * - ``test=errors``
+     - pass
+     - mean latency 190.0, 109 uncorrectable and 321 corrected codewords, 7
+       idle blocks inserted
+   * - ``test=lock``
+     - pass
+     - 19,089 blocks matched
+   * - ``test=config``
+     - pass
+     - 38,812 blocks matched
+   * - ``test=resets``
+     - pass
+     - 40,268 blocks matched across the resets
+   * - ``test=review``
+     - pass
+     - 13 idle blocks inserted and 12 deleted at gaps on blocks 0 and 1, no
+       lock on the all-zero line
+   * - ``test=rx_sweep``
+     - pass
+     - 21 steps, 31,465 blocks matched
+   * - ``test=tx_sweep``
+     - pass
+     - 21 steps, 32,014 blocks matched
+   * - ``test=snapshot_sweep``
+     - pass
+     - 27 steps, 61,843 blocks matched
 
 The admission check after a TX restart, the zero output during a reset and
 the ring checks in the first cycles after a reset were each seen to fail once
