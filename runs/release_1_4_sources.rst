@@ -164,9 +164,8 @@ First layout
 ------------
 
 ``make route`` and then ``make final`` at commit 9a6ce71, at eight threads
-pinned to CPUs 0 to 7, from synthesis through the finish stage. The ECO and
-swap stages, the hand-off views and the sign-off run are not part of this
-record.
+pinned to CPUs 0 to 7, from synthesis through the ECO and swap stages. The
+hand-off views and the sign-off run are not part of this record.
 
 ==============  ========  ====================================================
 Stage           Time      Result
@@ -185,6 +184,13 @@ Detailed route  3,293 s   0 violations after 3 optimization passes, 562,559
                           um of wire, 855,434 vias (release 1.2: 5,696 s)
 Finish and GDS  419 s     setup +15.5 ps at SS, hold +1.5 ps, 0 setup and 0
                           hold violations, 3 pins over their slew limit
+ECO             3,347 s   13 cells to SLVT, 143 cells new or resized, 286
+                          nets changed, all 83,877 nets routed again, 0
+                          violations; setup -55.9 ps at SS (10 endpoints),
+                          hold +16.9 ps at SS and +7.0 ps at FF
+Swap            574 s     0 drivers to SLVT for slew, 114 cells to SLVT for
+                          setup; setup +7.3 ps, hold +7.0 ps, 0 pins over
+                          their slew limit
 ==============  ========  ====================================================
 
 The routed block reads close to release 1.2's at the same point, which the
@@ -203,7 +209,14 @@ the worst paths of the finish report.
 The picture is the routed block (``5_route.odb``), cells shaded by unit,
 from ``scripts/layout_picture``.
 
-What was not run: the ECO and swap stages, ``scripts/check_targets``, the
-hand-off views and the sign-off run, so no figure of this record is signed
+The ECO's new route on the guides cost 79 ps of setup at SS against the
+routed block (+23.9 ps after its own SLVT round, -55.9 ps after the route),
+where release 1.2's cost 6 ps, and the swap stage won it back with 114
+cells to SLVT, against 13 in release 1.2. The failing paths after the ECO
+were not read in this run; they are the first thing to read in the
+release-candidate run, together with the SLVT share.
+
+What was not run: ``scripts/check_targets``, the hand-off views and the
+sign-off run, so no figure of this record is signed
 off, and slack rests on the typical-only register file views. The views in
 ``views/`` and the record in ``runs/signoff.csv`` are still release 1.2's.

@@ -45,7 +45,7 @@ metal_eco_trial             6        metal ECO        +17.9     0           -   
 metal_eco_held_nets         6        metal ECO        +17.9     0           +8.5    -         0      11,483 um2
 release_1_3_candidate       6        ECO, sign-off    +17.9     0           +8.5    -         0      11,483 um2
 release_1_3                 6        ECO, sign-off    +17.9     0           +8.5    -         0      11,483 um2
-release_1_4_sources         6        finish           +15.5     0           +1.5    0         0      11,546 um2
+release_1_4_sources         6        swap             +7.3      0           +7.0    0         0      11,546 um2
 ==========================  =======  ===============  ========  ==========  ======  ========  =====  ============
 
 Hold is the worst hold slack over both corners (the fast corner binds).
@@ -90,6 +90,6 @@ clean clone at 94e7615 that built release 1.2's block again and then the
 lock_lost change on it; its figures are the change's, from its sign-off run
 (run record Release run of release 1.3).
 The release_1_4_sources row is release 1.4's first layout at 9a6ce71, from
-synthesis through the finish stage, with the flow's own report of the
-routed block; the ECO and swap stages and sign-off are still to come (run
+synthesis through the swap stage, with the flow's own figures of the
+final block; the hand-off views and sign-off are still to come (run
 record Release 1.4 sources and first layout).

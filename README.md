@@ -71,18 +71,18 @@ Release 1.4 sources and first layout):
 | Reference model | its tests pass | 81 tests |
 | Register file checks derated | 55 ps setup and hold | 55 ps at SS and FF (`scripts/check_regfile_derate`) |
 
-The first layout of release 1.4 ran the flow from synthesis through the
-finish stage at commit 9a6ce71, at eight threads on CPUs 0 to 7 (run record
+The first layout of release 1.4 ran the whole flow, through the ECO and
+swap stages, at commit 9a6ce71, at eight threads on CPUs 0 to 7 (run record
 Release 1.4 sources and first layout). The routed block has no global-route
-overflow and no router violation, and the flow's own report reads setup
-+15.5 ps at SS, hold +1.5 ps, and 3 pins over their slew limit, close to
-release 1.2's routed block before its ECO (+10.7 ps, +0.8 ps, 13 nets split
-for slew). The ECO and swap stages, the hand-off views and the sign-off run
-are still to come: one release-candidate run, `make signoff
+overflow and no router violation. The flow's own figures of the final block
+are setup +7.3 ps at SS, hold +7.0 ps and no pin over its slew limit, after
+114 cells went to SLVT for setup (13 in release 1.2). These are not
+sign-off figures. The hand-off views and the sign-off run are still to
+come: one release-candidate run, `make signoff
 SIGNOFF_ARGS=--record` on a clean clone, whose views are then delivered, and
 then the release run.
 
-![Release 1.4, routed block of its first layout: cells shaded by unit, register files, keep-out and pin edges](runs/release_1_4_first_layout.png)
+![Release 1.4, routed block of its first layout before the ECO: cells shaded by unit, register files, keep-out and pin edges](runs/release_1_4_first_layout.png)
 
 ### Earlier releases
 
