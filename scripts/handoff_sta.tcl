@@ -64,4 +64,35 @@ foreach {check side} {setup max hold min} {
   puts [format "handoff_sta: %s %s worst %.2f ps at %s" $mode $corner $slack $endpoint]
   puts [format "result %s %.2f" $check $slack]
 }
+
+# Report the worst setup and hold at the register file input pins
+# The constraints derate the register files' checks by 10%, so these slacks
+# are taken against 55 ps of setup and of hold.
+set macros [get_cells -filter {ref_name =~ fakeregfile_*} *]
+if {![llength $macros]} {
+  stop "no register file in the netlist"
+}
+set pins {}
+foreach pin [get_pins -of_objects $macros -filter {direction == input}] {
+  if {![get_property $pin is_clock]} {
+    lappend pins $pin
+  }
+}
+foreach {check side} {setup max hold min} {
+  set paths [find_timing_paths -to $pins -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $paths]} {
+    stop "no $check path to a register file pin"
+  }
+  set worst [lindex $paths 0]
+  foreach path $paths {
+    if {[get_property $path slack] < [get_property $worst slack]} {
+      set worst $path
+    }
+  }
+  set slack [get_property $worst slack]
+  set endpoint [get_full_name [get_property $worst endpoint]]
+  puts [format "handoff_sta: %s %s register file pins of %d macros, %s worst %.2f ps at %s" \
+    $mode $corner [llength $macros] $check $slack $endpoint]
+  puts [format "result regfile_%s %.2f" $check $slack]
+}
 puts "result done"
