@@ -126,7 +126,8 @@ was relaxed to close one.
      - The decisions use the lowest fill over the last whole codeword, and an
        insertion is armed at or below ``eb_low``. The fill moves in pairs and
        can touch ``eb_low`` - 1, so ``eb_low`` resets to 9 and a write below 9
-       stores 9, which keeps the fill at 8 or more.
+       stores 9, which keeps the fill at 8 or more once forwarding has
+       settled.
      - ``test=errors``, ``test=review`` with every gap on blocks 0 and 1, and
        the fill-word unit bench at 200 ppm and with gaps on a codeword's first
        blocks

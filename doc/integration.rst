@@ -132,8 +132,8 @@ the block, because shifting overwrites every flop.
 A domain runs normally from the third rising edge of its clock at which its
 reset is sampled high. Words presented on ``rx_data`` or the ring ports at the
 two edges before that are dropped. The status register shows the RX and TX
-resets as the core sees them (bits 2 and 3), and bit 1 shows when the
-configuration written over the ring is in use.
+resets as the core sees them (bits 2 and 3), and bit 1 shows that a
+whole configuration transfer has arrived since the last ring or core reset.
 
 A ring reset of one node breaks the ring while it lasts, since that node's
 ``ring_out_valid`` stays low and the words arriving at it are lost. Reset the
@@ -168,7 +168,7 @@ In ``func``, ``scan_en`` is held at 0, so ``scan_in`` reaches nothing, and
 is constant in each mode. It is bounded inside the block like a static input,
 so change it only while the clocks are stopped or the resets are asserted.
 The four reset ports are asynchronous. Inside the block each is bounded to its
-first synchronizer flop at one core_clk period.
+first synchronizer flop at 1.0 ns.
 
 Drivers and loads
 ~~~~~~~~~~~~~~~~~

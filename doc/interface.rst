@@ -77,7 +77,9 @@ Before scrambling:
 The payload of a 66b block is its bits 2 to 65, so payload bit 0 is block
 bit 2. On receive, bits 7 to 4 of the shortened block type are restored by
 the table of block types below, since each type has a different lower
-nibble. A nibble that matches no type gives an error block (see below).
+nibble. A nibble that matches no type gives an error block (see below). A block
+with bit 0 at 0 and all four flags at 1 names no control block and gives four
+error blocks.
 
 The scrambler is x^58 + x^39 + 1, self-synchronous, and runs over bits 1 to
 256 of each 257b block as one continuous stream:
@@ -114,6 +116,9 @@ Block type                         Meaning
 ``8'h66``
 =================================  ==========================================================
 
+A partner must send no other control type, and the type that a block of
+another type leaves with is free.
+
 An idle block is a control block of type ``8'h1e`` whose eight control codes
 are all the idle code ``7'h00``. It carries two fill words. An error block
 is a control block of type ``8'h1e`` whose eight codes are all the error code
@@ -135,12 +140,19 @@ block of the next. The first four 66b blocks of a codeword therefore leave with
 ``2'b11`` too when the codeword before it was uncorrectable. The TX transcoder
 replaces each block with an invalid sync header by an error block, so on
 ``tx_data`` every block of an uncorrectable codeword arrives as an error block.
+An idle block that the fill-word unit inserts among them is not a block of the
+codeword and leaves as an idle block.
 
 Lock
 ----
 
-The lock unit frames codewords at a bit offset. It starts in hunt. A
-codeword framed after the latest slip and the latest RX reset counts. In hunt, a counting
+The lock unit frames codewords at a bit offset. It starts in hunt. After an
+RX reset the framing starts at bit 0 of the first word accepted. After a core
+reset, words on ``rx_data`` are dropped until the RX side sees the core's
+release, two to three rx_clk cycles after the core leaves reset, and the
+framing starts at bit 0 of the first word written after that. When both
+resets end together, the later of the two decides. A codeword framed after
+the latest slip and the latest RX reset counts. In hunt, a counting
 uncorrectable codeword slips the framing by one bit, applied at the next
 codeword boundary, and a counting correctable codeword adds one to the good
 count. After ``lock_good`` consecutive counting correctable codewords the
@@ -152,8 +164,9 @@ the cycle of a codeword boundary acts at that boundary.
 
 While the unit is not locked, the fill-word unit writes idle blocks, so that
 ``tx_data`` always carries valid codewords. Only blocks of codewords framed
-while locked are forwarded. A core reset or an RX reset sends the lock unit
-to hunt.
+while locked are forwarded. A codeword counts as framed while locked when
+the unit is locked as the codeword's framing starts. A core reset or an RX
+reset sends the lock unit to hunt.
 
 Fill words and the elastic buffer
 ---------------------------------
@@ -163,7 +176,9 @@ or an idle block ends it. Between frames (in a gap), the first idle block is
 always kept and later idle blocks may be deleted, so at least one idle block
 (two fill words) stays between an EOF and the next SOF. An idle block may be
 inserted only right after an idle block in a gap. Nothing else is deleted or
-inserted.
+inserted. In the gap where forwarding begins, the first idle block is the
+first one received after the EOF, whether or not it was admitted, so a later
+admitted idle block may be deleted.
 
 The decisions use the lowest fill of the elastic buffer seen over the last
 whole codeword of the write stream. An idle block is inserted when that fill is
@@ -171,9 +186,11 @@ at or below ``eb_low`` and deleted when it is above ``eb_high``. Insertion wins
 when both hold. RX blocks arrive in pairs and are read in pairs, so the fill
 moves in steps of two. With up to 200 ppm between rx_clk and tx_clk, once the
 fill has reached ``eb_low`` it can touch ``eb_low`` - 1 before an insertion
-lands, and it never goes lower. The legal minimum of ``eb_low`` is therefore 9,
-so that the fill never goes below 8 and the uncorrectable verdict is known
-before a codeword's first block leaves. The elastic buffer holds 64 blocks,
+lands, and it goes no lower, except in the codewords after a TX restart, where
+it can fall to 4 until insertions bring it back. The legal minimum of
+``eb_low`` is therefore 9, so that the fill otherwise stays at 8 or more. In
+every case the uncorrectable verdict is known before a codeword's first block
+leaves. The elastic buffer holds 64 blocks,
 and its nominal fill is 16.
 
 TX path
@@ -216,11 +233,14 @@ Registers
 =========  ===========================  ======  =======  ==========================================
 Address    Register                     Access  Reset    Function
 =========  ===========================  ======  =======  ==========================================
-``0x00``   ``lock_good``                RW      3        bits 3:0, a write of 0 stores 1
-``0x01``   ``lock_bad``                 RW      3        bits 3:0, a write of 0 stores 1
-``0x02``   ``eb_low``                   RW      9        bits 5:0, a write below 9 stores 9
-``0x03``   ``eb_high``                  RW      11       bits 5:0, a write below 11 stores 11
-``0x04``   ``status``                   RO      0        bit 0 locked, bit 1 configuration applied,
+``0x00``   ``lock_good``                RW      3        bits 3:0, a write with bits 3:0 at 0 stores 1
+``0x01``   ``lock_bad``                 RW      3        bits 3:0, a write with bits 3:0 at 0 stores 1
+``0x02``   ``eb_low``                   RW      9        bits 5:0, a write with bits 5:0 below 9 stores 9
+``0x03``   ``eb_high``                  RW      11       bits 5:0, a write with bits 5:0 below 11 stores 11
+``0x04``   ``status``                   RO      0        bit 0 locked, bit 1 configuration applied
+                                                         (0 from a ring or core reset until the
+                                                         first whole transfer after it, and 1
+                                                         through later transfers),
                                                          bit 2 RX in reset, bit 3 TX in reset,
                                                          bit 4 lock lost
 ``0x05``   ``revision``                 RO      0x200    bits 15:8 base-layer revision (2),
@@ -234,8 +254,8 @@ Address    Register                     Access  Reset    Function
 
 Unused bits read 0. Other addresses read 0 and ignore writes. A write to a
 read-only register is answered with its value and has no other effect.
-The counters count codewords framed while locked, saturate at 2^32 - 1 and
-are cleared only by a core reset. The status and counters are snapshots that
+The counters count codewords framed while locked (see `Lock`_), saturate at
+2^32 - 1 and are cleared only by a core reset. The status and counters are snapshots that
 the core sends to the ring side continually. A read returns the latest
 snapshot that the ring side holds when the read is answered, so a snapshot
 that lands in the same ring cycle as a read is seen by the next read. A
@@ -307,7 +327,8 @@ sees it. A reset of one domain leaves the others running.
      - Effect
    * - ``rx_rst_n``
      - Flushes the RX FIFO on both sides, sends the lock unit to hunt and ends
-       a codeword in progress as uncorrectable. Blocks of whole codewords
+       a codeword in progress as uncorrectable, so all 80 of its blocks leave
+       as error blocks. Blocks of whole codewords
        received before the reset leave in order, then the cut codeword's error
        blocks, then idle blocks.
    * - ``core_rst_n``

@@ -318,8 +318,12 @@ pairs and are read in pairs, so the fill moves in steps of two, and it can
 touch ``eb_low`` - 1 before the insertion lands. The fill-word bench shows this
 floor with tx_clk 200 ppm fast, and so does the reference model's
 rate-matching test. The reset value and legal minimum of ``eb_low`` are 9, so
-the fill stays at 8 or more. Over every phase of the RX line against the TX
-line, the verdict was measured at least 3 cycles ahead at P = 6 and P = 10.
+the fill stays at 8 or more once forwarding has settled. In the first
+codewords after a TX restart it falls to 4 to 6 at every P from 6 to 10, and
+the verdict arrives no later than the cycle in which its codeword's first
+block is read. Once forwarding has settled, over every phase of the RX line
+against the TX line, the verdict was measured at least 3 cycles ahead at P = 6
+and P = 10.
 The figures hold to about a cycle, since reads come in pairs. The errors run checks
 every block of every uncorrectable codeword with tx_clk 200 ppm fast, which
 holds the fill at its floor, and the elastic buffer's assertion (below) did not
@@ -782,11 +786,11 @@ macro clock pins and are the first candidates for scheduled skew.
 
 Each crossing path gets a maximum delay of one core_clk period (0.9411 ns)
 with its clock latency ignored, and its hold check is removed, in both modes.
-The reset ports get the same bound to their first synchronizer flop. The port
+The reset ports are bounded to their first synchronizer flop at 1.0 ns. The port
 budgets, drivers and loads are in *Oshogbo-RTM integration notes*, section
 Port budgets.
 
-Flops and clock buffers are LVT, which the insertion bound needs. Logic is RVT
+Flops are LVT and clock buffers SLVT, which the insertion bound needs. Logic is RVT
 and LVT, and SLVT goes only to critical paths, at most 25% of cells.
 
 Floorplan

@@ -179,9 +179,11 @@ estimates.
   delivers its views and records its figures (`SIGNOFF_ARGS=--record`).
 - The longest block takes 204 core cycles against 200 at P = 6, and 208 at
   P = 10 (`signoff/pending`). The mean is 194.
-- At P = 10 the fill falls to 4 to 6 blocks within about 400 cycles after a
-  TX restart or a relock, below the floor of 8, before the insertions bring
-  it back. No block left before its verdict in any run. The TX restart
+- After a TX restart the fill falls to 4 to 6 blocks at every P from 6 to 10
+  in the first codewords, below the floor of 8, before the insertions bring
+  it back, and at P = 10 a verdict can arrive in the cycle in which its
+  codeword's first block is read. No block left before its verdict in any
+  run. The fill after a relock was not measured. The TX restart
   repair (F11) fails on release 1.3's RTL only in the fill-word unit bench,
   since no top-level run at P = 6 shows the defect.
 - CI takes about 35 minutes, against the 20 aimed at: the flow through
