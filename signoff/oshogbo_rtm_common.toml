@@ -56,8 +56,8 @@ reason = "FIFO pointers cross in Gray code, one bit changing a step, through two
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_rx_fifo.write_pointer[6]", "u_tx_fifo.write_pointer[6]", "u_rx_fifo.read_pointer[6]", "u_tx_fifo.read_pointer[6]"]
-reason = "the top bit of a Gray pointer equals the binary pointer's top bit, so synthesis keeps one flop for both and bit 6 of the Gray write or read pointer leaves from write_pointer[6] or read_pointer[6] into the same two-flop synchronizer"
+from = ["u_rx_fifo.write_pointer[6]", "u_tx_fifo.read_pointer[6]"]
+reason = "the top bit of a Gray pointer equals the binary pointer's top bit, so synthesis keeps one flop for both on the rx_clk and tx_clk sides: bit 6 of the RX FIFO's Gray write pointer leaves from write_pointer[6], and bit 6 of the TX FIFO's Gray read pointer from read_pointer[6], into the same two-flop synchronizer; the core_clk sides keep read_gray[6] and write_gray[6], which the entry above takes"
 
 [[crossing]]
 scheme = "synchroniser"
