@@ -98,9 +98,10 @@ cts: place
 route: cts
 	$(FLOW) grt route
 
-# The routed block, then the scripted timing and slew ECO on it
+# The routed block, then the scripted timing and slew ECO on it, and the
+# route repair of the rule markers that sign-off found on it
 final: route
-	$(FLOW) finish eco swap
+	$(FLOW) finish eco swap repair
 
 early: global-place
 	signoff run $(CONFIG) --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/early

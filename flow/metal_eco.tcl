@@ -8,7 +8,8 @@
 # changes come from a Tcl file (RTM_METAL_ECO_EDITS) that calls
 # rtm_eco_create_net, rtm_eco_move, rtm_eco_connect and rtm_eco_disconnect
 # on spare cells and tie cells that the base already holds (Oshogbo-RTM
-# design specification, section ECO readiness). Pin access, routing and the
+# design specification, section ECO readiness), and rtm_eco_reroute on nets
+# that are only routed again. Pin access, routing and the
 # rule check run in OpenROAD sessions of their own.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -83,6 +84,21 @@ proc rtm_eco_move {inst_name pin net_name} {
   rtm_eco_connect $inst_name $pin $net_name
 }
 
+# Route a net again with its pins unchanged, to mend a rule marker that the
+# sign-off routing check finds on the final block and the router did not
+set ::rtm_eco_reroute_nets {}
+proc rtm_eco_reroute {net_name} {
+  set net [[ord::get_db_block] findNet $net_name]
+  if {$net eq "NULL"} {
+    utl::error FLW 776 "metal_eco: no net $net_name"
+  }
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    utl::error FLW 777 "metal_eco: $net_name is a supply net or has no routed wire"
+  }
+  lappend ::rtm_eco_reroute_nets $net_name
+  puts "metal_eco: route $net_name again with its pins unchanged"
+}
+
 # Every spare cell's output is open in the base, so a change makes its own nets
 proc rtm_eco_create_net {net_name} {
   set block [ord::get_db_block]
@@ -110,7 +126,8 @@ if {[llength [$block getInsts]] != $cells_before} {
   utl::error FLW 766 "metal_eco: the edits changed the cell count from $cells_before to [llength [$block getInsts]]"
 }
 
-# Route again only the nets whose pins changed
+# Route again only the nets whose pins changed, and the nets named for a
+# new route
 set dirty {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
@@ -120,6 +137,9 @@ foreach net [$block getNets] {
   if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [rtm_net_pins $net]} {
     dict set dirty $name $net
   }
+}
+foreach name $::rtm_eco_reroute_nets {
+  dict set dirty $name [$block findNet $name]
 }
 if {[dict size $dirty] == 0} {
   utl::error FLW 767 "metal_eco: the edits changed no net"

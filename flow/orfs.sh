@@ -18,7 +18,7 @@ dont_use_layout="*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*"
 
 usage() {
   echo "usage: flow/orfs.sh STAGE..." >&2
-  echo "stages: synth floorplan global_place place cts grt route finish eco swap metal_eco" >&2
+  echo "stages: synth floorplan global_place place cts grt route finish eco swap repair metal_eco" >&2
   exit 2
 }
 
@@ -135,8 +135,16 @@ for stage in "$@"; do
         "$eco/6_final.odb" "$eco/6_final.sdc" "$eco/6_final.spef" "$flow_dir/config.mk" "$flow_dir/swap.tcl" "$flow_dir/vt_swap.tcl"
       results=$base
       ;;
-    metal_eco)
-      # Route a metal-only change on the final block in a variant of its own
+    metal_eco|repair)
+      # Route a metal-only change on the final block in a variant of its own.
+      # The repair stage is one such change on the swap block: it routes again
+      # the nets that eco/route_repair.tcl names, for the rule markers that the
+      # sign-off routing check finds there and the router did not report.
+      if [[ $stage == repair ]]; then
+        RTM_METAL_ECO_EDITS=$root/eco/route_repair.tcl
+        RTM_METAL_ECO_VARIANT=repair
+        RTM_METAL_ECO_SOURCE_DIR=$work/results/asap7/oshogbo_rtm/swap
+      fi
       [[ -n ${RTM_METAL_ECO_EDITS:-} ]] || { echo "metal_eco: set RTM_METAL_ECO_EDITS to the change's Tcl file" >&2; exit 2; }
       base=$results
       source_dir=${RTM_METAL_ECO_SOURCE_DIR:-$work/results/asap7/oshogbo_rtm/swap}
@@ -146,7 +154,7 @@ for stage in "$@"; do
       inputs=("$source_dir/6_final.odb" "$source_dir/6_final.sdc" "$edits" "$flow_dir/config.mk" "$flow_dir/metal_eco.tcl" "$flow_dir/metal_eco_access.tcl" "$flow_dir/metal_eco_route.tcl" "$flow_dir/metal_eco_check.tcl" "$flow_dir/net_pins.tcl")
       # A fault case's file, sourced after the router, is an input too
       [[ -n ${RTM_METAL_ECO_AFTER_ROUTE:-} ]] && inputs+=("$RTM_METAL_ECO_AFTER_ROUTE")
-      run_stage metal_eco "$dont_use_layout" 6_final.odb \
+      run_stage "$stage" "$dont_use_layout" 6_final.odb \
         "FLOW_VARIANT=$variant RTM_METAL_ECO_SOURCE_DIR=$source_dir RTM_METAL_ECO_EDITS=$edits \
          run RUN_SCRIPT=$flow_dir/metal_eco.tcl RUN_LOG_NAME_STEM=6_0_metal_eco do-6_report do-gds" \
         "${inputs[@]}"

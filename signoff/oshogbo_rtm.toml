@@ -1,11 +1,11 @@
 include = ["signoff/oshogbo_rtm.limits.toml", "signoff/oshogbo_rtm_common.toml"]
 design = "design.json"
 
-# The final block comes from the flow's last stage, the threshold-voltage
-# swap on the routed ECO block (variant swap); -D results=FOLDER judges a
-# saved copy of a run
+# The final block comes from the flow's last stage, the route repair on the
+# threshold-voltage swap of the routed ECO block (variant repair);
+# -D results=FOLDER judges a saved copy of a run
 [vars]
-results = "build/flow/results/asap7/oshogbo_rtm/swap"
+results = "build/flow/results/asap7/oshogbo_rtm/repair"
 
 [files]
 synth = "build/flow/results/asap7/oshogbo_rtm/base/1_2_yosys.v"
