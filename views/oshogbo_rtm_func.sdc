@@ -27,509 +27,509 @@ set_clock_uncertainty -setup 33.0000 ring_clk
 set_clock_uncertainty -hold 8.0000 ring_clk
 set_propagated_clock [get_clocks {ring_clk}]
 set_input_delay 0.0000 -clock [get_clocks {core_clk}] -add_delay [get_ports {core_rst_n}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[0]}]
-set_input_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[0]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[10]}]
-set_input_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[10]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[11]}]
-set_input_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[11]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[12]}]
-set_input_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[12]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[13]}]
-set_input_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[13]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[14]}]
-set_input_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[14]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[15]}]
-set_input_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[15]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[16]}]
-set_input_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[16]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[17]}]
-set_input_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[17]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[18]}]
-set_input_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[18]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[19]}]
-set_input_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[19]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[1]}]
-set_input_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[1]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[20]}]
-set_input_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[20]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[21]}]
-set_input_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[21]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[22]}]
-set_input_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[22]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[23]}]
-set_input_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[23]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[24]}]
-set_input_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[24]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[25]}]
-set_input_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[25]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[26]}]
-set_input_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[26]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[27]}]
-set_input_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[27]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[28]}]
-set_input_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[28]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[29]}]
-set_input_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[29]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[2]}]
-set_input_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[2]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[30]}]
-set_input_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[30]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[31]}]
-set_input_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[31]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[32]}]
-set_input_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[32]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[33]}]
-set_input_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[33]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[34]}]
-set_input_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[34]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[35]}]
-set_input_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[35]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[36]}]
-set_input_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[36]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[37]}]
-set_input_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[37]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[38]}]
-set_input_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[38]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[39]}]
-set_input_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[39]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[3]}]
-set_input_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[3]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[40]}]
-set_input_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[40]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[41]}]
-set_input_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[41]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[42]}]
-set_input_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[42]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[43]}]
-set_input_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[43]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[4]}]
-set_input_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[4]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[5]}]
-set_input_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[5]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[6]}]
-set_input_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[6]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[7]}]
-set_input_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[7]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[8]}]
-set_input_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[8]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[9]}]
-set_input_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_in_data[9]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_in_valid}]
-set_input_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_in_valid}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_in_data[0]}]
+set_input_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_in_data[0]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_in_data[10]}]
+set_input_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_in_data[10]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_in_data[11]}]
+set_input_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_in_data[11]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_in_data[12]}]
+set_input_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_in_data[12]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_in_data[13]}]
+set_input_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_in_data[13]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_in_data[14]}]
+set_input_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_in_data[14]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_in_data[15]}]
+set_input_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_in_data[15]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_in_data[16]}]
+set_input_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_in_data[16]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_in_data[17]}]
+set_input_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_in_data[17]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_in_data[18]}]
+set_input_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_in_data[18]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_in_data[19]}]
+set_input_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_in_data[19]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_in_data[1]}]
+set_input_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_in_data[1]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_in_data[20]}]
+set_input_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_in_data[20]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_in_data[21]}]
+set_input_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_in_data[21]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_in_data[22]}]
+set_input_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_in_data[22]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_in_data[23]}]
+set_input_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_in_data[23]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_in_data[24]}]
+set_input_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_in_data[24]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_in_data[25]}]
+set_input_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_in_data[25]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_in_data[26]}]
+set_input_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_in_data[26]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_in_data[27]}]
+set_input_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_in_data[27]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_in_data[28]}]
+set_input_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_in_data[28]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_in_data[29]}]
+set_input_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_in_data[29]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_in_data[2]}]
+set_input_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_in_data[2]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_in_data[30]}]
+set_input_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_in_data[30]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_in_data[31]}]
+set_input_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_in_data[31]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_in_data[32]}]
+set_input_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_in_data[32]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_in_data[33]}]
+set_input_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_in_data[33]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_in_data[34]}]
+set_input_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_in_data[34]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_in_data[35]}]
+set_input_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_in_data[35]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_in_data[36]}]
+set_input_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_in_data[36]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_in_data[37]}]
+set_input_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_in_data[37]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_in_data[38]}]
+set_input_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_in_data[38]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_in_data[39]}]
+set_input_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_in_data[39]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_in_data[3]}]
+set_input_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_in_data[3]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_in_data[40]}]
+set_input_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_in_data[40]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_in_data[41]}]
+set_input_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_in_data[41]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_in_data[42]}]
+set_input_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_in_data[42]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_in_data[43]}]
+set_input_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_in_data[43]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_in_data[4]}]
+set_input_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_in_data[4]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_in_data[5]}]
+set_input_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_in_data[5]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_in_data[6]}]
+set_input_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_in_data[6]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_in_data[7]}]
+set_input_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_in_data[7]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_in_data[8]}]
+set_input_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_in_data[8]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_in_data[9]}]
+set_input_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_in_data[9]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_in_valid}]
+set_input_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_in_valid}]
 set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -add_delay [get_ports {ring_rst_n}]
-set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[0]}]
-set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[0]}]
-set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[10]}]
-set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[10]}]
-set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[11]}]
-set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[11]}]
-set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[12]}]
-set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[12]}]
-set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[13]}]
-set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[13]}]
-set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[14]}]
-set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[14]}]
-set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[15]}]
-set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[15]}]
-set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[16]}]
-set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[16]}]
-set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[17]}]
-set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[17]}]
-set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[18]}]
-set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[18]}]
-set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[19]}]
-set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[19]}]
-set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[1]}]
-set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[1]}]
-set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[20]}]
-set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[20]}]
-set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[21]}]
-set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[21]}]
-set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[22]}]
-set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[22]}]
-set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[23]}]
-set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[23]}]
-set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[24]}]
-set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[24]}]
-set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[25]}]
-set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[25]}]
-set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[26]}]
-set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[26]}]
-set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[27]}]
-set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[27]}]
-set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[28]}]
-set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[28]}]
-set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[29]}]
-set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[29]}]
-set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[2]}]
-set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[2]}]
-set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[30]}]
-set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[30]}]
-set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[31]}]
-set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[31]}]
-set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[32]}]
-set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[32]}]
-set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[33]}]
-set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[33]}]
-set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[34]}]
-set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[34]}]
-set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[35]}]
-set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[35]}]
-set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[36]}]
-set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[36]}]
-set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[37]}]
-set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[37]}]
-set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[38]}]
-set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[38]}]
-set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[39]}]
-set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[39]}]
-set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[3]}]
-set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[3]}]
-set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[40]}]
-set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[40]}]
-set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[41]}]
-set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[41]}]
-set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[42]}]
-set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[42]}]
-set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[43]}]
-set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[43]}]
-set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[44]}]
-set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[44]}]
-set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[45]}]
-set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[45]}]
-set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[46]}]
-set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[46]}]
-set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[47]}]
-set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[47]}]
-set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[48]}]
-set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[48]}]
-set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[49]}]
-set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[49]}]
-set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[4]}]
-set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[4]}]
-set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[50]}]
-set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[50]}]
-set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[51]}]
-set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[51]}]
-set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[52]}]
-set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[52]}]
-set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[53]}]
-set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[53]}]
-set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[54]}]
-set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[54]}]
-set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[55]}]
-set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[55]}]
-set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[56]}]
-set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[56]}]
-set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[57]}]
-set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[57]}]
-set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[58]}]
-set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[58]}]
-set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[59]}]
-set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[59]}]
-set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[5]}]
-set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[5]}]
-set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[60]}]
-set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[60]}]
-set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[61]}]
-set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[61]}]
-set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[62]}]
-set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[62]}]
-set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[63]}]
-set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[63]}]
-set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[6]}]
-set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[6]}]
-set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[7]}]
-set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[7]}]
-set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[8]}]
-set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[8]}]
-set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[9]}]
-set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {rx_data[9]}]
+set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[0]}]
+set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[0]}]
+set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[10]}]
+set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[10]}]
+set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[11]}]
+set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[11]}]
+set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[12]}]
+set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[12]}]
+set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[13]}]
+set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[13]}]
+set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[14]}]
+set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[14]}]
+set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[15]}]
+set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[15]}]
+set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[16]}]
+set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[16]}]
+set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[17]}]
+set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[17]}]
+set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[18]}]
+set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[18]}]
+set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[19]}]
+set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[19]}]
+set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[1]}]
+set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[1]}]
+set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[20]}]
+set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[20]}]
+set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[21]}]
+set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[21]}]
+set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[22]}]
+set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[22]}]
+set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[23]}]
+set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[23]}]
+set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[24]}]
+set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[24]}]
+set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[25]}]
+set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[25]}]
+set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[26]}]
+set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[26]}]
+set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[27]}]
+set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[27]}]
+set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[28]}]
+set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[28]}]
+set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[29]}]
+set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[29]}]
+set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[2]}]
+set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[2]}]
+set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[30]}]
+set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[30]}]
+set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[31]}]
+set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[31]}]
+set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[32]}]
+set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[32]}]
+set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[33]}]
+set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[33]}]
+set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[34]}]
+set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[34]}]
+set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[35]}]
+set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[35]}]
+set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[36]}]
+set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[36]}]
+set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[37]}]
+set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[37]}]
+set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[38]}]
+set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[38]}]
+set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[39]}]
+set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[39]}]
+set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[3]}]
+set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[3]}]
+set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[40]}]
+set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[40]}]
+set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[41]}]
+set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[41]}]
+set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[42]}]
+set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[42]}]
+set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[43]}]
+set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[43]}]
+set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[44]}]
+set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[44]}]
+set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[45]}]
+set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[45]}]
+set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[46]}]
+set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[46]}]
+set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[47]}]
+set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[47]}]
+set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[48]}]
+set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[48]}]
+set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[49]}]
+set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[49]}]
+set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[4]}]
+set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[4]}]
+set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[50]}]
+set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[50]}]
+set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[51]}]
+set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[51]}]
+set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[52]}]
+set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[52]}]
+set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[53]}]
+set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[53]}]
+set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[54]}]
+set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[54]}]
+set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[55]}]
+set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[55]}]
+set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[56]}]
+set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[56]}]
+set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[57]}]
+set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[57]}]
+set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[58]}]
+set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[58]}]
+set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[59]}]
+set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[59]}]
+set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[5]}]
+set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[5]}]
+set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[60]}]
+set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[60]}]
+set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[61]}]
+set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[61]}]
+set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[62]}]
+set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[62]}]
+set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[63]}]
+set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[63]}]
+set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[6]}]
+set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[6]}]
+set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[7]}]
+set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[7]}]
+set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[8]}]
+set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[8]}]
+set_input_delay 60.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[9]}]
+set_input_delay 388.0000 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {rx_data[9]}]
 set_input_delay 0.0000 -clock [get_clocks {rx_clk}] -add_delay [get_ports {rx_rst_n}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_root_count.term[6][1]$_DFF_P_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 376.4400 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_root_count.term[6][1]$_DFF_P_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_root_count.term[6][1]$_DFF_P_/CLK}] [get_ports {scan_in[10]}]
-set_input_delay 376.4400 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_root_count.term[6][1]$_DFF_P_/CLK}] [get_ports {scan_in[10]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_root_count.term[6][1]$_DFF_P_/CLK}] [get_ports {scan_in[11]}]
-set_input_delay 376.4400 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_root_count.term[6][1]$_DFF_P_/CLK}] [get_ports {scan_in[11]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_root_count.term[6][1]$_DFF_P_/CLK}] [get_ports {scan_in[12]}]
-set_input_delay 376.4400 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_root_count.term[6][1]$_DFF_P_/CLK}] [get_ports {scan_in[12]}]
-set_input_delay 0.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {scan_in[13]}]
-set_input_delay 442.8400 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {scan_in[13]}]
-set_input_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {scan_in[14]}]
-set_input_delay 442.8400 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {scan_in[14]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {scan_in[15]}]
-set_input_delay 4000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {scan_in[15]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_root_count.term[6][1]$_DFF_P_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 376.4400 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_root_count.term[6][1]$_DFF_P_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_root_count.term[6][1]$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 376.4400 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_root_count.term[6][1]$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_root_count.term[6][1]$_DFF_P_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 376.4400 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_root_count.term[6][1]$_DFF_P_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_root_count.term[6][1]$_DFF_P_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 376.4400 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_root_count.term[6][1]$_DFF_P_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_root_count.term[6][1]$_DFF_P_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 376.4400 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_root_count.term[6][1]$_DFF_P_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_root_count.term[6][1]$_DFF_P_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 376.4400 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_root_count.term[6][1]$_DFF_P_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_root_count.term[6][1]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 376.4400 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_root_count.term[6][1]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_root_count.term[6][1]$_DFF_P_/CLK}] [get_ports {scan_in[8]}]
-set_input_delay 376.4400 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_root_count.term[6][1]$_DFF_P_/CLK}] [get_ports {scan_in[8]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_root_count.term[6][1]$_DFF_P_/CLK}] [get_ports {scan_in[9]}]
-set_input_delay 376.4400 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_root_count.term[6][1]$_DFF_P_/CLK}] [get_ports {scan_in[9]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_fill_word.written[1][35]$_SDFF_PP0_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 376.4400 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_fill_word.written[1][35]$_SDFF_PP0_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_fill_word.written[1][35]$_SDFF_PP0_/CLK}] [get_ports {scan_in[10]}]
+set_input_delay 376.4400 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_fill_word.written[1][35]$_SDFF_PP0_/CLK}] [get_ports {scan_in[10]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_fill_word.written[1][35]$_SDFF_PP0_/CLK}] [get_ports {scan_in[11]}]
+set_input_delay 376.4400 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_fill_word.written[1][35]$_SDFF_PP0_/CLK}] [get_ports {scan_in[11]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_fill_word.written[1][35]$_SDFF_PP0_/CLK}] [get_ports {scan_in[12]}]
+set_input_delay 376.4400 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_fill_word.written[1][35]$_SDFF_PP0_/CLK}] [get_ports {scan_in[12]}]
+set_input_delay 0.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {scan_in[13]}]
+set_input_delay 442.8400 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {scan_in[13]}]
+set_input_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {scan_in[14]}]
+set_input_delay 442.8400 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {scan_in[14]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {scan_in[15]}]
+set_input_delay 4000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {scan_in[15]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_fill_word.written[1][35]$_SDFF_PP0_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 376.4400 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_fill_word.written[1][35]$_SDFF_PP0_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_fill_word.written[1][35]$_SDFF_PP0_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 376.4400 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_fill_word.written[1][35]$_SDFF_PP0_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_fill_word.written[1][35]$_SDFF_PP0_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 376.4400 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_fill_word.written[1][35]$_SDFF_PP0_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_fill_word.written[1][35]$_SDFF_PP0_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 376.4400 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_fill_word.written[1][35]$_SDFF_PP0_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_fill_word.written[1][35]$_SDFF_PP0_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 376.4400 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_fill_word.written[1][35]$_SDFF_PP0_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_fill_word.written[1][35]$_SDFF_PP0_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 376.4400 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_fill_word.written[1][35]$_SDFF_PP0_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_fill_word.written[1][35]$_SDFF_PP0_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 376.4400 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_fill_word.written[1][35]$_SDFF_PP0_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_fill_word.written[1][35]$_SDFF_PP0_/CLK}] [get_ports {scan_in[8]}]
+set_input_delay 376.4400 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_fill_word.written[1][35]$_SDFF_PP0_/CLK}] [get_ports {scan_in[8]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_fill_word.written[1][35]$_SDFF_PP0_/CLK}] [get_ports {scan_in[9]}]
+set_input_delay 376.4400 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_fill_word.written[1][35]$_SDFF_PP0_/CLK}] [get_ports {scan_in[9]}]
 set_input_delay 0.0000 -clock [get_clocks {tx_clk}] -add_delay [get_ports {tx_rst_n}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[0]}]
-set_output_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[0]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[10]}]
-set_output_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[10]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[11]}]
-set_output_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[11]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[12]}]
-set_output_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[12]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[13]}]
-set_output_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[13]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[14]}]
-set_output_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[14]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[15]}]
-set_output_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[15]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[16]}]
-set_output_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[16]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[17]}]
-set_output_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[17]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[18]}]
-set_output_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[18]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[19]}]
-set_output_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[19]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[1]}]
-set_output_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[1]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[20]}]
-set_output_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[20]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[21]}]
-set_output_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[21]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[22]}]
-set_output_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[22]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[23]}]
-set_output_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[23]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[24]}]
-set_output_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[24]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[25]}]
-set_output_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[25]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[26]}]
-set_output_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[26]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[27]}]
-set_output_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[27]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[28]}]
-set_output_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[28]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[29]}]
-set_output_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[29]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[2]}]
-set_output_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[2]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[30]}]
-set_output_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[30]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[31]}]
-set_output_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[31]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[32]}]
-set_output_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[32]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[33]}]
-set_output_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[33]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[34]}]
-set_output_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[34]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[35]}]
-set_output_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[35]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[36]}]
-set_output_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[36]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[37]}]
-set_output_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[37]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[38]}]
-set_output_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[38]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[39]}]
-set_output_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[39]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[3]}]
-set_output_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[3]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[40]}]
-set_output_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[40]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[41]}]
-set_output_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[41]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[42]}]
-set_output_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[42]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[43]}]
-set_output_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[43]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[4]}]
-set_output_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[4]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[5]}]
-set_output_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[5]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[6]}]
-set_output_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[6]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[7]}]
-set_output_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[7]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[8]}]
-set_output_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[8]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[9]}]
-set_output_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_out_data[9]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_out_valid}]
-set_output_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {ring_out_valid}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_root_count.term[6][1]$_DFF_P_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 376.4400 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_root_count.term[6][1]$_DFF_P_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_root_count.term[6][1]$_DFF_P_/CLK}] [get_ports {scan_out[10]}]
-set_output_delay 376.4400 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_root_count.term[6][1]$_DFF_P_/CLK}] [get_ports {scan_out[10]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_root_count.term[6][1]$_DFF_P_/CLK}] [get_ports {scan_out[11]}]
-set_output_delay 376.4400 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_root_count.term[6][1]$_DFF_P_/CLK}] [get_ports {scan_out[11]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_root_count.term[6][1]$_DFF_P_/CLK}] [get_ports {scan_out[12]}]
-set_output_delay 376.4400 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_root_count.term[6][1]$_DFF_P_/CLK}] [get_ports {scan_out[12]}]
-set_output_delay 0.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {scan_out[13]}]
-set_output_delay 442.8400 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[47]$_DFF_P_/CLK}] [get_ports {scan_out[13]}]
-set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {scan_out[14]}]
-set_output_delay 442.8400 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {scan_out[14]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {scan_out[15]}]
-set_output_delay 4000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_config_sync.held_config[4]$_DFFE_PP_/CLK}] [get_ports {scan_out[15]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_root_count.term[6][1]$_DFF_P_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 376.4400 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_root_count.term[6][1]$_DFF_P_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_root_count.term[6][1]$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 376.4400 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_root_count.term[6][1]$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_root_count.term[6][1]$_DFF_P_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 376.4400 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_root_count.term[6][1]$_DFF_P_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_root_count.term[6][1]$_DFF_P_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 376.4400 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_root_count.term[6][1]$_DFF_P_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_root_count.term[6][1]$_DFF_P_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 376.4400 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_root_count.term[6][1]$_DFF_P_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_root_count.term[6][1]$_DFF_P_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 376.4400 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_root_count.term[6][1]$_DFF_P_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_root_count.term[6][1]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 376.4400 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_root_count.term[6][1]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_root_count.term[6][1]$_DFF_P_/CLK}] [get_ports {scan_out[8]}]
-set_output_delay 376.4400 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_root_count.term[6][1]$_DFF_P_/CLK}] [get_ports {scan_out[8]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_decoder.u_root_count.term[6][1]$_DFF_P_/CLK}] [get_ports {scan_out[9]}]
-set_output_delay 376.4400 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_decoder.u_root_count.term[6][1]$_DFF_P_/CLK}] [get_ports {scan_out[9]}]
-set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[0]}]
-set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[0]}]
-set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[10]}]
-set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[10]}]
-set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[11]}]
-set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[11]}]
-set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[12]}]
-set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[12]}]
-set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[13]}]
-set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[13]}]
-set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[14]}]
-set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[14]}]
-set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[15]}]
-set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[15]}]
-set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[16]}]
-set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[16]}]
-set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[17]}]
-set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[17]}]
-set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[18]}]
-set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[18]}]
-set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[19]}]
-set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[19]}]
-set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[1]}]
-set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[1]}]
-set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[20]}]
-set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[20]}]
-set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[21]}]
-set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[21]}]
-set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[22]}]
-set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[22]}]
-set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[23]}]
-set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[23]}]
-set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[24]}]
-set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[24]}]
-set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[25]}]
-set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[25]}]
-set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[26]}]
-set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[26]}]
-set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[27]}]
-set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[27]}]
-set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[28]}]
-set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[28]}]
-set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[29]}]
-set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[29]}]
-set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[2]}]
-set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[2]}]
-set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[30]}]
-set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[30]}]
-set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[31]}]
-set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[31]}]
-set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[32]}]
-set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[32]}]
-set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[33]}]
-set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[33]}]
-set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[34]}]
-set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[34]}]
-set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[35]}]
-set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[35]}]
-set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[36]}]
-set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[36]}]
-set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[37]}]
-set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[37]}]
-set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[38]}]
-set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[38]}]
-set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[39]}]
-set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[39]}]
-set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[3]}]
-set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[3]}]
-set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[40]}]
-set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[40]}]
-set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[41]}]
-set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[41]}]
-set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[42]}]
-set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[42]}]
-set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[43]}]
-set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[43]}]
-set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[44]}]
-set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[44]}]
-set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[45]}]
-set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[45]}]
-set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[46]}]
-set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[46]}]
-set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[47]}]
-set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[47]}]
-set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[48]}]
-set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[48]}]
-set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[49]}]
-set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[49]}]
-set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[4]}]
-set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[4]}]
-set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[50]}]
-set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[50]}]
-set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[51]}]
-set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[51]}]
-set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[52]}]
-set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[52]}]
-set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[53]}]
-set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[53]}]
-set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[54]}]
-set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[54]}]
-set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[55]}]
-set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[55]}]
-set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[56]}]
-set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[56]}]
-set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[57]}]
-set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[57]}]
-set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[58]}]
-set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[58]}]
-set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[59]}]
-set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[59]}]
-set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[5]}]
-set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[5]}]
-set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[60]}]
-set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[60]}]
-set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[61]}]
-set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[61]}]
-set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[62]}]
-set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[62]}]
-set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[63]}]
-set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[63]}]
-set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[6]}]
-set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[6]}]
-set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[7]}]
-set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[7]}]
-set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[8]}]
-set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[8]}]
-set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[9]}]
-set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_fifo.read_data[18]$_DFFE_PP_/CLK}] [get_ports {tx_data[9]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_out_data[0]}]
+set_output_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_out_data[0]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_out_data[10]}]
+set_output_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_out_data[10]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_out_data[11]}]
+set_output_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_out_data[11]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_out_data[12]}]
+set_output_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_out_data[12]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_out_data[13]}]
+set_output_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_out_data[13]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_out_data[14]}]
+set_output_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_out_data[14]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_out_data[15]}]
+set_output_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_out_data[15]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_out_data[16]}]
+set_output_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_out_data[16]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_out_data[17]}]
+set_output_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_out_data[17]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_out_data[18]}]
+set_output_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_out_data[18]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_out_data[19]}]
+set_output_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_out_data[19]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_out_data[1]}]
+set_output_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_out_data[1]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_out_data[20]}]
+set_output_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_out_data[20]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_out_data[21]}]
+set_output_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_out_data[21]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_out_data[22]}]
+set_output_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_out_data[22]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_out_data[23]}]
+set_output_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_out_data[23]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_out_data[24]}]
+set_output_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_out_data[24]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_out_data[25]}]
+set_output_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_out_data[25]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_out_data[26]}]
+set_output_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_out_data[26]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_out_data[27]}]
+set_output_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_out_data[27]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_out_data[28]}]
+set_output_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_out_data[28]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_out_data[29]}]
+set_output_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_out_data[29]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_out_data[2]}]
+set_output_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_out_data[2]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_out_data[30]}]
+set_output_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_out_data[30]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_out_data[31]}]
+set_output_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_out_data[31]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_out_data[32]}]
+set_output_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_out_data[32]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_out_data[33]}]
+set_output_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_out_data[33]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_out_data[34]}]
+set_output_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_out_data[34]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_out_data[35]}]
+set_output_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_out_data[35]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_out_data[36]}]
+set_output_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_out_data[36]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_out_data[37]}]
+set_output_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_out_data[37]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_out_data[38]}]
+set_output_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_out_data[38]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_out_data[39]}]
+set_output_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_out_data[39]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_out_data[3]}]
+set_output_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_out_data[3]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_out_data[40]}]
+set_output_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_out_data[40]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_out_data[41]}]
+set_output_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_out_data[41]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_out_data[42]}]
+set_output_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_out_data[42]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_out_data[43]}]
+set_output_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_out_data[43]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_out_data[4]}]
+set_output_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_out_data[4]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_out_data[5]}]
+set_output_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_out_data[5]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_out_data[6]}]
+set_output_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_out_data[6]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_out_data[7]}]
+set_output_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_out_data[7]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_out_data[8]}]
+set_output_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_out_data[8]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_out_data[9]}]
+set_output_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_out_data[9]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_out_valid}]
+set_output_delay 5000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {ring_out_valid}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_fill_word.written[1][35]$_SDFF_PP0_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 376.4400 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_fill_word.written[1][35]$_SDFF_PP0_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_fill_word.written[1][35]$_SDFF_PP0_/CLK}] [get_ports {scan_out[10]}]
+set_output_delay 376.4400 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_fill_word.written[1][35]$_SDFF_PP0_/CLK}] [get_ports {scan_out[10]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_fill_word.written[1][35]$_SDFF_PP0_/CLK}] [get_ports {scan_out[11]}]
+set_output_delay 376.4400 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_fill_word.written[1][35]$_SDFF_PP0_/CLK}] [get_ports {scan_out[11]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_fill_word.written[1][35]$_SDFF_PP0_/CLK}] [get_ports {scan_out[12]}]
+set_output_delay 376.4400 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_fill_word.written[1][35]$_SDFF_PP0_/CLK}] [get_ports {scan_out[12]}]
+set_output_delay 0.0000 -clock [get_clocks {rx_clk}] -min -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {scan_out[13]}]
+set_output_delay 442.8400 -clock [get_clocks {rx_clk}] -max -add_delay -reference_pin [get_pins {u_rx_capture.word[35]$_DFF_P_/CLK}] [get_ports {scan_out[13]}]
+set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {scan_out[14]}]
+set_output_delay 442.8400 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {scan_out[14]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {scan_out[15]}]
+set_output_delay 4000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node.ring_out_valid$_SDFF_PP0_/CLK}] [get_ports {scan_out[15]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_fill_word.written[1][35]$_SDFF_PP0_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 376.4400 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_fill_word.written[1][35]$_SDFF_PP0_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_fill_word.written[1][35]$_SDFF_PP0_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 376.4400 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_fill_word.written[1][35]$_SDFF_PP0_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_fill_word.written[1][35]$_SDFF_PP0_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 376.4400 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_fill_word.written[1][35]$_SDFF_PP0_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_fill_word.written[1][35]$_SDFF_PP0_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 376.4400 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_fill_word.written[1][35]$_SDFF_PP0_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_fill_word.written[1][35]$_SDFF_PP0_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 376.4400 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_fill_word.written[1][35]$_SDFF_PP0_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_fill_word.written[1][35]$_SDFF_PP0_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 376.4400 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_fill_word.written[1][35]$_SDFF_PP0_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_fill_word.written[1][35]$_SDFF_PP0_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 376.4400 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_fill_word.written[1][35]$_SDFF_PP0_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_fill_word.written[1][35]$_SDFF_PP0_/CLK}] [get_ports {scan_out[8]}]
+set_output_delay 376.4400 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_fill_word.written[1][35]$_SDFF_PP0_/CLK}] [get_ports {scan_out[8]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_fill_word.written[1][35]$_SDFF_PP0_/CLK}] [get_ports {scan_out[9]}]
+set_output_delay 376.4400 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_fill_word.written[1][35]$_SDFF_PP0_/CLK}] [get_ports {scan_out[9]}]
+set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[0]}]
+set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[0]}]
+set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[10]}]
+set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[10]}]
+set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[11]}]
+set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[11]}]
+set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[12]}]
+set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[12]}]
+set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[13]}]
+set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[13]}]
+set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[14]}]
+set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[14]}]
+set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[15]}]
+set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[15]}]
+set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[16]}]
+set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[16]}]
+set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[17]}]
+set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[17]}]
+set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[18]}]
+set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[18]}]
+set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[19]}]
+set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[19]}]
+set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[1]}]
+set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[1]}]
+set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[20]}]
+set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[20]}]
+set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[21]}]
+set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[21]}]
+set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[22]}]
+set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[22]}]
+set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[23]}]
+set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[23]}]
+set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[24]}]
+set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[24]}]
+set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[25]}]
+set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[25]}]
+set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[26]}]
+set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[26]}]
+set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[27]}]
+set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[27]}]
+set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[28]}]
+set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[28]}]
+set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[29]}]
+set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[29]}]
+set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[2]}]
+set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[2]}]
+set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[30]}]
+set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[30]}]
+set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[31]}]
+set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[31]}]
+set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[32]}]
+set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[32]}]
+set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[33]}]
+set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[33]}]
+set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[34]}]
+set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[34]}]
+set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[35]}]
+set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[35]}]
+set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[36]}]
+set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[36]}]
+set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[37]}]
+set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[37]}]
+set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[38]}]
+set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[38]}]
+set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[39]}]
+set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[39]}]
+set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[3]}]
+set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[3]}]
+set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[40]}]
+set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[40]}]
+set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[41]}]
+set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[41]}]
+set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[42]}]
+set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[42]}]
+set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[43]}]
+set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[43]}]
+set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[44]}]
+set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[44]}]
+set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[45]}]
+set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[45]}]
+set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[46]}]
+set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[46]}]
+set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[47]}]
+set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[47]}]
+set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[48]}]
+set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[48]}]
+set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[49]}]
+set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[49]}]
+set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[4]}]
+set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[4]}]
+set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[50]}]
+set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[50]}]
+set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[51]}]
+set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[51]}]
+set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[52]}]
+set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[52]}]
+set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[53]}]
+set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[53]}]
+set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[54]}]
+set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[54]}]
+set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[55]}]
+set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[55]}]
+set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[56]}]
+set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[56]}]
+set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[57]}]
+set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[57]}]
+set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[58]}]
+set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[58]}]
+set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[59]}]
+set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[59]}]
+set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[5]}]
+set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[5]}]
+set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[60]}]
+set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[60]}]
+set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[61]}]
+set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[61]}]
+set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[62]}]
+set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[62]}]
+set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[63]}]
+set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[63]}]
+set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[6]}]
+set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[6]}]
+set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[7]}]
+set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[7]}]
+set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[8]}]
+set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[8]}]
+set_output_delay 0.0000 -clock [get_clocks {tx_clk}] -min -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[9]}]
+set_output_delay 388.0000 -clock [get_clocks {tx_clk}] -max -add_delay -reference_pin [get_pins {u_tx_output.tx_data[50]$_SDFF_PP0_/CLK}] [get_ports {tx_data[9]}]
 set_max_delay -ignore_clock_latency\
     -from [get_cells {u_rx_reset.stage[1]$_DFF_P_}]\
     -to [list [get_pins {spare_01_b_flop_core_clk_0/D}]\
@@ -1684,7 +1684,7 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_decoder.u_codeword_buffer.beat_tag[0]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.beat_tag[1]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.beat_tag[2]$_DFF_P_/D}]\
-           [get_pins {u_decoder.u_codeword_buffer.beat_tag[4]$_DFF_P_/D}]\
+           [get_pins {u_decoder.u_codeword_buffer.beat_tag[3]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.data_bank$_DFF_P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.data_primed$_SDFF_PP0_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.delay_first[0]$_SDFF_PP0_/D}]\
@@ -1934,19 +1934,19 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_decoder.u_codeword_buffer.delay_tag[0][0]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.delay_tag[0][1]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.delay_tag[0][2]$_DFF_P_/D}]\
-           [get_pins {u_decoder.u_codeword_buffer.delay_tag[0][4]$_DFF_P_/D}]\
+           [get_pins {u_decoder.u_codeword_buffer.delay_tag[0][3]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.delay_tag[1][0]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.delay_tag[1][1]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.delay_tag[1][2]$_DFF_P_/D}]\
-           [get_pins {u_decoder.u_codeword_buffer.delay_tag[1][4]$_DFF_P_/D}]\
+           [get_pins {u_decoder.u_codeword_buffer.delay_tag[1][3]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.delay_tag[2][0]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.delay_tag[2][1]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.delay_tag[2][2]$_DFF_P_/D}]\
-           [get_pins {u_decoder.u_codeword_buffer.delay_tag[2][4]$_DFF_P_/D}]\
+           [get_pins {u_decoder.u_codeword_buffer.delay_tag[2][3]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.delay_tag[3][0]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.delay_tag[3][1]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.delay_tag[3][2]$_DFF_P_/D}]\
-           [get_pins {u_decoder.u_codeword_buffer.delay_tag[3][4]$_DFF_P_/D}]\
+           [get_pins {u_decoder.u_codeword_buffer.delay_tag[3][3]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.delay_valid[0]$_SDFF_PP0_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.delay_valid[1]$_SDFF_PP0_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.delay_valid[2]$_SDFF_PP0_/D}]\
@@ -2039,7 +2039,7 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_decoder.u_codeword_buffer.low_data[0][33]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.low_data[0][34]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.low_data[0][35]$_DFF_P_/D}]\
-           [get_pins {u_decoder.u_codeword_buffer.low_data[0][37]$_DFF_P_/D}]\
+           [get_pins {u_decoder.u_codeword_buffer.low_data[0][36]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.low_data[0][3]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.low_data[0][4]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.low_data[0][5]$_DFF_P_/D}]\
@@ -2075,7 +2075,7 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_decoder.u_codeword_buffer.low_data[1][33]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.low_data[1][34]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.low_data[1][35]$_DFF_P_/D}]\
-           [get_pins {u_decoder.u_codeword_buffer.low_data[1][37]$_DFF_P_/D}]\
+           [get_pins {u_decoder.u_codeword_buffer.low_data[1][36]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.low_data[1][3]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.low_data[1][4]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.low_data[1][5]$_DFF_P_/D}]\
@@ -2147,7 +2147,7 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_decoder.u_codeword_buffer.out_tag[0]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.out_tag[1]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.out_tag[2]$_DFF_P_/D}]\
-           [get_pins {u_decoder.u_codeword_buffer.out_tag[4]$_DFF_P_/D}]\
+           [get_pins {u_decoder.u_codeword_buffer.out_tag[3]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.out_valid$_SDFF_PP0_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.primed$_SDFFE_PP0P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.read_bank$_DFF_P_/D}]\
@@ -2237,7 +2237,6 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_decoder.u_codeword_buffer.write_tag[2]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.write_tag[3]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.write_tag[4]$_DFF_P_/D}]\
-           [get_pins {u_decoder.u_codeword_buffer.write_tag[5]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.write_valid$_SDFF_PP0_/D}]\
            [get_pins {u_decoder.u_key_equation.busy$_SDFF_PP0_/D}]\
            [get_pins {u_decoder.u_key_equation.done$_SDFF_PP0_/D}]\
@@ -3490,13 +3489,11 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_decoder.u_key_equation.out_tag[2]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_key_equation.out_tag[3]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_key_equation.out_tag[4]$_DFF_P_/D}]\
-           [get_pins {u_decoder.u_key_equation.out_tag[5]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_key_equation.tag[0]$_DFFE_PP_/D}]\
            [get_pins {u_decoder.u_key_equation.tag[1]$_DFFE_PP_/D}]\
            [get_pins {u_decoder.u_key_equation.tag[2]$_DFFE_PP_/D}]\
            [get_pins {u_decoder.u_key_equation.tag[3]$_DFFE_PP_/D}]\
            [get_pins {u_decoder.u_key_equation.tag[4]$_DFFE_PP_/D}]\
-           [get_pins {u_decoder.u_key_equation.tag[5]$_DFFE_PP_/D}]\
            [get_pins {u_decoder.u_root_count.constant_zero$_DFFE_PP_/D}]\
            [get_pins {u_decoder.u_root_count.degree[0]$_SDFFCE_PP1P_/D}]\
            [get_pins {u_decoder.u_root_count.degree[1]$_SDFFCE_PP1P_/D}]\
@@ -3565,7 +3562,6 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_decoder.u_root_count.tag[2]$_DFFE_PP_/D}]\
            [get_pins {u_decoder.u_root_count.tag[3]$_DFFE_PP_/D}]\
            [get_pins {u_decoder.u_root_count.tag[4]$_DFFE_PP_/D}]\
-           [get_pins {u_decoder.u_root_count.tag[5]$_DFFE_PP_/D}]\
            [get_pins {u_decoder.u_root_count.term[0][0]$_DFFE_PP_/D}]\
            [get_pins {u_decoder.u_root_count.term[0][1]$_DFFE_PP_/D}]\
            [get_pins {u_decoder.u_root_count.term[0][2]$_DFFE_PP_/D}]\
@@ -3742,7 +3738,6 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_decoder.u_root_count.verdict_tag[2]$_DFFE_PP_/D}]\
            [get_pins {u_decoder.u_root_count.verdict_tag[3]$_DFFE_PP_/D}]\
            [get_pins {u_decoder.u_root_count.verdict_tag[4]$_DFFE_PP_/D}]\
-           [get_pins {u_decoder.u_root_count.verdict_tag[5]$_DFFE_PP_/D}]\
            [get_pins {u_decoder.u_root_count.verdict_uncorrectable$_DFFE_PP_/D}]\
            [get_pins {u_decoder.u_root_count.verdict_valid$_SDFF_PP0_/D}]\
            [get_pins {u_decoder.u_syndromes.accumulator[0]$_DFF_P_/D}]\
@@ -4356,7 +4351,6 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_decoder.u_syndromes.out_tag[2]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_syndromes.out_tag[3]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_syndromes.out_tag[4]$_DFF_P_/D}]\
-           [get_pins {u_decoder.u_syndromes.out_tag[5]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_syndromes.out_valid$_SDFF_PP0_/D}]\
            [get_pins {u_decoder.u_syndromes.stage_count[0]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_syndromes.stage_count[1]$_DFF_P_/D}]\
@@ -4368,7 +4362,6 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_decoder.u_syndromes.stage_tag[2]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_syndromes.stage_tag[3]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_syndromes.stage_tag[4]$_DFF_P_/D}]\
-           [get_pins {u_decoder.u_syndromes.stage_tag[5]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_syndromes.stage_term[0]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_syndromes.stage_term[100]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_syndromes.stage_term[101]$_DFF_P_/D}]\
@@ -5056,23 +5049,23 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_fill_word.carry_entry[9]$_DFF_P_/D}]\
            [get_pins {u_fill_word.carry_valid$_SDFF_PP0_/D}]\
            [get_pins {u_fill_word.correction_allowed$_SDFF_PP0_/D}]\
-           [get_pins {u_fill_word.delete_wanted$_SDFFE_PP0P_/D}]\
+           [get_pins {u_fill_word.delete_wanted$_SDFF_PP0_/D}]\
            [get_pins {u_fill_word.deleted$_SDFF_PP0_/D}]\
            [get_pins {u_fill_word.gap_idle_seen$_SDFF_PP0_/D}]\
            [get_pins {u_fill_word.head_left[0]$_SDFFE_PP0P_/D}]\
            [get_pins {u_fill_word.head_left[1]$_SDFFE_PP0P_/D}]\
            [get_pins {u_fill_word.head_left[2]$_SDFFE_PP0P_/D}]\
            [get_pins {u_fill_word.in_frame$_SDFF_PP0_/D}]\
-           [get_pins {u_fill_word.insert_wanted$_SDFFE_PP0P_/D}]\
+           [get_pins {u_fill_word.insert_wanted$_SDFF_PP0_/D}]\
            [get_pins {u_fill_word.inserted$_SDFF_PP0_/D}]\
            [get_pins {u_fill_word.last_sequence[0]$_DFFE_PP_/D}]\
            [get_pins {u_fill_word.last_sequence[1]$_DFFE_PP_/D}]\
            [get_pins {u_fill_word.last_sequence[2]$_DFFE_PP_/D}]\
-           [get_pins {u_fill_word.restart_idles[0]$_SDFFE_PP0N_/D}]\
-           [get_pins {u_fill_word.restart_idles[1]$_SDFFE_PP0N_/D}]\
-           [get_pins {u_fill_word.restart_idles[2]$_SDFFE_PP0N_/D}]\
-           [get_pins {u_fill_word.restart_idles[3]$_SDFFE_PP0N_/D}]\
-           [get_pins {u_fill_word.restart_idles[4]$_SDFF_PP0_/D}]\
+           [get_pins {u_fill_word.primed$_SDFFE_PP0P_/D}]\
+           [get_pins {u_fill_word.quiet_cycles[0]$_SDFFE_PP0N_/D}]\
+           [get_pins {u_fill_word.quiet_cycles[1]$_SDFFE_PP0N_/D}]\
+           [get_pins {u_fill_word.quiet_cycles[2]$_SDFFE_PP0N_/D}]\
+           [get_pins {u_fill_word.quiet_cycles[3]$_SDFFE_PP0N_/D}]\
            [get_pins {u_fill_word.stage_block[0][0]$_DFFE_PP_/D}]\
            [get_pins {u_fill_word.stage_block[0][10]$_DFFE_PP_/D}]\
            [get_pins {u_fill_word.stage_block[0][11]$_DFFE_PP_/D}]\
@@ -5441,23 +5434,25 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_gearbox_lock.beat_tag[2]$_DFF_P_/D}]\
            [get_pins {u_gearbox_lock.beat_tag[3]$_DFF_P_/D}]\
            [get_pins {u_gearbox_lock.beat_tag[4]$_DFF_P_/D}]\
-           [get_pins {u_gearbox_lock.beat_tag[5]$_DFF_P_/D}]\
            [get_pins {u_gearbox_lock.beat_valid$_SDFF_PP0_/D}]\
            [get_pins {u_gearbox_lock.codeword_tag[0]$_DFFE_PP_/D}]\
            [get_pins {u_gearbox_lock.codeword_tag[1]$_DFFE_PP_/D}]\
            [get_pins {u_gearbox_lock.codeword_tag[2]$_DFFE_PP_/D}]\
            [get_pins {u_gearbox_lock.codeword_tag[3]$_DFFE_PP_/D}]\
            [get_pins {u_gearbox_lock.codeword_tag[4]$_DFFE_PP_/D}]\
-           [get_pins {u_gearbox_lock.codeword_tag[5]$_DFFE_PP_/D}]\
            [get_pins {u_gearbox_lock.covers_beat$_SDFF_PP0_/D}]\
            [get_pins {u_gearbox_lock.covers_last$_SDFF_PP0_/D}]\
-           [get_pins {u_gearbox_lock.epoch$_SDFFE_PP0P_/D}]\
+           [get_pins {u_gearbox_lock.epoch_open$_SDFFE_PP0P_/D}]\
+           [get_pins {u_gearbox_lock.epoch_sequence[0]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_gearbox_lock.epoch_sequence[1]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_gearbox_lock.epoch_sequence[2]$_SDFFE_PP0P_/D}]\
            [get_pins {u_gearbox_lock.good_count[0]$_SDFFE_PP0P_/D}]\
            [get_pins {u_gearbox_lock.good_count[1]$_SDFFE_PP0P_/D}]\
            [get_pins {u_gearbox_lock.good_count[2]$_SDFFE_PP0P_/D}]\
            [get_pins {u_gearbox_lock.good_count[3]$_SDFFE_PP0P_/D}]\
            [get_pins {u_gearbox_lock.last_index$_SDFFE_PP0P_/D}]\
-           [get_pins {u_gearbox_lock.locked$_SDFFE_PP0P_/D}]\
+           [get_pins {u_gearbox_lock.lock_lost$_SDFFE_PP0P_/D}]\
+           [get_pins {u_gearbox_lock.locked$_SDFF_PP0_/D}]\
            [get_pins {u_gearbox_lock.read_offset[0]$_SDFF_PP0_/D}]\
            [get_pins {u_gearbox_lock.read_offset[1]$_SDFF_PP0_/D}]\
            [get_pins {u_gearbox_lock.read_offset[2]$_SDFF_PP0_/D}]\
@@ -5476,7 +5471,6 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_gearbox_lock.reserved_bits[6]$_SDFF_PP0_/D}]\
            [get_pins {u_gearbox_lock.reserved_bits[7]$_SDFF_PP0_/D}]\
            [get_pins {u_gearbox_lock.reserved_bits[8]$_SDFF_PP0_/D}]\
-           [get_pins {u_gearbox_lock.reset_seen_previous$_SDFF_PP0_/D}]\
            [get_pins {u_gearbox_lock.ring[0][0]$_DFFE_PP_/D}]\
            [get_pins {u_gearbox_lock.ring[0][10]$_DFFE_PP_/D}]\
            [get_pins {u_gearbox_lock.ring[0][11]$_DFFE_PP_/D}]\
@@ -6269,72 +6263,7 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_rs_encoder.tail[7]$_SDFF_PP0_/D}]\
            [get_pins {u_rs_encoder.tail[8]$_SDFF_PP0_/D}]\
            [get_pins {u_rs_encoder.tail[9]$_SDFF_PP0_/D}]\
-           [get_pins {u_rx_fifo.read_data[0]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[10]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[11]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[12]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[13]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[14]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[15]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[16]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[17]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[18]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[19]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[1]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[20]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[21]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[22]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[23]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[24]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[25]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[26]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[27]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[28]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[29]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[2]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[30]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[31]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[32]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[33]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[34]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[35]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[36]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[37]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[38]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[39]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[3]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[40]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[41]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[42]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[43]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[44]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[45]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[46]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[47]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[48]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[49]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[4]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[50]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[51]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[52]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[53]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[54]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[55]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[56]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[57]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[58]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[59]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[5]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[60]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[61]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[62]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[63]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[6]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[7]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[8]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[9]$_DFFE_PP_/D}]\
            [get_pins {u_rx_fifo.read_data_valid$_SDFF_PP0_/D}]\
-           [get_pins {u_rx_fifo.read_fetched$_SDFF_PP0_/D}]\
            [get_pins {u_rx_fifo.read_flush_age[0]$_DFF_P_/D}]\
            [get_pins {u_rx_fifo.read_flush_age[1]$_SDFF_PN0_/D}]\
            [get_pins {u_rx_fifo.read_flush_age[2]$_SDFF_PN0_/D}]\
@@ -6344,13 +6273,13 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_rx_fifo.read_gray[3]$_SDFFE_PP0P_/D}]\
            [get_pins {u_rx_fifo.read_gray[4]$_SDFFE_PP0P_/D}]\
            [get_pins {u_rx_fifo.read_gray[5]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_rx_fifo.read_gray[6]$_SDFFE_PP0P_/D}]\
            [get_pins {u_rx_fifo.read_pointer[0]$_SDFFE_PP0P_/D}]\
            [get_pins {u_rx_fifo.read_pointer[1]$_SDFFE_PP0P_/D}]\
            [get_pins {u_rx_fifo.read_pointer[2]$_SDFFE_PP0P_/D}]\
            [get_pins {u_rx_fifo.read_pointer[3]$_SDFFE_PP0P_/D}]\
            [get_pins {u_rx_fifo.read_pointer[4]$_SDFFE_PP0P_/D}]\
            [get_pins {u_rx_fifo.read_pointer[5]$_SDFFE_PP0P_/D}]\
-           [get_pins {u_rx_fifo.read_pointer[6]$_SDFFE_PP0P_/D}]\
            [get_pins {u_rx_fifo.u_write_gray_seen.first_stage[0]$_DFF_P_/D}]\
            [get_pins {u_rx_fifo.u_write_gray_seen.first_stage[1]$_DFF_P_/D}]\
            [get_pins {u_rx_fifo.u_write_gray_seen.first_stage[2]$_DFF_P_/D}]\
@@ -6382,7 +6311,7 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_rx_transcoder.codeword_tag[0]$_DFFE_PP_/D}]\
            [get_pins {u_rx_transcoder.codeword_tag[1]$_DFFE_PP_/D}]\
            [get_pins {u_rx_transcoder.codeword_tag[2]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_transcoder.codeword_tag[4]$_DFFE_PP_/D}]\
+           [get_pins {u_rx_transcoder.codeword_tag[3]$_DFFE_PP_/D}]\
            [get_pins {u_rx_transcoder.decode_header[0]$_DFFE_PP_/D}]\
            [get_pins {u_rx_transcoder.decode_header[1]$_DFFE_PP_/D}]\
            [get_pins {u_rx_transcoder.decode_header[2]$_DFFE_PP_/D}]\
@@ -6524,7 +6453,7 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_rx_transcoder.decode_tag[0]$_DFFE_PP_/D}]\
            [get_pins {u_rx_transcoder.decode_tag[1]$_DFFE_PP_/D}]\
            [get_pins {u_rx_transcoder.decode_tag[2]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_transcoder.decode_tag[4]$_DFFE_PP_/D}]\
+           [get_pins {u_rx_transcoder.decode_tag[3]$_DFFE_PP_/D}]\
            [get_pins {u_rx_transcoder.decode_valid$_SDFF_PP0_/D}]\
            [get_pins {u_rx_transcoder.extract_start[0]$_SDFFE_PP0P_/D}]\
            [get_pins {u_rx_transcoder.extract_start[1]$_SDFFE_PP0P_/D}]\
@@ -6727,7 +6656,7 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_rx_transcoder.out_tag[0]$_DFFE_PP_/D}]\
            [get_pins {u_rx_transcoder.out_tag[1]$_DFFE_PP_/D}]\
            [get_pins {u_rx_transcoder.out_tag[2]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_transcoder.out_tag[4]$_DFFE_PP_/D}]\
+           [get_pins {u_rx_transcoder.out_tag[3]$_DFFE_PP_/D}]\
            [get_pins {u_rx_transcoder.out_valid[0]$_SDFF_PP0_/D}]\
            [get_pins {u_rx_transcoder.pending_bits[0]$_SDFFE_PP0P_/D}]\
            [get_pins {u_rx_transcoder.pending_bits[1]$_SDFFE_PP0P_/D}]\
@@ -7001,6 +6930,7 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_snapshot_sync.held[161]$_DFFE_PP_/D}]\
            [get_pins {u_snapshot_sync.held[162]$_DFFE_PP_/D}]\
            [get_pins {u_snapshot_sync.held[163]$_DFFE_PP_/D}]\
+           [get_pins {u_snapshot_sync.held[164]$_DFFE_PP_/D}]\
            [get_pins {u_snapshot_sync.held[16]$_DFFE_PP_/D}]\
            [get_pins {u_snapshot_sync.held[17]$_DFFE_PP_/D}]\
            [get_pins {u_snapshot_sync.held[18]$_DFFE_PP_/D}]\
@@ -7122,6 +7052,7 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_tx_fifo.write_gray[3]$_SDFFE_PP0P_/D}]\
            [get_pins {u_tx_fifo.write_gray[4]$_SDFFE_PP0P_/D}]\
            [get_pins {u_tx_fifo.write_gray[5]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_tx_fifo.write_gray[6]$_SDFFE_PP0P_/D}]\
            [get_pins {u_tx_fifo.write_level[0]$_SDFF_PP0_/D}]\
            [get_pins {u_tx_fifo.write_level[1]$_SDFF_PP0_/D}]\
            [get_pins {u_tx_fifo.write_level[2]$_SDFF_PP0_/D}]\
@@ -7135,7 +7066,6 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_tx_fifo.write_pointer[3]$_SDFFE_PP0P_/D}]\
            [get_pins {u_tx_fifo.write_pointer[4]$_SDFFE_PP0P_/D}]\
            [get_pins {u_tx_fifo.write_pointer[5]$_SDFFE_PP0P_/D}]\
-           [get_pins {u_tx_fifo.write_pointer[6]$_SDFFE_PP0P_/D}]\
            [get_pins {u_tx_gearbox.fill[2]$_SDFF_PP0_/D}]\
            [get_pins {u_tx_gearbox.fill[3]$_SDFF_PP0_/D}]\
            [get_pins {u_tx_gearbox.fill[4]$_SDFF_PP0_/D}]\
@@ -7269,6 +7199,7 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_tx_transcoder.beat_index[4]$_SDFFE_PP0P_/D}]\
            [get_pins {u_tx_transcoder.beat_index[5]$_SDFFE_PP0P_/D}]\
            [get_pins {u_tx_transcoder.beat_index[6]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_tx_transcoder.codeword_fetched$_SDFFE_PP0P_/D}]\
            [get_pins {u_tx_transcoder.current_block[0]$_DFFE_PP_/D}]\
            [get_pins {u_tx_transcoder.current_block[100]$_DFFE_PP_/D}]\
            [get_pins {u_tx_transcoder.current_block[101]$_DFFE_PP_/D}]\
@@ -7526,6 +7457,11 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_tx_transcoder.current_block[98]$_DFFE_PP_/D}]\
            [get_pins {u_tx_transcoder.current_block[99]$_DFFE_PP_/D}]\
            [get_pins {u_tx_transcoder.current_block[9]$_DFFE_PP_/D}]\
+           [get_pins {u_tx_transcoder.fetched_blocks[0]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_tx_transcoder.fetched_blocks[1]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_tx_transcoder.fetched_blocks[2]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_tx_transcoder.fetched_blocks[3]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_tx_transcoder.fetched_blocks[4]$_SDFFE_PP0P_/D}]\
            [get_pins {u_tx_transcoder.first_pair[0]$_DFF_P_/D}]\
            [get_pins {u_tx_transcoder.first_pair[100]$_DFF_P_/D}]\
            [get_pins {u_tx_transcoder.first_pair[101]$_DFF_P_/D}]\
@@ -8097,12 +8033,12 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_tx_transcoder.plain[194]$_DFFE_PP_/D}]\
            [get_pins {u_tx_transcoder.plain[195]$_DFFE_PP_/D}]\
            [get_pins {u_tx_transcoder.plain[196]$_DFFE_PP_/D}]\
-           [get_pins {u_tx_transcoder.plain[197]$_SDFFCE_PN1P_/D}]\
-           [get_pins {u_tx_transcoder.plain[198]$_SDFFCE_PN0P_/D}]\
-           [get_pins {u_tx_transcoder.plain[199]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_tx_transcoder.plain[197]$_DFFE_PP_/D}]\
+           [get_pins {u_tx_transcoder.plain[198]$_DFFE_PP_/D}]\
+           [get_pins {u_tx_transcoder.plain[199]$_DFFE_PP_/D}]\
            [get_pins {u_tx_transcoder.plain[19]$_DFFE_PP_/D}]\
            [get_pins {u_tx_transcoder.plain[1]$_DFFE_PP_/D}]\
-           [get_pins {u_tx_transcoder.plain[200]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_tx_transcoder.plain[200]$_DFFE_PP_/D}]\
            [get_pins {u_tx_transcoder.plain[201]$_SDFFCE_PN0P_/D}]\
            [get_pins {u_tx_transcoder.plain[202]$_SDFFCE_PN1P_/D}]\
            [get_pins {u_tx_transcoder.plain[203]$_SDFFCE_PN1P_/D}]\
@@ -9463,7 +9399,7 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_decoder.u_codeword_buffer.beat_tag[0]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.beat_tag[1]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.beat_tag[2]$_DFF_P_/D}]\
-           [get_pins {u_decoder.u_codeword_buffer.beat_tag[4]$_DFF_P_/D}]\
+           [get_pins {u_decoder.u_codeword_buffer.beat_tag[3]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.data_bank$_DFF_P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.data_primed$_SDFF_PP0_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.delay_first[0]$_SDFF_PP0_/D}]\
@@ -9713,19 +9649,19 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_decoder.u_codeword_buffer.delay_tag[0][0]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.delay_tag[0][1]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.delay_tag[0][2]$_DFF_P_/D}]\
-           [get_pins {u_decoder.u_codeword_buffer.delay_tag[0][4]$_DFF_P_/D}]\
+           [get_pins {u_decoder.u_codeword_buffer.delay_tag[0][3]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.delay_tag[1][0]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.delay_tag[1][1]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.delay_tag[1][2]$_DFF_P_/D}]\
-           [get_pins {u_decoder.u_codeword_buffer.delay_tag[1][4]$_DFF_P_/D}]\
+           [get_pins {u_decoder.u_codeword_buffer.delay_tag[1][3]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.delay_tag[2][0]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.delay_tag[2][1]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.delay_tag[2][2]$_DFF_P_/D}]\
-           [get_pins {u_decoder.u_codeword_buffer.delay_tag[2][4]$_DFF_P_/D}]\
+           [get_pins {u_decoder.u_codeword_buffer.delay_tag[2][3]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.delay_tag[3][0]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.delay_tag[3][1]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.delay_tag[3][2]$_DFF_P_/D}]\
-           [get_pins {u_decoder.u_codeword_buffer.delay_tag[3][4]$_DFF_P_/D}]\
+           [get_pins {u_decoder.u_codeword_buffer.delay_tag[3][3]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.delay_valid[0]$_SDFF_PP0_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.delay_valid[1]$_SDFF_PP0_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.delay_valid[2]$_SDFF_PP0_/D}]\
@@ -9818,7 +9754,7 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_decoder.u_codeword_buffer.low_data[0][33]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.low_data[0][34]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.low_data[0][35]$_DFF_P_/D}]\
-           [get_pins {u_decoder.u_codeword_buffer.low_data[0][37]$_DFF_P_/D}]\
+           [get_pins {u_decoder.u_codeword_buffer.low_data[0][36]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.low_data[0][3]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.low_data[0][4]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.low_data[0][5]$_DFF_P_/D}]\
@@ -9854,7 +9790,7 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_decoder.u_codeword_buffer.low_data[1][33]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.low_data[1][34]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.low_data[1][35]$_DFF_P_/D}]\
-           [get_pins {u_decoder.u_codeword_buffer.low_data[1][37]$_DFF_P_/D}]\
+           [get_pins {u_decoder.u_codeword_buffer.low_data[1][36]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.low_data[1][3]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.low_data[1][4]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.low_data[1][5]$_DFF_P_/D}]\
@@ -9926,7 +9862,7 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_decoder.u_codeword_buffer.out_tag[0]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.out_tag[1]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.out_tag[2]$_DFF_P_/D}]\
-           [get_pins {u_decoder.u_codeword_buffer.out_tag[4]$_DFF_P_/D}]\
+           [get_pins {u_decoder.u_codeword_buffer.out_tag[3]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.out_valid$_SDFF_PP0_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.primed$_SDFFE_PP0P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.read_bank$_DFF_P_/D}]\
@@ -10016,7 +9952,6 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_decoder.u_codeword_buffer.write_tag[2]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.write_tag[3]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.write_tag[4]$_DFF_P_/D}]\
-           [get_pins {u_decoder.u_codeword_buffer.write_tag[5]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.write_valid$_SDFF_PP0_/D}]\
            [get_pins {u_decoder.u_key_equation.busy$_SDFF_PP0_/D}]\
            [get_pins {u_decoder.u_key_equation.done$_SDFF_PP0_/D}]\
@@ -11269,13 +11204,11 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_decoder.u_key_equation.out_tag[2]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_key_equation.out_tag[3]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_key_equation.out_tag[4]$_DFF_P_/D}]\
-           [get_pins {u_decoder.u_key_equation.out_tag[5]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_key_equation.tag[0]$_DFFE_PP_/D}]\
            [get_pins {u_decoder.u_key_equation.tag[1]$_DFFE_PP_/D}]\
            [get_pins {u_decoder.u_key_equation.tag[2]$_DFFE_PP_/D}]\
            [get_pins {u_decoder.u_key_equation.tag[3]$_DFFE_PP_/D}]\
            [get_pins {u_decoder.u_key_equation.tag[4]$_DFFE_PP_/D}]\
-           [get_pins {u_decoder.u_key_equation.tag[5]$_DFFE_PP_/D}]\
            [get_pins {u_decoder.u_root_count.constant_zero$_DFFE_PP_/D}]\
            [get_pins {u_decoder.u_root_count.degree[0]$_SDFFCE_PP1P_/D}]\
            [get_pins {u_decoder.u_root_count.degree[1]$_SDFFCE_PP1P_/D}]\
@@ -11344,7 +11277,6 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_decoder.u_root_count.tag[2]$_DFFE_PP_/D}]\
            [get_pins {u_decoder.u_root_count.tag[3]$_DFFE_PP_/D}]\
            [get_pins {u_decoder.u_root_count.tag[4]$_DFFE_PP_/D}]\
-           [get_pins {u_decoder.u_root_count.tag[5]$_DFFE_PP_/D}]\
            [get_pins {u_decoder.u_root_count.term[0][0]$_DFFE_PP_/D}]\
            [get_pins {u_decoder.u_root_count.term[0][1]$_DFFE_PP_/D}]\
            [get_pins {u_decoder.u_root_count.term[0][2]$_DFFE_PP_/D}]\
@@ -11521,7 +11453,6 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_decoder.u_root_count.verdict_tag[2]$_DFFE_PP_/D}]\
            [get_pins {u_decoder.u_root_count.verdict_tag[3]$_DFFE_PP_/D}]\
            [get_pins {u_decoder.u_root_count.verdict_tag[4]$_DFFE_PP_/D}]\
-           [get_pins {u_decoder.u_root_count.verdict_tag[5]$_DFFE_PP_/D}]\
            [get_pins {u_decoder.u_root_count.verdict_uncorrectable$_DFFE_PP_/D}]\
            [get_pins {u_decoder.u_root_count.verdict_valid$_SDFF_PP0_/D}]\
            [get_pins {u_decoder.u_syndromes.accumulator[0]$_DFF_P_/D}]\
@@ -12135,7 +12066,6 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_decoder.u_syndromes.out_tag[2]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_syndromes.out_tag[3]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_syndromes.out_tag[4]$_DFF_P_/D}]\
-           [get_pins {u_decoder.u_syndromes.out_tag[5]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_syndromes.out_valid$_SDFF_PP0_/D}]\
            [get_pins {u_decoder.u_syndromes.stage_count[0]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_syndromes.stage_count[1]$_DFF_P_/D}]\
@@ -12147,7 +12077,6 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_decoder.u_syndromes.stage_tag[2]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_syndromes.stage_tag[3]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_syndromes.stage_tag[4]$_DFF_P_/D}]\
-           [get_pins {u_decoder.u_syndromes.stage_tag[5]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_syndromes.stage_term[0]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_syndromes.stage_term[100]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_syndromes.stage_term[101]$_DFF_P_/D}]\
@@ -12835,23 +12764,23 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_fill_word.carry_entry[9]$_DFF_P_/D}]\
            [get_pins {u_fill_word.carry_valid$_SDFF_PP0_/D}]\
            [get_pins {u_fill_word.correction_allowed$_SDFF_PP0_/D}]\
-           [get_pins {u_fill_word.delete_wanted$_SDFFE_PP0P_/D}]\
+           [get_pins {u_fill_word.delete_wanted$_SDFF_PP0_/D}]\
            [get_pins {u_fill_word.deleted$_SDFF_PP0_/D}]\
            [get_pins {u_fill_word.gap_idle_seen$_SDFF_PP0_/D}]\
            [get_pins {u_fill_word.head_left[0]$_SDFFE_PP0P_/D}]\
            [get_pins {u_fill_word.head_left[1]$_SDFFE_PP0P_/D}]\
            [get_pins {u_fill_word.head_left[2]$_SDFFE_PP0P_/D}]\
            [get_pins {u_fill_word.in_frame$_SDFF_PP0_/D}]\
-           [get_pins {u_fill_word.insert_wanted$_SDFFE_PP0P_/D}]\
+           [get_pins {u_fill_word.insert_wanted$_SDFF_PP0_/D}]\
            [get_pins {u_fill_word.inserted$_SDFF_PP0_/D}]\
            [get_pins {u_fill_word.last_sequence[0]$_DFFE_PP_/D}]\
            [get_pins {u_fill_word.last_sequence[1]$_DFFE_PP_/D}]\
            [get_pins {u_fill_word.last_sequence[2]$_DFFE_PP_/D}]\
-           [get_pins {u_fill_word.restart_idles[0]$_SDFFE_PP0N_/D}]\
-           [get_pins {u_fill_word.restart_idles[1]$_SDFFE_PP0N_/D}]\
-           [get_pins {u_fill_word.restart_idles[2]$_SDFFE_PP0N_/D}]\
-           [get_pins {u_fill_word.restart_idles[3]$_SDFFE_PP0N_/D}]\
-           [get_pins {u_fill_word.restart_idles[4]$_SDFF_PP0_/D}]\
+           [get_pins {u_fill_word.primed$_SDFFE_PP0P_/D}]\
+           [get_pins {u_fill_word.quiet_cycles[0]$_SDFFE_PP0N_/D}]\
+           [get_pins {u_fill_word.quiet_cycles[1]$_SDFFE_PP0N_/D}]\
+           [get_pins {u_fill_word.quiet_cycles[2]$_SDFFE_PP0N_/D}]\
+           [get_pins {u_fill_word.quiet_cycles[3]$_SDFFE_PP0N_/D}]\
            [get_pins {u_fill_word.stage_block[0][0]$_DFFE_PP_/D}]\
            [get_pins {u_fill_word.stage_block[0][10]$_DFFE_PP_/D}]\
            [get_pins {u_fill_word.stage_block[0][11]$_DFFE_PP_/D}]\
@@ -13220,23 +13149,25 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_gearbox_lock.beat_tag[2]$_DFF_P_/D}]\
            [get_pins {u_gearbox_lock.beat_tag[3]$_DFF_P_/D}]\
            [get_pins {u_gearbox_lock.beat_tag[4]$_DFF_P_/D}]\
-           [get_pins {u_gearbox_lock.beat_tag[5]$_DFF_P_/D}]\
            [get_pins {u_gearbox_lock.beat_valid$_SDFF_PP0_/D}]\
            [get_pins {u_gearbox_lock.codeword_tag[0]$_DFFE_PP_/D}]\
            [get_pins {u_gearbox_lock.codeword_tag[1]$_DFFE_PP_/D}]\
            [get_pins {u_gearbox_lock.codeword_tag[2]$_DFFE_PP_/D}]\
            [get_pins {u_gearbox_lock.codeword_tag[3]$_DFFE_PP_/D}]\
            [get_pins {u_gearbox_lock.codeword_tag[4]$_DFFE_PP_/D}]\
-           [get_pins {u_gearbox_lock.codeword_tag[5]$_DFFE_PP_/D}]\
            [get_pins {u_gearbox_lock.covers_beat$_SDFF_PP0_/D}]\
            [get_pins {u_gearbox_lock.covers_last$_SDFF_PP0_/D}]\
-           [get_pins {u_gearbox_lock.epoch$_SDFFE_PP0P_/D}]\
+           [get_pins {u_gearbox_lock.epoch_open$_SDFFE_PP0P_/D}]\
+           [get_pins {u_gearbox_lock.epoch_sequence[0]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_gearbox_lock.epoch_sequence[1]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_gearbox_lock.epoch_sequence[2]$_SDFFE_PP0P_/D}]\
            [get_pins {u_gearbox_lock.good_count[0]$_SDFFE_PP0P_/D}]\
            [get_pins {u_gearbox_lock.good_count[1]$_SDFFE_PP0P_/D}]\
            [get_pins {u_gearbox_lock.good_count[2]$_SDFFE_PP0P_/D}]\
            [get_pins {u_gearbox_lock.good_count[3]$_SDFFE_PP0P_/D}]\
            [get_pins {u_gearbox_lock.last_index$_SDFFE_PP0P_/D}]\
-           [get_pins {u_gearbox_lock.locked$_SDFFE_PP0P_/D}]\
+           [get_pins {u_gearbox_lock.lock_lost$_SDFFE_PP0P_/D}]\
+           [get_pins {u_gearbox_lock.locked$_SDFF_PP0_/D}]\
            [get_pins {u_gearbox_lock.read_offset[0]$_SDFF_PP0_/D}]\
            [get_pins {u_gearbox_lock.read_offset[1]$_SDFF_PP0_/D}]\
            [get_pins {u_gearbox_lock.read_offset[2]$_SDFF_PP0_/D}]\
@@ -13255,7 +13186,6 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_gearbox_lock.reserved_bits[6]$_SDFF_PP0_/D}]\
            [get_pins {u_gearbox_lock.reserved_bits[7]$_SDFF_PP0_/D}]\
            [get_pins {u_gearbox_lock.reserved_bits[8]$_SDFF_PP0_/D}]\
-           [get_pins {u_gearbox_lock.reset_seen_previous$_SDFF_PP0_/D}]\
            [get_pins {u_gearbox_lock.ring[0][0]$_DFFE_PP_/D}]\
            [get_pins {u_gearbox_lock.ring[0][10]$_DFFE_PP_/D}]\
            [get_pins {u_gearbox_lock.ring[0][11]$_DFFE_PP_/D}]\
@@ -14048,72 +13978,7 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_rs_encoder.tail[7]$_SDFF_PP0_/D}]\
            [get_pins {u_rs_encoder.tail[8]$_SDFF_PP0_/D}]\
            [get_pins {u_rs_encoder.tail[9]$_SDFF_PP0_/D}]\
-           [get_pins {u_rx_fifo.read_data[0]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[10]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[11]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[12]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[13]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[14]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[15]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[16]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[17]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[18]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[19]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[1]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[20]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[21]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[22]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[23]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[24]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[25]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[26]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[27]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[28]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[29]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[2]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[30]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[31]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[32]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[33]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[34]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[35]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[36]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[37]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[38]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[39]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[3]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[40]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[41]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[42]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[43]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[44]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[45]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[46]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[47]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[48]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[49]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[4]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[50]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[51]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[52]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[53]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[54]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[55]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[56]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[57]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[58]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[59]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[5]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[60]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[61]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[62]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[63]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[6]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[7]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[8]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[9]$_DFFE_PP_/D}]\
            [get_pins {u_rx_fifo.read_data_valid$_SDFF_PP0_/D}]\
-           [get_pins {u_rx_fifo.read_fetched$_SDFF_PP0_/D}]\
            [get_pins {u_rx_fifo.read_flush_age[0]$_DFF_P_/D}]\
            [get_pins {u_rx_fifo.read_flush_age[1]$_SDFF_PN0_/D}]\
            [get_pins {u_rx_fifo.read_flush_age[2]$_SDFF_PN0_/D}]\
@@ -14123,13 +13988,13 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_rx_fifo.read_gray[3]$_SDFFE_PP0P_/D}]\
            [get_pins {u_rx_fifo.read_gray[4]$_SDFFE_PP0P_/D}]\
            [get_pins {u_rx_fifo.read_gray[5]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_rx_fifo.read_gray[6]$_SDFFE_PP0P_/D}]\
            [get_pins {u_rx_fifo.read_pointer[0]$_SDFFE_PP0P_/D}]\
            [get_pins {u_rx_fifo.read_pointer[1]$_SDFFE_PP0P_/D}]\
            [get_pins {u_rx_fifo.read_pointer[2]$_SDFFE_PP0P_/D}]\
            [get_pins {u_rx_fifo.read_pointer[3]$_SDFFE_PP0P_/D}]\
            [get_pins {u_rx_fifo.read_pointer[4]$_SDFFE_PP0P_/D}]\
            [get_pins {u_rx_fifo.read_pointer[5]$_SDFFE_PP0P_/D}]\
-           [get_pins {u_rx_fifo.read_pointer[6]$_SDFFE_PP0P_/D}]\
            [get_pins {u_rx_fifo.u_write_gray_seen.first_stage[0]$_DFF_P_/D}]\
            [get_pins {u_rx_fifo.u_write_gray_seen.first_stage[1]$_DFF_P_/D}]\
            [get_pins {u_rx_fifo.u_write_gray_seen.first_stage[2]$_DFF_P_/D}]\
@@ -14161,7 +14026,7 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_rx_transcoder.codeword_tag[0]$_DFFE_PP_/D}]\
            [get_pins {u_rx_transcoder.codeword_tag[1]$_DFFE_PP_/D}]\
            [get_pins {u_rx_transcoder.codeword_tag[2]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_transcoder.codeword_tag[4]$_DFFE_PP_/D}]\
+           [get_pins {u_rx_transcoder.codeword_tag[3]$_DFFE_PP_/D}]\
            [get_pins {u_rx_transcoder.decode_header[0]$_DFFE_PP_/D}]\
            [get_pins {u_rx_transcoder.decode_header[1]$_DFFE_PP_/D}]\
            [get_pins {u_rx_transcoder.decode_header[2]$_DFFE_PP_/D}]\
@@ -14303,7 +14168,7 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_rx_transcoder.decode_tag[0]$_DFFE_PP_/D}]\
            [get_pins {u_rx_transcoder.decode_tag[1]$_DFFE_PP_/D}]\
            [get_pins {u_rx_transcoder.decode_tag[2]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_transcoder.decode_tag[4]$_DFFE_PP_/D}]\
+           [get_pins {u_rx_transcoder.decode_tag[3]$_DFFE_PP_/D}]\
            [get_pins {u_rx_transcoder.decode_valid$_SDFF_PP0_/D}]\
            [get_pins {u_rx_transcoder.extract_start[0]$_SDFFE_PP0P_/D}]\
            [get_pins {u_rx_transcoder.extract_start[1]$_SDFFE_PP0P_/D}]\
@@ -14506,7 +14371,7 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_rx_transcoder.out_tag[0]$_DFFE_PP_/D}]\
            [get_pins {u_rx_transcoder.out_tag[1]$_DFFE_PP_/D}]\
            [get_pins {u_rx_transcoder.out_tag[2]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_transcoder.out_tag[4]$_DFFE_PP_/D}]\
+           [get_pins {u_rx_transcoder.out_tag[3]$_DFFE_PP_/D}]\
            [get_pins {u_rx_transcoder.out_valid[0]$_SDFF_PP0_/D}]\
            [get_pins {u_rx_transcoder.pending_bits[0]$_SDFFE_PP0P_/D}]\
            [get_pins {u_rx_transcoder.pending_bits[1]$_SDFFE_PP0P_/D}]\
@@ -14780,6 +14645,7 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_snapshot_sync.held[161]$_DFFE_PP_/D}]\
            [get_pins {u_snapshot_sync.held[162]$_DFFE_PP_/D}]\
            [get_pins {u_snapshot_sync.held[163]$_DFFE_PP_/D}]\
+           [get_pins {u_snapshot_sync.held[164]$_DFFE_PP_/D}]\
            [get_pins {u_snapshot_sync.held[16]$_DFFE_PP_/D}]\
            [get_pins {u_snapshot_sync.held[17]$_DFFE_PP_/D}]\
            [get_pins {u_snapshot_sync.held[18]$_DFFE_PP_/D}]\
@@ -14901,6 +14767,7 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_tx_fifo.write_gray[3]$_SDFFE_PP0P_/D}]\
            [get_pins {u_tx_fifo.write_gray[4]$_SDFFE_PP0P_/D}]\
            [get_pins {u_tx_fifo.write_gray[5]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_tx_fifo.write_gray[6]$_SDFFE_PP0P_/D}]\
            [get_pins {u_tx_fifo.write_level[0]$_SDFF_PP0_/D}]\
            [get_pins {u_tx_fifo.write_level[1]$_SDFF_PP0_/D}]\
            [get_pins {u_tx_fifo.write_level[2]$_SDFF_PP0_/D}]\
@@ -14914,7 +14781,6 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_tx_fifo.write_pointer[3]$_SDFFE_PP0P_/D}]\
            [get_pins {u_tx_fifo.write_pointer[4]$_SDFFE_PP0P_/D}]\
            [get_pins {u_tx_fifo.write_pointer[5]$_SDFFE_PP0P_/D}]\
-           [get_pins {u_tx_fifo.write_pointer[6]$_SDFFE_PP0P_/D}]\
            [get_pins {u_tx_gearbox.fill[2]$_SDFF_PP0_/D}]\
            [get_pins {u_tx_gearbox.fill[3]$_SDFF_PP0_/D}]\
            [get_pins {u_tx_gearbox.fill[4]$_SDFF_PP0_/D}]\
@@ -15048,6 +14914,7 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_tx_transcoder.beat_index[4]$_SDFFE_PP0P_/D}]\
            [get_pins {u_tx_transcoder.beat_index[5]$_SDFFE_PP0P_/D}]\
            [get_pins {u_tx_transcoder.beat_index[6]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_tx_transcoder.codeword_fetched$_SDFFE_PP0P_/D}]\
            [get_pins {u_tx_transcoder.current_block[0]$_DFFE_PP_/D}]\
            [get_pins {u_tx_transcoder.current_block[100]$_DFFE_PP_/D}]\
            [get_pins {u_tx_transcoder.current_block[101]$_DFFE_PP_/D}]\
@@ -15305,6 +15172,11 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_tx_transcoder.current_block[98]$_DFFE_PP_/D}]\
            [get_pins {u_tx_transcoder.current_block[99]$_DFFE_PP_/D}]\
            [get_pins {u_tx_transcoder.current_block[9]$_DFFE_PP_/D}]\
+           [get_pins {u_tx_transcoder.fetched_blocks[0]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_tx_transcoder.fetched_blocks[1]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_tx_transcoder.fetched_blocks[2]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_tx_transcoder.fetched_blocks[3]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_tx_transcoder.fetched_blocks[4]$_SDFFE_PP0P_/D}]\
            [get_pins {u_tx_transcoder.first_pair[0]$_DFF_P_/D}]\
            [get_pins {u_tx_transcoder.first_pair[100]$_DFF_P_/D}]\
            [get_pins {u_tx_transcoder.first_pair[101]$_DFF_P_/D}]\
@@ -15876,12 +15748,12 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_tx_transcoder.plain[194]$_DFFE_PP_/D}]\
            [get_pins {u_tx_transcoder.plain[195]$_DFFE_PP_/D}]\
            [get_pins {u_tx_transcoder.plain[196]$_DFFE_PP_/D}]\
-           [get_pins {u_tx_transcoder.plain[197]$_SDFFCE_PN1P_/D}]\
-           [get_pins {u_tx_transcoder.plain[198]$_SDFFCE_PN0P_/D}]\
-           [get_pins {u_tx_transcoder.plain[199]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_tx_transcoder.plain[197]$_DFFE_PP_/D}]\
+           [get_pins {u_tx_transcoder.plain[198]$_DFFE_PP_/D}]\
+           [get_pins {u_tx_transcoder.plain[199]$_DFFE_PP_/D}]\
            [get_pins {u_tx_transcoder.plain[19]$_DFFE_PP_/D}]\
            [get_pins {u_tx_transcoder.plain[1]$_DFFE_PP_/D}]\
-           [get_pins {u_tx_transcoder.plain[200]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_tx_transcoder.plain[200]$_DFFE_PP_/D}]\
            [get_pins {u_tx_transcoder.plain[201]$_SDFFCE_PN0P_/D}]\
            [get_pins {u_tx_transcoder.plain[202]$_SDFFCE_PN1P_/D}]\
            [get_pins {u_tx_transcoder.plain[203]$_SDFFCE_PN1P_/D}]\
@@ -16423,76 +16295,12 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_snapshot_sync.ring_status[1]$_SDFFE_PP0P_/D}]\
            [get_pins {u_snapshot_sync.ring_status[2]$_SDFFE_PP0P_/D}]\
            [get_pins {u_snapshot_sync.ring_status[3]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_snapshot_sync.ring_status[4]$_SDFFE_PP0P_/D}]\
            [get_pins {u_snapshot_sync.u_request_seen.first_stage$_DFF_P_/D}]\
            [get_pins {u_snapshot_sync.u_request_seen.q$_DFF_P_/D}]] 941.1000
 set_max_delay -ignore_clock_latency\
     -from [get_clocks {rx_clk}]\
-    -to [list [get_pins {u_rx_fifo.read_data[0]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[10]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[11]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[12]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[13]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[14]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[15]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[16]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[17]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[18]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[19]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[1]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[20]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[21]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[22]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[23]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[24]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[25]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[26]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[27]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[28]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[29]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[2]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[30]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[31]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[32]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[33]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[34]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[35]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[36]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[37]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[38]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[39]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[3]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[40]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[41]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[42]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[43]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[44]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[45]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[46]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[47]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[48]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[49]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[4]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[50]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[51]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[52]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[53]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[54]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[55]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[56]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[57]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[58]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[59]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[5]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[60]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[61]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[62]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[63]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[6]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[7]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[8]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[9]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data_valid$_SDFF_PP0_/D}]\
-           [get_pins {u_rx_fifo.read_fetched$_SDFF_PP0_/D}]\
+    -to [list [get_pins {u_rx_fifo.read_data_valid$_SDFF_PP0_/D}]\
            [get_pins {u_rx_fifo.read_flush_age[0]$_DFF_P_/D}]\
            [get_pins {u_rx_fifo.read_flush_age[1]$_SDFF_PN0_/D}]\
            [get_pins {u_rx_fifo.read_flush_age[2]$_SDFF_PN0_/D}]\
@@ -16502,13 +16310,13 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_rx_fifo.read_gray[3]$_SDFFE_PP0P_/D}]\
            [get_pins {u_rx_fifo.read_gray[4]$_SDFFE_PP0P_/D}]\
            [get_pins {u_rx_fifo.read_gray[5]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_rx_fifo.read_gray[6]$_SDFFE_PP0P_/D}]\
            [get_pins {u_rx_fifo.read_pointer[0]$_SDFFE_PP0P_/D}]\
            [get_pins {u_rx_fifo.read_pointer[1]$_SDFFE_PP0P_/D}]\
            [get_pins {u_rx_fifo.read_pointer[2]$_SDFFE_PP0P_/D}]\
            [get_pins {u_rx_fifo.read_pointer[3]$_SDFFE_PP0P_/D}]\
            [get_pins {u_rx_fifo.read_pointer[4]$_SDFFE_PP0P_/D}]\
            [get_pins {u_rx_fifo.read_pointer[5]$_SDFFE_PP0P_/D}]\
-           [get_pins {u_rx_fifo.read_pointer[6]$_SDFFE_PP0P_/D}]\
            [get_pins {u_rx_fifo.u_write_gray_seen.first_stage[0]$_DFF_P_/D}]\
            [get_pins {u_rx_fifo.u_write_gray_seen.first_stage[1]$_DFF_P_/D}]\
            [get_pins {u_rx_fifo.u_write_gray_seen.first_stage[2]$_DFF_P_/D}]\
@@ -16552,6 +16360,7 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_tx_fifo.write_gray[3]$_SDFFE_PP0P_/D}]\
            [get_pins {u_tx_fifo.write_gray[4]$_SDFFE_PP0P_/D}]\
            [get_pins {u_tx_fifo.write_gray[5]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_tx_fifo.write_gray[6]$_SDFFE_PP0P_/D}]\
            [get_pins {u_tx_fifo.write_level[0]$_SDFF_PP0_/D}]\
            [get_pins {u_tx_fifo.write_level[1]$_SDFF_PP0_/D}]\
            [get_pins {u_tx_fifo.write_level[2]$_SDFF_PP0_/D}]\
@@ -16564,8 +16373,7 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_tx_fifo.write_pointer[2]$_SDFFE_PP0P_/D}]\
            [get_pins {u_tx_fifo.write_pointer[3]$_SDFFE_PP0P_/D}]\
            [get_pins {u_tx_fifo.write_pointer[4]$_SDFFE_PP0P_/D}]\
-           [get_pins {u_tx_fifo.write_pointer[5]$_SDFFE_PP0P_/D}]\
-           [get_pins {u_tx_fifo.write_pointer[6]$_SDFFE_PP0P_/D}]] 941.1000
+           [get_pins {u_tx_fifo.write_pointer[5]$_SDFFE_PP0P_/D}]] 941.1000
 set_max_delay -ignore_clock_latency\
     -from [get_clocks {ring_clk}]\
     -to [list [get_pins {u_config_sync.acknowledge$_SDFF_PP0_/D}]\
@@ -16667,6 +16475,7 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_snapshot_sync.held[161]$_DFFE_PP_/D}]\
            [get_pins {u_snapshot_sync.held[162]$_DFFE_PP_/D}]\
            [get_pins {u_snapshot_sync.held[163]$_DFFE_PP_/D}]\
+           [get_pins {u_snapshot_sync.held[164]$_DFFE_PP_/D}]\
            [get_pins {u_snapshot_sync.held[16]$_DFFE_PP_/D}]\
            [get_pins {u_snapshot_sync.held[17]$_DFFE_PP_/D}]\
            [get_pins {u_snapshot_sync.held[18]$_DFFE_PP_/D}]\
@@ -17930,7 +17739,7 @@ set_false_path -hold\
            [get_pins {u_decoder.u_codeword_buffer.beat_tag[0]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.beat_tag[1]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.beat_tag[2]$_DFF_P_/D}]\
-           [get_pins {u_decoder.u_codeword_buffer.beat_tag[4]$_DFF_P_/D}]\
+           [get_pins {u_decoder.u_codeword_buffer.beat_tag[3]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.data_bank$_DFF_P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.data_primed$_SDFF_PP0_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.delay_first[0]$_SDFF_PP0_/D}]\
@@ -18180,19 +17989,19 @@ set_false_path -hold\
            [get_pins {u_decoder.u_codeword_buffer.delay_tag[0][0]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.delay_tag[0][1]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.delay_tag[0][2]$_DFF_P_/D}]\
-           [get_pins {u_decoder.u_codeword_buffer.delay_tag[0][4]$_DFF_P_/D}]\
+           [get_pins {u_decoder.u_codeword_buffer.delay_tag[0][3]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.delay_tag[1][0]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.delay_tag[1][1]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.delay_tag[1][2]$_DFF_P_/D}]\
-           [get_pins {u_decoder.u_codeword_buffer.delay_tag[1][4]$_DFF_P_/D}]\
+           [get_pins {u_decoder.u_codeword_buffer.delay_tag[1][3]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.delay_tag[2][0]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.delay_tag[2][1]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.delay_tag[2][2]$_DFF_P_/D}]\
-           [get_pins {u_decoder.u_codeword_buffer.delay_tag[2][4]$_DFF_P_/D}]\
+           [get_pins {u_decoder.u_codeword_buffer.delay_tag[2][3]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.delay_tag[3][0]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.delay_tag[3][1]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.delay_tag[3][2]$_DFF_P_/D}]\
-           [get_pins {u_decoder.u_codeword_buffer.delay_tag[3][4]$_DFF_P_/D}]\
+           [get_pins {u_decoder.u_codeword_buffer.delay_tag[3][3]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.delay_valid[0]$_SDFF_PP0_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.delay_valid[1]$_SDFF_PP0_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.delay_valid[2]$_SDFF_PP0_/D}]\
@@ -18285,7 +18094,7 @@ set_false_path -hold\
            [get_pins {u_decoder.u_codeword_buffer.low_data[0][33]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.low_data[0][34]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.low_data[0][35]$_DFF_P_/D}]\
-           [get_pins {u_decoder.u_codeword_buffer.low_data[0][37]$_DFF_P_/D}]\
+           [get_pins {u_decoder.u_codeword_buffer.low_data[0][36]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.low_data[0][3]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.low_data[0][4]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.low_data[0][5]$_DFF_P_/D}]\
@@ -18321,7 +18130,7 @@ set_false_path -hold\
            [get_pins {u_decoder.u_codeword_buffer.low_data[1][33]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.low_data[1][34]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.low_data[1][35]$_DFF_P_/D}]\
-           [get_pins {u_decoder.u_codeword_buffer.low_data[1][37]$_DFF_P_/D}]\
+           [get_pins {u_decoder.u_codeword_buffer.low_data[1][36]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.low_data[1][3]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.low_data[1][4]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.low_data[1][5]$_DFF_P_/D}]\
@@ -18393,7 +18202,7 @@ set_false_path -hold\
            [get_pins {u_decoder.u_codeword_buffer.out_tag[0]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.out_tag[1]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.out_tag[2]$_DFF_P_/D}]\
-           [get_pins {u_decoder.u_codeword_buffer.out_tag[4]$_DFF_P_/D}]\
+           [get_pins {u_decoder.u_codeword_buffer.out_tag[3]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.out_valid$_SDFF_PP0_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.primed$_SDFFE_PP0P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.read_bank$_DFF_P_/D}]\
@@ -18483,7 +18292,6 @@ set_false_path -hold\
            [get_pins {u_decoder.u_codeword_buffer.write_tag[2]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.write_tag[3]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.write_tag[4]$_DFF_P_/D}]\
-           [get_pins {u_decoder.u_codeword_buffer.write_tag[5]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_codeword_buffer.write_valid$_SDFF_PP0_/D}]\
            [get_pins {u_decoder.u_key_equation.busy$_SDFF_PP0_/D}]\
            [get_pins {u_decoder.u_key_equation.done$_SDFF_PP0_/D}]\
@@ -19736,13 +19544,11 @@ set_false_path -hold\
            [get_pins {u_decoder.u_key_equation.out_tag[2]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_key_equation.out_tag[3]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_key_equation.out_tag[4]$_DFF_P_/D}]\
-           [get_pins {u_decoder.u_key_equation.out_tag[5]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_key_equation.tag[0]$_DFFE_PP_/D}]\
            [get_pins {u_decoder.u_key_equation.tag[1]$_DFFE_PP_/D}]\
            [get_pins {u_decoder.u_key_equation.tag[2]$_DFFE_PP_/D}]\
            [get_pins {u_decoder.u_key_equation.tag[3]$_DFFE_PP_/D}]\
            [get_pins {u_decoder.u_key_equation.tag[4]$_DFFE_PP_/D}]\
-           [get_pins {u_decoder.u_key_equation.tag[5]$_DFFE_PP_/D}]\
            [get_pins {u_decoder.u_root_count.constant_zero$_DFFE_PP_/D}]\
            [get_pins {u_decoder.u_root_count.degree[0]$_SDFFCE_PP1P_/D}]\
            [get_pins {u_decoder.u_root_count.degree[1]$_SDFFCE_PP1P_/D}]\
@@ -19811,7 +19617,6 @@ set_false_path -hold\
            [get_pins {u_decoder.u_root_count.tag[2]$_DFFE_PP_/D}]\
            [get_pins {u_decoder.u_root_count.tag[3]$_DFFE_PP_/D}]\
            [get_pins {u_decoder.u_root_count.tag[4]$_DFFE_PP_/D}]\
-           [get_pins {u_decoder.u_root_count.tag[5]$_DFFE_PP_/D}]\
            [get_pins {u_decoder.u_root_count.term[0][0]$_DFFE_PP_/D}]\
            [get_pins {u_decoder.u_root_count.term[0][1]$_DFFE_PP_/D}]\
            [get_pins {u_decoder.u_root_count.term[0][2]$_DFFE_PP_/D}]\
@@ -19988,7 +19793,6 @@ set_false_path -hold\
            [get_pins {u_decoder.u_root_count.verdict_tag[2]$_DFFE_PP_/D}]\
            [get_pins {u_decoder.u_root_count.verdict_tag[3]$_DFFE_PP_/D}]\
            [get_pins {u_decoder.u_root_count.verdict_tag[4]$_DFFE_PP_/D}]\
-           [get_pins {u_decoder.u_root_count.verdict_tag[5]$_DFFE_PP_/D}]\
            [get_pins {u_decoder.u_root_count.verdict_uncorrectable$_DFFE_PP_/D}]\
            [get_pins {u_decoder.u_root_count.verdict_valid$_SDFF_PP0_/D}]\
            [get_pins {u_decoder.u_syndromes.accumulator[0]$_DFF_P_/D}]\
@@ -20602,7 +20406,6 @@ set_false_path -hold\
            [get_pins {u_decoder.u_syndromes.out_tag[2]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_syndromes.out_tag[3]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_syndromes.out_tag[4]$_DFF_P_/D}]\
-           [get_pins {u_decoder.u_syndromes.out_tag[5]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_syndromes.out_valid$_SDFF_PP0_/D}]\
            [get_pins {u_decoder.u_syndromes.stage_count[0]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_syndromes.stage_count[1]$_DFF_P_/D}]\
@@ -20614,7 +20417,6 @@ set_false_path -hold\
            [get_pins {u_decoder.u_syndromes.stage_tag[2]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_syndromes.stage_tag[3]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_syndromes.stage_tag[4]$_DFF_P_/D}]\
-           [get_pins {u_decoder.u_syndromes.stage_tag[5]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_syndromes.stage_term[0]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_syndromes.stage_term[100]$_DFF_P_/D}]\
            [get_pins {u_decoder.u_syndromes.stage_term[101]$_DFF_P_/D}]\
@@ -21302,23 +21104,23 @@ set_false_path -hold\
            [get_pins {u_fill_word.carry_entry[9]$_DFF_P_/D}]\
            [get_pins {u_fill_word.carry_valid$_SDFF_PP0_/D}]\
            [get_pins {u_fill_word.correction_allowed$_SDFF_PP0_/D}]\
-           [get_pins {u_fill_word.delete_wanted$_SDFFE_PP0P_/D}]\
+           [get_pins {u_fill_word.delete_wanted$_SDFF_PP0_/D}]\
            [get_pins {u_fill_word.deleted$_SDFF_PP0_/D}]\
            [get_pins {u_fill_word.gap_idle_seen$_SDFF_PP0_/D}]\
            [get_pins {u_fill_word.head_left[0]$_SDFFE_PP0P_/D}]\
            [get_pins {u_fill_word.head_left[1]$_SDFFE_PP0P_/D}]\
            [get_pins {u_fill_word.head_left[2]$_SDFFE_PP0P_/D}]\
            [get_pins {u_fill_word.in_frame$_SDFF_PP0_/D}]\
-           [get_pins {u_fill_word.insert_wanted$_SDFFE_PP0P_/D}]\
+           [get_pins {u_fill_word.insert_wanted$_SDFF_PP0_/D}]\
            [get_pins {u_fill_word.inserted$_SDFF_PP0_/D}]\
            [get_pins {u_fill_word.last_sequence[0]$_DFFE_PP_/D}]\
            [get_pins {u_fill_word.last_sequence[1]$_DFFE_PP_/D}]\
            [get_pins {u_fill_word.last_sequence[2]$_DFFE_PP_/D}]\
-           [get_pins {u_fill_word.restart_idles[0]$_SDFFE_PP0N_/D}]\
-           [get_pins {u_fill_word.restart_idles[1]$_SDFFE_PP0N_/D}]\
-           [get_pins {u_fill_word.restart_idles[2]$_SDFFE_PP0N_/D}]\
-           [get_pins {u_fill_word.restart_idles[3]$_SDFFE_PP0N_/D}]\
-           [get_pins {u_fill_word.restart_idles[4]$_SDFF_PP0_/D}]\
+           [get_pins {u_fill_word.primed$_SDFFE_PP0P_/D}]\
+           [get_pins {u_fill_word.quiet_cycles[0]$_SDFFE_PP0N_/D}]\
+           [get_pins {u_fill_word.quiet_cycles[1]$_SDFFE_PP0N_/D}]\
+           [get_pins {u_fill_word.quiet_cycles[2]$_SDFFE_PP0N_/D}]\
+           [get_pins {u_fill_word.quiet_cycles[3]$_SDFFE_PP0N_/D}]\
            [get_pins {u_fill_word.stage_block[0][0]$_DFFE_PP_/D}]\
            [get_pins {u_fill_word.stage_block[0][10]$_DFFE_PP_/D}]\
            [get_pins {u_fill_word.stage_block[0][11]$_DFFE_PP_/D}]\
@@ -21687,23 +21489,25 @@ set_false_path -hold\
            [get_pins {u_gearbox_lock.beat_tag[2]$_DFF_P_/D}]\
            [get_pins {u_gearbox_lock.beat_tag[3]$_DFF_P_/D}]\
            [get_pins {u_gearbox_lock.beat_tag[4]$_DFF_P_/D}]\
-           [get_pins {u_gearbox_lock.beat_tag[5]$_DFF_P_/D}]\
            [get_pins {u_gearbox_lock.beat_valid$_SDFF_PP0_/D}]\
            [get_pins {u_gearbox_lock.codeword_tag[0]$_DFFE_PP_/D}]\
            [get_pins {u_gearbox_lock.codeword_tag[1]$_DFFE_PP_/D}]\
            [get_pins {u_gearbox_lock.codeword_tag[2]$_DFFE_PP_/D}]\
            [get_pins {u_gearbox_lock.codeword_tag[3]$_DFFE_PP_/D}]\
            [get_pins {u_gearbox_lock.codeword_tag[4]$_DFFE_PP_/D}]\
-           [get_pins {u_gearbox_lock.codeword_tag[5]$_DFFE_PP_/D}]\
            [get_pins {u_gearbox_lock.covers_beat$_SDFF_PP0_/D}]\
            [get_pins {u_gearbox_lock.covers_last$_SDFF_PP0_/D}]\
-           [get_pins {u_gearbox_lock.epoch$_SDFFE_PP0P_/D}]\
+           [get_pins {u_gearbox_lock.epoch_open$_SDFFE_PP0P_/D}]\
+           [get_pins {u_gearbox_lock.epoch_sequence[0]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_gearbox_lock.epoch_sequence[1]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_gearbox_lock.epoch_sequence[2]$_SDFFE_PP0P_/D}]\
            [get_pins {u_gearbox_lock.good_count[0]$_SDFFE_PP0P_/D}]\
            [get_pins {u_gearbox_lock.good_count[1]$_SDFFE_PP0P_/D}]\
            [get_pins {u_gearbox_lock.good_count[2]$_SDFFE_PP0P_/D}]\
            [get_pins {u_gearbox_lock.good_count[3]$_SDFFE_PP0P_/D}]\
            [get_pins {u_gearbox_lock.last_index$_SDFFE_PP0P_/D}]\
-           [get_pins {u_gearbox_lock.locked$_SDFFE_PP0P_/D}]\
+           [get_pins {u_gearbox_lock.lock_lost$_SDFFE_PP0P_/D}]\
+           [get_pins {u_gearbox_lock.locked$_SDFF_PP0_/D}]\
            [get_pins {u_gearbox_lock.read_offset[0]$_SDFF_PP0_/D}]\
            [get_pins {u_gearbox_lock.read_offset[1]$_SDFF_PP0_/D}]\
            [get_pins {u_gearbox_lock.read_offset[2]$_SDFF_PP0_/D}]\
@@ -21722,7 +21526,6 @@ set_false_path -hold\
            [get_pins {u_gearbox_lock.reserved_bits[6]$_SDFF_PP0_/D}]\
            [get_pins {u_gearbox_lock.reserved_bits[7]$_SDFF_PP0_/D}]\
            [get_pins {u_gearbox_lock.reserved_bits[8]$_SDFF_PP0_/D}]\
-           [get_pins {u_gearbox_lock.reset_seen_previous$_SDFF_PP0_/D}]\
            [get_pins {u_gearbox_lock.ring[0][0]$_DFFE_PP_/D}]\
            [get_pins {u_gearbox_lock.ring[0][10]$_DFFE_PP_/D}]\
            [get_pins {u_gearbox_lock.ring[0][11]$_DFFE_PP_/D}]\
@@ -22515,72 +22318,7 @@ set_false_path -hold\
            [get_pins {u_rs_encoder.tail[7]$_SDFF_PP0_/D}]\
            [get_pins {u_rs_encoder.tail[8]$_SDFF_PP0_/D}]\
            [get_pins {u_rs_encoder.tail[9]$_SDFF_PP0_/D}]\
-           [get_pins {u_rx_fifo.read_data[0]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[10]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[11]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[12]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[13]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[14]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[15]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[16]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[17]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[18]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[19]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[1]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[20]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[21]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[22]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[23]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[24]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[25]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[26]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[27]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[28]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[29]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[2]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[30]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[31]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[32]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[33]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[34]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[35]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[36]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[37]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[38]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[39]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[3]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[40]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[41]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[42]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[43]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[44]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[45]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[46]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[47]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[48]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[49]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[4]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[50]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[51]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[52]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[53]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[54]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[55]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[56]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[57]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[58]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[59]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[5]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[60]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[61]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[62]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[63]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[6]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[7]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[8]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[9]$_DFFE_PP_/D}]\
            [get_pins {u_rx_fifo.read_data_valid$_SDFF_PP0_/D}]\
-           [get_pins {u_rx_fifo.read_fetched$_SDFF_PP0_/D}]\
            [get_pins {u_rx_fifo.read_flush_age[0]$_DFF_P_/D}]\
            [get_pins {u_rx_fifo.read_flush_age[1]$_SDFF_PN0_/D}]\
            [get_pins {u_rx_fifo.read_flush_age[2]$_SDFF_PN0_/D}]\
@@ -22590,13 +22328,13 @@ set_false_path -hold\
            [get_pins {u_rx_fifo.read_gray[3]$_SDFFE_PP0P_/D}]\
            [get_pins {u_rx_fifo.read_gray[4]$_SDFFE_PP0P_/D}]\
            [get_pins {u_rx_fifo.read_gray[5]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_rx_fifo.read_gray[6]$_SDFFE_PP0P_/D}]\
            [get_pins {u_rx_fifo.read_pointer[0]$_SDFFE_PP0P_/D}]\
            [get_pins {u_rx_fifo.read_pointer[1]$_SDFFE_PP0P_/D}]\
            [get_pins {u_rx_fifo.read_pointer[2]$_SDFFE_PP0P_/D}]\
            [get_pins {u_rx_fifo.read_pointer[3]$_SDFFE_PP0P_/D}]\
            [get_pins {u_rx_fifo.read_pointer[4]$_SDFFE_PP0P_/D}]\
            [get_pins {u_rx_fifo.read_pointer[5]$_SDFFE_PP0P_/D}]\
-           [get_pins {u_rx_fifo.read_pointer[6]$_SDFFE_PP0P_/D}]\
            [get_pins {u_rx_fifo.u_write_gray_seen.first_stage[0]$_DFF_P_/D}]\
            [get_pins {u_rx_fifo.u_write_gray_seen.first_stage[1]$_DFF_P_/D}]\
            [get_pins {u_rx_fifo.u_write_gray_seen.first_stage[2]$_DFF_P_/D}]\
@@ -22628,7 +22366,7 @@ set_false_path -hold\
            [get_pins {u_rx_transcoder.codeword_tag[0]$_DFFE_PP_/D}]\
            [get_pins {u_rx_transcoder.codeword_tag[1]$_DFFE_PP_/D}]\
            [get_pins {u_rx_transcoder.codeword_tag[2]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_transcoder.codeword_tag[4]$_DFFE_PP_/D}]\
+           [get_pins {u_rx_transcoder.codeword_tag[3]$_DFFE_PP_/D}]\
            [get_pins {u_rx_transcoder.decode_header[0]$_DFFE_PP_/D}]\
            [get_pins {u_rx_transcoder.decode_header[1]$_DFFE_PP_/D}]\
            [get_pins {u_rx_transcoder.decode_header[2]$_DFFE_PP_/D}]\
@@ -22770,7 +22508,7 @@ set_false_path -hold\
            [get_pins {u_rx_transcoder.decode_tag[0]$_DFFE_PP_/D}]\
            [get_pins {u_rx_transcoder.decode_tag[1]$_DFFE_PP_/D}]\
            [get_pins {u_rx_transcoder.decode_tag[2]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_transcoder.decode_tag[4]$_DFFE_PP_/D}]\
+           [get_pins {u_rx_transcoder.decode_tag[3]$_DFFE_PP_/D}]\
            [get_pins {u_rx_transcoder.decode_valid$_SDFF_PP0_/D}]\
            [get_pins {u_rx_transcoder.extract_start[0]$_SDFFE_PP0P_/D}]\
            [get_pins {u_rx_transcoder.extract_start[1]$_SDFFE_PP0P_/D}]\
@@ -22973,7 +22711,7 @@ set_false_path -hold\
            [get_pins {u_rx_transcoder.out_tag[0]$_DFFE_PP_/D}]\
            [get_pins {u_rx_transcoder.out_tag[1]$_DFFE_PP_/D}]\
            [get_pins {u_rx_transcoder.out_tag[2]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_transcoder.out_tag[4]$_DFFE_PP_/D}]\
+           [get_pins {u_rx_transcoder.out_tag[3]$_DFFE_PP_/D}]\
            [get_pins {u_rx_transcoder.out_valid[0]$_SDFF_PP0_/D}]\
            [get_pins {u_rx_transcoder.pending_bits[0]$_SDFFE_PP0P_/D}]\
            [get_pins {u_rx_transcoder.pending_bits[1]$_SDFFE_PP0P_/D}]\
@@ -23247,6 +22985,7 @@ set_false_path -hold\
            [get_pins {u_snapshot_sync.held[161]$_DFFE_PP_/D}]\
            [get_pins {u_snapshot_sync.held[162]$_DFFE_PP_/D}]\
            [get_pins {u_snapshot_sync.held[163]$_DFFE_PP_/D}]\
+           [get_pins {u_snapshot_sync.held[164]$_DFFE_PP_/D}]\
            [get_pins {u_snapshot_sync.held[16]$_DFFE_PP_/D}]\
            [get_pins {u_snapshot_sync.held[17]$_DFFE_PP_/D}]\
            [get_pins {u_snapshot_sync.held[18]$_DFFE_PP_/D}]\
@@ -23368,6 +23107,7 @@ set_false_path -hold\
            [get_pins {u_tx_fifo.write_gray[3]$_SDFFE_PP0P_/D}]\
            [get_pins {u_tx_fifo.write_gray[4]$_SDFFE_PP0P_/D}]\
            [get_pins {u_tx_fifo.write_gray[5]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_tx_fifo.write_gray[6]$_SDFFE_PP0P_/D}]\
            [get_pins {u_tx_fifo.write_level[0]$_SDFF_PP0_/D}]\
            [get_pins {u_tx_fifo.write_level[1]$_SDFF_PP0_/D}]\
            [get_pins {u_tx_fifo.write_level[2]$_SDFF_PP0_/D}]\
@@ -23381,7 +23121,6 @@ set_false_path -hold\
            [get_pins {u_tx_fifo.write_pointer[3]$_SDFFE_PP0P_/D}]\
            [get_pins {u_tx_fifo.write_pointer[4]$_SDFFE_PP0P_/D}]\
            [get_pins {u_tx_fifo.write_pointer[5]$_SDFFE_PP0P_/D}]\
-           [get_pins {u_tx_fifo.write_pointer[6]$_SDFFE_PP0P_/D}]\
            [get_pins {u_tx_gearbox.fill[2]$_SDFF_PP0_/D}]\
            [get_pins {u_tx_gearbox.fill[3]$_SDFF_PP0_/D}]\
            [get_pins {u_tx_gearbox.fill[4]$_SDFF_PP0_/D}]\
@@ -23515,6 +23254,7 @@ set_false_path -hold\
            [get_pins {u_tx_transcoder.beat_index[4]$_SDFFE_PP0P_/D}]\
            [get_pins {u_tx_transcoder.beat_index[5]$_SDFFE_PP0P_/D}]\
            [get_pins {u_tx_transcoder.beat_index[6]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_tx_transcoder.codeword_fetched$_SDFFE_PP0P_/D}]\
            [get_pins {u_tx_transcoder.current_block[0]$_DFFE_PP_/D}]\
            [get_pins {u_tx_transcoder.current_block[100]$_DFFE_PP_/D}]\
            [get_pins {u_tx_transcoder.current_block[101]$_DFFE_PP_/D}]\
@@ -23772,6 +23512,11 @@ set_false_path -hold\
            [get_pins {u_tx_transcoder.current_block[98]$_DFFE_PP_/D}]\
            [get_pins {u_tx_transcoder.current_block[99]$_DFFE_PP_/D}]\
            [get_pins {u_tx_transcoder.current_block[9]$_DFFE_PP_/D}]\
+           [get_pins {u_tx_transcoder.fetched_blocks[0]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_tx_transcoder.fetched_blocks[1]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_tx_transcoder.fetched_blocks[2]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_tx_transcoder.fetched_blocks[3]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_tx_transcoder.fetched_blocks[4]$_SDFFE_PP0P_/D}]\
            [get_pins {u_tx_transcoder.first_pair[0]$_DFF_P_/D}]\
            [get_pins {u_tx_transcoder.first_pair[100]$_DFF_P_/D}]\
            [get_pins {u_tx_transcoder.first_pair[101]$_DFF_P_/D}]\
@@ -24343,12 +24088,12 @@ set_false_path -hold\
            [get_pins {u_tx_transcoder.plain[194]$_DFFE_PP_/D}]\
            [get_pins {u_tx_transcoder.plain[195]$_DFFE_PP_/D}]\
            [get_pins {u_tx_transcoder.plain[196]$_DFFE_PP_/D}]\
-           [get_pins {u_tx_transcoder.plain[197]$_SDFFCE_PN1P_/D}]\
-           [get_pins {u_tx_transcoder.plain[198]$_SDFFCE_PN0P_/D}]\
-           [get_pins {u_tx_transcoder.plain[199]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_tx_transcoder.plain[197]$_DFFE_PP_/D}]\
+           [get_pins {u_tx_transcoder.plain[198]$_DFFE_PP_/D}]\
+           [get_pins {u_tx_transcoder.plain[199]$_DFFE_PP_/D}]\
            [get_pins {u_tx_transcoder.plain[19]$_DFFE_PP_/D}]\
            [get_pins {u_tx_transcoder.plain[1]$_DFFE_PP_/D}]\
-           [get_pins {u_tx_transcoder.plain[200]$_SDFFCE_PN0P_/D}]\
+           [get_pins {u_tx_transcoder.plain[200]$_DFFE_PP_/D}]\
            [get_pins {u_tx_transcoder.plain[201]$_SDFFCE_PN0P_/D}]\
            [get_pins {u_tx_transcoder.plain[202]$_SDFFCE_PN1P_/D}]\
            [get_pins {u_tx_transcoder.plain[203]$_SDFFCE_PN1P_/D}]\
@@ -24781,6 +24526,7 @@ set_false_path -hold\
            [get_pins {u_snapshot_sync.ring_status[1]$_SDFFE_PP0P_/D}]\
            [get_pins {u_snapshot_sync.ring_status[2]$_SDFFE_PP0P_/D}]\
            [get_pins {u_snapshot_sync.ring_status[3]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_snapshot_sync.ring_status[4]$_SDFFE_PP0P_/D}]\
            [get_pins {u_snapshot_sync.u_request_seen.first_stage$_DFF_P_/D}]\
            [get_pins {u_snapshot_sync.u_request_seen.q$_DFF_P_/D}]\
            [get_pins {u_tx_fifo.read_data[0]$_DFFE_PP_/D}]\
@@ -24888,72 +24634,7 @@ set_false_path -hold\
            [get_pins {u_tx_fifo.u_write_reset_seen.q$_DFF_P_/D}]]
 set_false_path -hold\
     -from [get_clocks {rx_clk}]\
-    -to [list [get_pins {u_rx_fifo.read_data[0]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[10]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[11]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[12]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[13]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[14]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[15]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[16]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[17]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[18]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[19]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[1]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[20]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[21]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[22]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[23]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[24]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[25]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[26]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[27]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[28]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[29]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[2]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[30]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[31]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[32]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[33]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[34]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[35]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[36]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[37]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[38]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[39]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[3]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[40]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[41]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[42]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[43]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[44]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[45]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[46]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[47]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[48]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[49]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[4]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[50]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[51]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[52]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[53]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[54]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[55]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[56]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[57]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[58]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[59]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[5]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[60]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[61]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[62]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[63]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[6]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[7]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[8]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data[9]$_DFFE_PP_/D}]\
-           [get_pins {u_rx_fifo.read_data_valid$_SDFF_PP0_/D}]\
-           [get_pins {u_rx_fifo.read_fetched$_SDFF_PP0_/D}]\
+    -to [list [get_pins {u_rx_fifo.read_data_valid$_SDFF_PP0_/D}]\
            [get_pins {u_rx_fifo.read_flush_age[0]$_DFF_P_/D}]\
            [get_pins {u_rx_fifo.read_flush_age[1]$_SDFF_PN0_/D}]\
            [get_pins {u_rx_fifo.read_flush_age[2]$_SDFF_PN0_/D}]\
@@ -24963,13 +24644,13 @@ set_false_path -hold\
            [get_pins {u_rx_fifo.read_gray[3]$_SDFFE_PP0P_/D}]\
            [get_pins {u_rx_fifo.read_gray[4]$_SDFFE_PP0P_/D}]\
            [get_pins {u_rx_fifo.read_gray[5]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_rx_fifo.read_gray[6]$_SDFFE_PP0P_/D}]\
            [get_pins {u_rx_fifo.read_pointer[0]$_SDFFE_PP0P_/D}]\
            [get_pins {u_rx_fifo.read_pointer[1]$_SDFFE_PP0P_/D}]\
            [get_pins {u_rx_fifo.read_pointer[2]$_SDFFE_PP0P_/D}]\
            [get_pins {u_rx_fifo.read_pointer[3]$_SDFFE_PP0P_/D}]\
            [get_pins {u_rx_fifo.read_pointer[4]$_SDFFE_PP0P_/D}]\
            [get_pins {u_rx_fifo.read_pointer[5]$_SDFFE_PP0P_/D}]\
-           [get_pins {u_rx_fifo.read_pointer[6]$_SDFFE_PP0P_/D}]\
            [get_pins {u_rx_fifo.u_write_gray_seen.first_stage[0]$_DFF_P_/D}]\
            [get_pins {u_rx_fifo.u_write_gray_seen.first_stage[1]$_DFF_P_/D}]\
            [get_pins {u_rx_fifo.u_write_gray_seen.first_stage[2]$_DFF_P_/D}]\
@@ -25013,6 +24694,7 @@ set_false_path -hold\
            [get_pins {u_tx_fifo.write_gray[3]$_SDFFE_PP0P_/D}]\
            [get_pins {u_tx_fifo.write_gray[4]$_SDFFE_PP0P_/D}]\
            [get_pins {u_tx_fifo.write_gray[5]$_SDFFE_PP0P_/D}]\
+           [get_pins {u_tx_fifo.write_gray[6]$_SDFFE_PP0P_/D}]\
            [get_pins {u_tx_fifo.write_level[0]$_SDFF_PP0_/D}]\
            [get_pins {u_tx_fifo.write_level[1]$_SDFF_PP0_/D}]\
            [get_pins {u_tx_fifo.write_level[2]$_SDFF_PP0_/D}]\
@@ -25025,8 +24707,7 @@ set_false_path -hold\
            [get_pins {u_tx_fifo.write_pointer[2]$_SDFFE_PP0P_/D}]\
            [get_pins {u_tx_fifo.write_pointer[3]$_SDFFE_PP0P_/D}]\
            [get_pins {u_tx_fifo.write_pointer[4]$_SDFFE_PP0P_/D}]\
-           [get_pins {u_tx_fifo.write_pointer[5]$_SDFFE_PP0P_/D}]\
-           [get_pins {u_tx_fifo.write_pointer[6]$_SDFFE_PP0P_/D}]]
+           [get_pins {u_tx_fifo.write_pointer[5]$_SDFFE_PP0P_/D}]]
 set_false_path -hold\
     -from [get_clocks {ring_clk}]\
     -to [list [get_pins {u_config_sync.acknowledge$_SDFF_PP0_/D}]\
@@ -25126,6 +24807,7 @@ set_false_path -hold\
            [get_pins {u_snapshot_sync.held[161]$_DFFE_PP_/D}]\
            [get_pins {u_snapshot_sync.held[162]$_DFFE_PP_/D}]\
            [get_pins {u_snapshot_sync.held[163]$_DFFE_PP_/D}]\
+           [get_pins {u_snapshot_sync.held[164]$_DFFE_PP_/D}]\
            [get_pins {u_snapshot_sync.held[16]$_DFFE_PP_/D}]\
            [get_pins {u_snapshot_sync.held[17]$_DFFE_PP_/D}]\
            [get_pins {u_snapshot_sync.held[18]$_DFFE_PP_/D}]\
@@ -25499,10 +25181,16 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin {Y} -input_transition_rise 0.0
 set_case_analysis 0 [get_ports {scan_en}]
 set_timing_derate -early 0.9500
 set_timing_derate -late 1.0500
+set_timing_derate -cell_check -early 1.1000 [get_lib_cells {fakeregfile_128x64/fakeregfile_128x64}]
+set_timing_derate -cell_check -late 1.1000 [get_lib_cells {fakeregfile_128x64/fakeregfile_128x64}]
 set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeregfile_128x64/fakeregfile_128x64}]
 set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {fakeregfile_128x64/fakeregfile_128x64}]
+set_timing_derate -cell_check -early 1.1000 [get_lib_cells {fakeregfile_64x64/fakeregfile_64x64}]
+set_timing_derate -cell_check -late 1.1000 [get_lib_cells {fakeregfile_64x64/fakeregfile_64x64}]
 set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeregfile_64x64/fakeregfile_64x64}]
 set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {fakeregfile_64x64/fakeregfile_64x64}]
+set_timing_derate -cell_check -early 1.1000 [get_lib_cells {fakeregfile_32x46/fakeregfile_32x46}]
+set_timing_derate -cell_check -late 1.1000 [get_lib_cells {fakeregfile_32x46/fakeregfile_32x46}]
 set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeregfile_32x46/fakeregfile_32x46}]
 set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {fakeregfile_32x46/fakeregfile_32x46}]
 ###############################################################################
