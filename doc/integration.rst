@@ -25,8 +25,8 @@ south  centre                     ``core_clk``, ``core_rst_n``
 south  east of the keep-out       ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
 =====  =========================  ================================================
 
-The pins of the released block (``scripts/integration_data`` on the final
-block of the release run of release 1.2, commit a263882). West and east
+The pins of release 1.4's block (``scripts/integration_data`` on the final
+block of its release-candidate run, run record Release 1.4 candidate). West and east
 pins are given by their y, north and south pins by their x, from the die's
 south-west corner:
 
@@ -48,8 +48,8 @@ Ports                    Layer  Edge            Place (um)
 ``core_clk``             M5     south           x 122.076
 ``core_rst_n``           M5     south           x 123.036
 ``scan_en``              M5     south           x 31.884
-``scan_in[15:0]``        M5     south           x 31.692 to 229.932
-``scan_out[15:0]``       M5     south           x 31.596 to 242.796
+``scan_in[15:0]``        M5     south           x 31.692 to 228.972
+``scan_out[15:0]``       M5     south           x 31.596 to 236.748
 VDD, 23 straps           M7     north to south  x 4.868 to 242.468
 VSS, 23 straps           M7     north to south  x 3.780 to 241.380
 =======================  =====  ==============  ====================
@@ -74,20 +74,20 @@ ring_clk    chip register ring                   100 MHz             200 MHz    
 
 rx_clk and tx_clk are timed at 1.1071 ns, which is 903.125 MHz plus 150 ppm.
 The trees of core_clk, rx_clk and tx_clk inside the block are built for at
-most 350 ps of insertion delay at SS. The routed figures of the released
+most 350 ps of insertion delay at SS. The routed figures of release 1.4's
 block, from the clock port with the constraints' BUFx4 driver to each sink
 (register clock pins and both clock pins of each register file), latest
 arrival, no OCV derate (``scripts/integration_data`` on the final block of
-the release run of release 1.2, commit a263882). The sinks include the spare
-flops, which hang on their clock's tree:
+its release-candidate run). The sinks include the spare flops, which hang on
+their clock's tree:
 
 ==========  =====  ====================  ====================
 Clock       Sinks  SS, min to max        FF, min to max
 ==========  =====  ====================  ====================
-core_clk    7,795  224.6 to 291.6 ps     148.6 to 212.1 ps
-rx_clk        105  64.5 to 82.4 ps       42.3 to 58.0 ps
-tx_clk        175  68.4 to 85.4 ps       45.2 to 59.1 ps
-ring_clk      297  106.7 to 134.4 ps     71.4 to 99.9 ps
+core_clk    7,731  210.7 to 299.2 ps     139.8 to 220.4 ps
+rx_clk        105  66.8 to 84.9 ps       44.2 to 60.6 ps
+tx_clk        175  69.7 to 86.1 ps       45.7 to 59.4 ps
+ring_clk      298  105.1 to 124.2 ps     70.1 to 89.3 ps
 ==========  =====  ====================  ====================
 
 The Liberty abstract carries the insertion as each clock port's
@@ -99,13 +99,13 @@ the chip's side of each port:
 ==========  ====================  ====================
 Clock       func SS (and shift)   func FF
 ==========  ====================  ====================
-core_clk    212.9 to 283.8 ps     142.1 to 208.2 ps
-rx_clk      48.8 to 61.6 ps       34.7 to 44.6 ps
-tx_clk      51.0 to 72.4 ps       36.7 to 53.3 ps
-ring_clk    85.9 to 118.0 ps      61.3 to 92.7 ps
+core_clk    199.0 to 291.4 ps     133.3 to 216.5 ps
+rx_clk      50.6 to 65.2 ps       36.4 to 48.3 ps
+tx_clk      51.6 to 72.4 ps       37.0 to 53.4 ps
+ring_clk    83.1 to 107.2 ps      59.2 to 81.9 ps
 ==========  ====================  ====================
 
-The two tables differ by 8 to 21 ps at SS. The first includes the BUFx4
+The two tables differ by 8 to 22 ps at SS. The first includes the BUFx4
 driver and is taken over every sink by the project's clock report; the arcs
 are the timing model's own, without a driver. The difference was not traced
 further, sink by sink.
@@ -204,9 +204,9 @@ the chip's M8 straps run east to west across the block. Connect each M8 strap
 to every M7 strap of the same net that it crosses. Plan at least one VDD and
 one VSS strap of M8 every 10 um over the block's height, so that no point of
 an M7 strap lies more than 5 um from a feed, because the block's IR figure
-treats every M7 pin shape as fed. Fed that way, the released block, with M6
+treats every M7 pin shape as fed. Fed that way, release 1.4's block, with M6
 straps every 5.4 um, drops 1.62% on VSS and 1.48% on VDD (run record
-Release run of release 1.2). The figure rests on the typical-only register
+Release 1.4 candidate). The figure rests on the typical-only register
 file views and is an estimate.
 
 The static drop inside the block is held to 2% of the supply (14 mV at 0.7 V)
@@ -214,9 +214,9 @@ from the M7 pins down. Your grid's drop down to those pins comes on top of it,
 so budget it in the chip. For the macros, use 2.0 mW for each of the four
 128x64, 1.2 mW for each of the two 64x64 and 0.8 mW for each of the four
 32x46, 13.6 mW in all. With the workload run's activity on its final netlist,
-the released block draws 107.4 mW at the typical corner, 71.5 mW of it in
+release 1.4's block draws 107.6 mW at the typical corner, 71.5 mW of it in
 the register files, an estimate that rests on the typical-only register file
-views (run record Release run of release 1.2).
+views (run record Release 1.4 candidate).
 
 Keep-out
 --------
@@ -239,45 +239,35 @@ chain of an odd length gives out the inverse of what was shifted in. The
 polarity below is the one that ``scripts/scan_shift`` saw when it shifted a
 pattern through every chain of the final netlist (all 16 pass). In RTL simulation ``scan_out`` is held low.
 
-The chains of the released block, traced in its database
-(``scripts/integration_data``, release run of release 1.2):
+The chains of release 1.4's block, traced in its database
+(``scripts/integration_data``, release-candidate run of release 1.4):
 
 =====  ==========  =====  ===============  ================  =============
 Chain  Clock       Flops  Scan input       Scan output       Polarity
 =====  ==========  =====  ===============  ================  =============
-0      core_clk      587  ``scan_in[0]``   ``scan_out[0]``   inverting
-1      core_clk      587  ``scan_in[1]``   ``scan_out[1]``   inverting
-2      core_clk      587  ``scan_in[2]``   ``scan_out[2]``   inverting
-3      core_clk      588  ``scan_in[3]``   ``scan_out[3]``   not inverting
-4      core_clk      587  ``scan_in[4]``   ``scan_out[4]``   inverting
-5      core_clk      587  ``scan_in[5]``   ``scan_out[5]``   inverting
-6      core_clk      588  ``scan_in[6]``   ``scan_out[6]``   not inverting
-7      core_clk      587  ``scan_in[7]``   ``scan_out[7]``   inverting
-8      core_clk      587  ``scan_in[8]``   ``scan_out[8]``   inverting
-9      core_clk      588  ``scan_in[9]``   ``scan_out[9]``   not inverting
-10     core_clk      587  ``scan_in[10]``  ``scan_out[10]``  inverting
-11     core_clk      587  ``scan_in[11]``  ``scan_out[11]``  inverting
-12     core_clk      588  ``scan_in[12]``  ``scan_out[12]``  not inverting
-13     rx_clk        100  ``scan_in[13]``  ``scan_out[13]``  not inverting
-14     tx_clk        170  ``scan_in[14]``  ``scan_out[14]``  not inverting
-15     ring_clk      261  ``scan_in[15]``  ``scan_out[15]``  inverting
+0      core_clk    582    ``scan_in[0]``   ``scan_out[0]``   not inverting
+1      core_clk    582    ``scan_in[1]``   ``scan_out[1]``   not inverting
+2      core_clk    583    ``scan_in[2]``   ``scan_out[2]``   inverting
+3      core_clk    582    ``scan_in[3]``   ``scan_out[3]``   not inverting
+4      core_clk    582    ``scan_in[4]``   ``scan_out[4]``   not inverting
+5      core_clk    583    ``scan_in[5]``   ``scan_out[5]``   inverting
+6      core_clk    582    ``scan_in[6]``   ``scan_out[6]``   not inverting
+7      core_clk    583    ``scan_in[7]``   ``scan_out[7]``   inverting
+8      core_clk    582    ``scan_in[8]``   ``scan_out[8]``   not inverting
+9      core_clk    582    ``scan_in[9]``   ``scan_out[9]``   not inverting
+10     core_clk    583    ``scan_in[10]``  ``scan_out[10]``  inverting
+11     core_clk    582    ``scan_in[11]``  ``scan_out[11]``  not inverting
+12     core_clk    583    ``scan_in[12]``  ``scan_out[12]``  inverting
+13     rx_clk      100    ``scan_in[13]``  ``scan_out[13]``  not inverting
+14     tx_clk      170    ``scan_in[14]``  ``scan_out[14]``  not inverting
+15     ring_clk    262    ``scan_in[15]``  ``scan_out[15]``  not inverting
 =====  ==========  =====  ===============  ================  =============
 
-All 8,166 flops are chained; the 186 spare flops are on no chain. The shift budgets of ``scan_in`` and
+All 8,103 flops are chained; the 186 spare flops are on no chain. The shift budgets of ``scan_in`` and
 ``scan_out`` are in the port budgets above.
 
-Release 1.3 keeps these chains and puts three spare flops to use for
-``lock_lost``. They are functional flops without scan, with SE tied low and
-SI tied, so a test program neither loads nor observes them through the
-chains:
-
-================================  ========  =====================================
-Flop                              Clock     Holds
-================================  ========  =====================================
-``spare_32_b_flop_core_clk_0``    core_clk  ``lock_lost`` in the lock unit
-``spare_45_b_flop_core_clk_0``    core_clk  status bit 4 of the held snapshot
-``spare_45_b_flop_ring_clk_2``    ring_clk  status bit 4 on the ring side
-================================  ========  =====================================
+Release 1.4 synthesizes ``lock_lost`` with the rest of the RTL, so its flops
+are scan flops on these chains and every spare flop is unused.
 
 Hand-off views
 --------------
@@ -288,16 +278,15 @@ Hand-off views
 release-candidate run. ``make signoff`` builds the views again before its
 sign-off run, which checks that they equal the delivered files, since the
 sign-off configuration lists them under ``[[rebuilt]]``. The delivered
-views come from the fourth release-candidate run (commit f5b8175), and the
-release run of release 1.2 (commit a263882) built them again, equal. Release
-1.3's views in ``views/lock_lost`` come from its candidate run, and its
-release run (commit 94e7615) built them again, equal. Each delivered file
-begins with a comment that names ``scripts/handoff`` as its generator and
-holds no date, host or path. The same release run built the base's two SDC
-files with the register file derates in another order, because
-``write_sdc`` lists them in hash order; ``scripts/handoff`` now writes them
-in the order in which the libraries are read, so two builds of the same
-block give the same bytes (*Oshogbo-RTM design review*, F8).
+views are release 1.4's and come from its release-candidate run (run record
+Release 1.4 candidate). Release 1.3's views in ``views/lock_lost`` come from
+its candidate run, and its release run (commit 94e7615) built them again,
+equal. Each delivered file begins with a comment that names
+``scripts/handoff`` as its generator and holds no date, host or path.
+``scripts/handoff`` writes the register file derates of the SDC files in the
+order in which the libraries are read, because ``write_sdc`` lists them in
+hash order, so two builds of the same block give the same bytes
+(*Oshogbo-RTM design review*, F8).
 
 The GDS, netlist and SPEF are built, not committed. ``scripts/handoff``
 prints the SHA-256 of each and writes it to ``build/handoff/sha256.txt``, so
@@ -354,16 +343,17 @@ flops are ``SDFHx1`` cells on the clock tree that their name gives
 are on no scan chain. A change that uses a spare cell connects it in metal
 and leaves the base layers as they are.
 
-The ``revision`` register (ring address 0x05) reads 0x00000100 in release
-1.2. Each bit comes from its own tie cell,
+The ``revision`` register (ring address 0x05) reads 0x00000200 in release
+1.4 (0x00000100 in release 1.2). Each bit comes from its own tie cell,
 ``u_ring_node.g_revision[N].g_high.u_tie`` or ``.g_low.u_tie``, with an
 unconnected tie cell of the other polarity, ``spare_revision_N``, fixed
 beside it. To step the metal revision, move the bit's net from its tie cell
-to the partner. Release 1.3 moves bit 0 to ``spare_revision_0`` and reads
-0x00000101. It uses 17 spare cells of clusters 32, 45 and 68 for
+to the partner. In release 1.4 every spare cell is unused. Release 1.3, a
+metal-only change on release 1.2's base, moved bit 0 to ``spare_revision_0``
+and read 0x00000101. It used 17 spare cells of clusters 32, 45 and 68 for
 ``lock_lost`` (*Oshogbo-RTM design specification*, section Release 1.3:
 lock_lost), and ``scripts/check_floorplan --edits eco/lock_lost.tcl``
-checks every other spare cell as unused. Given the base's database with
+checked every other spare cell as unused. Given the base's database with
 ``--base``, it also compares every pin of the changed block with the base
 and fails on a pin that changed net where the edits do not name it.
 

@@ -40,33 +40,29 @@ bit-slip logic.
 Schedule
 --------
 
-Routed offsets are the project's clock report on the final block of the
-release run of release 1.2 (run record Release run of release 1.2, commit
-a263882, with the spare cells), with the routed block's extracted
-parasitics at SS. The fourth release-candidate run (commit f5b8175) gave
-the same figures, and so did the changed block of release 1.3's release run
-(run record Release run of release 1.3, commit 94e7615), whose metal-only
-change leaves the clock trees as they are. Every group lands within 40 ps of its plan: the
-codeword buffer 20.2 ps from it, the elastic buffer 7.1 ps and the FIFO pins
-8.4 ps. At global route the groups read -39.7, -56.9 and -1.4 ps after the
-correction, so the route moved each by 7 to 14 ps, the register file groups
-later and the FIFO pins earlier against the mean, as in release 1.1 (third
-release candidate, commit 95c4406: -25.0, -34.4 and +12.6 ps routed). Since
-release 1.2 the delay step puts one SLVT BUFx4 in front of each register
-file of the codeword buffer (run record Spare cells and revision register).
-No planned offset was changed. Hold at FF on the register files' write pins,
-which the specification's risk list names, is met with +8.5 ps of worst hold
-slack at FF over the block (run record Release run of release 1.2, worst
-endpoints), and the hold buffers take 1.17% of the standard-cell area.
+Routed offsets are the project's clock report on the final block of release
+1.4's release-candidate run (run record Release 1.4 candidate), with the
+routed block's extracted parasitics at SS. Every group lands within 40 ps of
+its plan: the codeword buffer 14.6 ps from it, the elastic buffer 12.1 ps and
+the FIFO pins 0.3 ps. Release 1.2's release run gave -29.8, -42.9 and
+-8.4 ps (run record Release run of release 1.2, commit a263882), and release
+1.1's third release candidate -25.0, -34.4 and +12.6 ps (commit 95c4406).
+The delay step puts one SLVT BUFx4 in front of each register file of the
+codeword buffer (run record Spare cells and revision register). No planned
+offset was changed. Hold at FF on the register files' pins, which the
+specification's risk list names, is met with +9.5 ps of worst slack against
+their derated 55 ps of hold (``scripts/handoff_check``, at the RX FIFO's
+``wdata_in[30]``), and with +7.0 ps over the block (sign-off); the hold
+buffers take 1.48% of the standard-cell area.
 
 =================  =============================================  =======  ==========================================  ============
 Group              Sinks                                          Planned  Reason                                      Routed
 =================  =============================================  =======  ==========================================  ============
-codeword_buffer    ``wclk`` and ``rclk`` of the four 128x64        -50 ps  write-pin hold, reads and writes have        -29.8 ps
+codeword_buffer    ``wclk`` and ``rclk`` of the four 128x64        -50 ps  write-pin hold; reads and writes have        -35.4 ps
                    macros of the codeword buffer                           over 400 ps of setup slack
-elastic_buffer     ``wclk`` and ``rclk`` of the four 32x46         -50 ps  write-pin hold, as above                    -42.9 ps
-                   macros of the elastic buffer
-fifo_core_side     ``rclk`` of the RX FIFO and ``wclk`` of the       0 ps  no earlier tap at the north corners         -8.4 ps
+elastic_buffer     ``wclk`` and ``rclk`` of the four 32x46         -50 ps  write-pin hold; reads have 537.9 ps of      -37.9 ps
+                   macros of the elastic buffer                            setup slack, the read enable 82.9 ps
+fifo_core_side     ``rclk`` of the RX FIFO and ``wclk`` of the       0 ps  no earlier tap at the north corners         +0.3 ps
                    TX FIFO
 =================  =============================================  =======  ==========================================  ============
 

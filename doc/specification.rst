@@ -874,8 +874,9 @@ each net, so each register file gets its own M5 straps of 0.216 um every
 net can take, so the M6 straps are not doubled there or elsewhere. The third
 pass had them every 2.7 um and dropped 1.08%; the third release-candidate
 run (commit 95c4406), at 5.4 um, drops 1.61% on VSS and 1.48% on VDD, and
-release 1.2's release run (commit a263882) 1.62% and 1.48% (estimates on
-the typical-only register file views).
+release 1.2's release run (commit a263882) and release 1.4's
+release-candidate run 1.62% and 1.48% (estimates on the typical-only
+register file views).
 
 RTL freeze
 ----------
@@ -1140,9 +1141,9 @@ Power
 For IR analysis each 128x64 macro is taken at 2.0 mW, each 64x64 at 1.2 mW and
 each 32x46 at 0.8 mW, 13.6 mW in all. These are the specification's figures
 and not the Liberty's. The cells' power comes from the workload run's activity
-on the final netlist. The final block of release 1.2's release run (commit
-a263882) drew 107.4 mW at the typical corner, 71.5 mW of it in the register
-files, an estimate because the register files' typical-only Liberty gives
+on the final netlist. The final block of release 1.4's release-candidate
+run drew 107.6 mW at the typical corner (release 1.2: 107.4 mW), 71.5 mW of
+it in the register files, an estimate because the register files' typical-only Liberty gives
 most of it. The static drop must stay within 2% on each rail, counted from
 the block's M7 pins, which is 14 mV at the typical corner's 0.7 V. The
 chip's own drop down to those pins comes on top and is the chip's to budget.
@@ -1463,7 +1464,13 @@ OPEN`` with equiv alone open, as a ``tool:`` row. The base's failed its
 rebuilt check on the order of six derate lines in the SDC views, which
 ``scripts/handoff`` now writes in a fixed order, and its sign-off run on the
 same block with the fixed views gives ``SIGNOFF PASS``. Every figure above
-holds on the changed block. Slack through
+holds on the changed block. Release 1.4's release-candidate run (run
+record Release 1.4 candidate) gives ``SIGNOFF OPEN`` with only the latency
+goal open, after a route repair stage mended one corner spacing marker that
+its first sign-off found: setup +7.3 ps at SS in func, hold +7.0 ps at FF,
+worst slew 0.2726 ns, core_clk insertion 299.2 ps with 76.9 ps of skew, and
+at the register file pins setup +82.9 ps at SS and hold +9.5 ps at FF
+against their derated 55 ps. Its release run is still to come. Slack through
 the register files, their power and the IR drop rest on the typical-only
 register file views and are estimates.
 

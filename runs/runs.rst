@@ -46,6 +46,7 @@ metal_eco_held_nets         6        metal ECO        +17.9     0           +8.5
 release_1_3_candidate       6        ECO, sign-off    +17.9     0           +8.5    -         0      11,483 um2
 release_1_3                 6        ECO, sign-off    +17.9     0           +8.5    -         0      11,483 um2
 release_1_4_sources         6        swap             +7.3      0           +7.0    0         0      11,546 um2
+release_1_4_candidate       6        repair           +7.3      0           +7.0    0         0      11,546 um2
 ==========================  =======  ===============  ========  ==========  ======  ========  =====  ============
 
 Hold is the worst hold slack over both corners (the fast corner binds).
@@ -93,3 +94,10 @@ The release_1_4_sources row is release 1.4's first layout at 9a6ce71, from
 synthesis through the swap stage, with the flow's own figures of the
 final block; the hand-off views and sign-off are still to come (run
 record Release 1.4 sources and first layout).
+The release_1_4_candidate row is release 1.4's release-candidate run, one
+``make signoff SIGNOFF_ARGS=--record`` on a clean clone at 2a1a782 through
+the swap stage, then the route repair stage (b17e7b6) and a second sign-off
+on the repaired block with its views delivered; slack and hold are
+sign-off's, and its DRC count is the sign-off routing check's, which found
+one marker on the swap block and none after the repair (run record Release
+1.4 candidate).

@@ -1,11 +1,12 @@
 # Oshogbo-RTM
 
 Release 1.4 is in progress: a new layout from RTL with six repairs of
-release 1.3 (*Oshogbo-RTM design review*, findings F9 to F15). Its sources
-are complete and pass the source checks, its layout has not yet been run to
-sign-off, and one target is missed: the longest block takes 204 core cycles
-against the bound of 200. Release 1.2 is the last signed-off release (run
-record Release run of release 1.2). Release 1.3 is not signed off.
+release 1.3 (*Oshogbo-RTM design review*, findings F9 to F15). Its
+release-candidate run gives `SIGNOFF OPEN` with one open item, a missed
+target: the longest block takes 204 core cycles against the bound of 200.
+Its release run has not been made. Release 1.2 is the last signed-off
+release (run record Release run of release 1.2). Release 1.3 is not signed
+off.
 
 Oshogbo-RTM is one direction of a 64GFC Fibre Channel retimer lane. It takes
 64-bit words from the host-side SerDes, finds the RS(544,514) codeword
@@ -17,16 +18,16 @@ with ten register-file macros, in OpenROAD-flow-scripts with the project's
 own floorplan, power grid, scan and clock hooks, and delivered as a hard
 block with its hand-off views.
 
-![Release 1.2, final block of its release run: cells shaded by unit, register files, keep-out and pin edges](runs/release_1_2.png)
+![Release 1.4, final block of its release-candidate run: cells shaded by unit, register files, keep-out and pin edges](runs/release_1_4_candidate.png)
 
 The documents are the [*Oshogbo-RTM design specification*](doc/specification.rst),
 [*Oshogbo-RTM interface*](doc/interface.rst) for the ports and registers, the
 [*Oshogbo-RTM design review*](doc/design_review.rst), the
 [*Oshogbo-RTM integration notes*](doc/integration.rst) and the
 [*Oshogbo-RTM skew schedule*](doc/skew_schedule.rst). The run records are
-under [*Runs*](runs/runs.rst). The specification and the interface describe
-release 1.4. The integration notes, the skew schedule and the delivered views
-in `views/` are release 1.2's until release 1.4's layout has been run.
+under [*Runs*](runs/runs.rst). The documents and the delivered views in
+`views/` describe release 1.4, the views and the figures in
+`runs/signoff.csv` from its release-candidate run.
 
 ## Status
 
@@ -71,18 +72,22 @@ Release 1.4 sources and first layout):
 | Reference model | its tests pass | 81 tests |
 | Register file checks derated | 55 ps setup and hold | 55 ps at SS and FF (`scripts/check_regfile_derate`) |
 
-The first layout of release 1.4 ran the whole flow, through the ECO and
-swap stages, at commit 9a6ce71, at eight threads on CPUs 0 to 7 (run record
-Release 1.4 sources and first layout). The routed block has no global-route
-overflow and no router violation. The flow's own figures of the final block
-are setup +7.3 ps at SS, hold +7.0 ps and no pin over its slew limit, after
-114 cells went to SLVT for setup (13 in release 1.2). These are not
-sign-off figures. The hand-off views and the sign-off run are still to
-come: one release-candidate run, `make signoff
-SIGNOFF_ARGS=--record` on a clean clone, whose views are then delivered, and
-then the release run.
+Release 1.4's release-candidate run (run record Release 1.4 candidate) is
+`make signoff SIGNOFF_ARGS=--record` on a clean clone at commit 2a1a782, at
+eight threads pinned to CPUs 0 to 7; the flow through the swap stage took
+2 h 44 min. Its first sign-off failed on three checks, which were mended in
+the same clone: the delivered views were still release 1.2's (rebuilt), a
+crossing entry named two FIFO pointer bits that release 1.4's netlist keeps
+in other flops (commit 998b648), and the routing check found one corner
+spacing marker that the router had not reported. The flow now ends with a
+repair stage (commit b17e7b6) that routes the marker's two nets again with
+every other net held. On the repaired block, with its views delivered, the
+sign-off run gives
 
-![Release 1.4, routed block of its first layout before the ECO: cells shaded by unit, register files, keep-out and pin edges](runs/release_1_4_first_layout.png)
+    SIGNOFF OPEN oshogbo_rtm (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, levels, faults, record
+
+The open item is the latency goal in `signoff/pending`. The release run,
+one `make signoff` on a clean clone with no step by hand, is still to come.
 
 ### Earlier releases
 
@@ -132,51 +137,57 @@ review or a failing test in its commit message: the revision register
 
 ## Targets and results
 
-These are the figures of the signed-off releases. The release 1.2 column comes from its release run, one
+The release 1.4 column comes from its release-candidate run (run record Release 1.4 candidate), which is not signed off: its sign-off run is `SIGNOFF OPEN` on the latency goal. The other columns are the figures of the signed-off releases. The release 1.2 column comes from its release run, one
 `make signoff` on a clean clone at commit a263882, and the release 1.1 column from the third
 release-candidate run, the same on commit 95c4406: their sign-off runs,
 `scripts/check_targets` and `scripts/handoff_check` on their final blocks. The unit bench and `make sizes` rows name their own runs. Slack,
 power and IR drop rest on the typical-only register file views, so they are
 estimates.
 
-| Target | Requirement | Release 1.1 | Release 1.2 | Run |
-| --- | --- | --- | --- | --- |
-| Latency, RX port to TX port | at most 200 core cycles | 193, the mean of a run below the nominal fill | 193, the mean of a run below the nominal fill | signoff bench, test=workload |
-| Core cycles a codeword carried | at most 91 | 91 at P = 6 | 91 at P = 6 | signoff bench, test=capacity |
-| Decoder rate at its input | ceil(544/P) | 91 at P = 6, 68 at P = 8 | as release 1.1 | unit bench rtm_decoder |
-| SYMBOLS_PER_CYCLE 6 to 10 | builds and passes a short run at each | 20 of 20 runs pass (commit 90ad296) | as release 1.1 | make sizes |
-| Coverage | 90% of lines and branches | 99.5% lines, 99.0% branches | 99.5% lines, 99.0% branches | signoff coverage |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | signoff mutants |
-| Gate-level simulation | every run, random and all-ones starts | 10 of 10 runs, synthesized and final netlists (20 of 20 items) | 20 of 20 items | signoff gatesim |
-| Final netlist matches the RTL | by proof, random cycles where the proof is incomplete | all items pass, 1,017 of 25,947 points on 20,000 random cycles | all items pass, 1,024 of 25,947 points on 20,000 random cycles | signoff rtl |
-| Cells | about 50,000, ceiling 100,000 | 80,091 after synthesis, 73,806 logic cells, 81,921 placed | 80,769 after synthesis, 74,408 logic cells, 83,406 placed | signoff size |
-| Utilization | 48% | 48.0% of the core outside the keep-out | 48.7% | sign-off report |
-| Die | 2:1 from 48%, at most 29,788 um2 | 244.08 x 122.04 um, 29,787.5 um2 | the same | signoff goals |
-| Setup at SS | no negative slack | +13.3 ps func, +581.5 ps shift | +17.9 ps func, +464.6 ps shift | signoff slack |
-| Hold at FF | no negative slack | +6.8 ps func and shift | +8.5 ps func and shift | signoff slack |
-| Slew | at most 0.32 ns | 0 pins over, worst 0.2864 ns at SS and 0.2984 ns at FF | 0 pins over, worst 0.2736 ns at SS and 0.2631 ns at FF | signoff electrical |
-| Insertion delay at SS | at most 350 ps | core 313.7, rx 82.4, tx 84.3 ps | core 291.6, rx 82.4, tx 85.4 ps | scripts/clock_report |
-| Skew among unscheduled flops | at most 80 ps | core 59.3, rx 9.2, tx 12.2, ring 5.4 ps | core 58.0, rx 10.1, tx 12.8, ring 27.8 ps, spare flops included | scripts/clock_report |
-| Scheduled offsets | within 150 ps, 40 ps of plan | -25.0, -34.4, +12.6 ps against -50, -50, 0 | -29.8, -42.9, -8.4 ps against -50, -50, 0 | scripts/clock_report, *Oshogbo-RTM skew schedule* |
-| Hold buffers | under 8% of cell area | 1.40% | 1.17% | scripts/clock_report |
-| SLVT share | at most 25% of cells | 2.05% | 1.35% | scripts/clock_report |
-| Routing | no violation | 0 router violations, 0 opens, 0 shorts, 0 DRC markers judged, LVS clean | the same | signoff routing, drc, lvs |
-| Scan chains | one clock each, at most 1,000 flops | 16 chains, longest 588 | 16 chains, longest 588, 186 spare flops off the chains | scripts/scan_shift |
-| Static IR drop | 2% per rail | 1.61% VSS, 1.48% VDD (estimate) | 1.62% VSS, 1.48% VDD (estimate) | signoff ir |
-| Power, typical corner | reported | 107.0 mW, 71.4 mW of it the register files (estimate) | 107.4 mW, 71.5 mW of it the register files (estimate) | signoff power |
-| Control outputs known after reset | no unknown | all known on the final netlist | all known on the final netlist | scripts/reset_xcheck |
-| Spare cells | about 1.5% of standard-cell area, every cell within about 15 um | none | 71 clusters, 1,322 cells, 1.59%, every cell within 14.9 um | scripts/check_floorplan |
-| Revision register | 0x00000100, each bit from a tie cell | none | 16 bits traced from their tie cells, partners 0.16 um away | scripts/check_floorplan |
-| Hand-off views | timed again in plain STA | 12 figures (2 modes, 3 corners, setup and hold) within 0.01 ps of sign-off | 12 figures within 0.01 ps of sign-off | scripts/handoff_check |
-| Delivered views | equal to the ones that the release run builds | not delivered | LEF, 3 Liberty models and 2 SDC files equal (6 of 6) | signoff rebuilt |
-| Locked limits | compared with the locked copy | not compared in the release run (N/A lock) | 2 of 2 items pass | signoff lock |
+| Target | Requirement | Release 1.1 | Release 1.2 | Release 1.4 candidate | Run |
+| --- | --- | --- | --- | --- | --- |
+| Latency, RX port to TX port | at most 200 core cycles | 193, the mean of a run below the nominal fill | 193, the mean of a run below the nominal fill | 194 mean; longest block 204, missed | signoff bench, test=workload |
+| Core cycles a codeword carried | at most 91 | 91 at P = 6 | 91 at P = 6 | 91 at P = 6 | signoff bench, test=capacity |
+| Decoder rate at its input | ceil(544/P) | 91 at P = 6, 68 at P = 8 | as release 1.1 | as release 1.1 | unit bench rtm_decoder |
+| SYMBOLS_PER_CYCLE 6 to 10 | builds and passes a short run at each | 20 of 20 runs pass (commit 90ad296) | as release 1.1 | unit benches at P = 6, 8 and 10 (run record Release 1.4 sources) | make sizes |
+| Coverage | 90% of lines and branches | 99.5% lines, 99.0% branches | 99.5% lines, 99.0% branches | 99.5% lines, 99.3% branches | signoff coverage |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | signoff mutants |
+| Gate-level simulation | every run, random and all-ones starts | 10 of 10 runs, synthesized and final netlists (20 of 20 items) | 20 of 20 items | 20 of 20 items | signoff gatesim |
+| Final netlist matches the RTL | by proof, random cycles where the proof is incomplete | all items pass, 1,017 of 25,947 points on 20,000 random cycles | all items pass, 1,024 of 25,947 points on 20,000 random cycles | all items pass, 238 of 25,758 points on 20,000 random cycles | signoff rtl |
+| Cells | about 50,000, ceiling 100,000 | 80,091 after synthesis, 73,806 logic cells, 81,921 placed | 80,769 after synthesis, 74,408 logic cells, 83,406 placed | 80,723 after synthesis, 74,391 logic cells, 85,097 placed | signoff size |
+| Utilization | 48% | 48.0% of the core outside the keep-out | 48.7% | 49.0% | sign-off report |
+| Die | 2:1 from 48%, at most 29,788 um2 | 244.08 x 122.04 um, 29,787.5 um2 | the same | the same | signoff goals |
+| Setup at SS | no negative slack | +13.3 ps func, +581.5 ps shift | +17.9 ps func, +464.6 ps shift | +7.3 ps func, +380.4 ps shift | signoff slack |
+| Hold at FF | no negative slack | +6.8 ps func and shift | +8.5 ps func and shift | +7.0 ps func and shift | signoff slack |
+| Register file pins, setup at SS and hold at FF, both modes | no negative slack against the derated 55 ps | not reported | not reported | func setup +82.9 ps, hold +9.5 ps; shift setup +4,141.8 ps, hold +9.5 ps (estimate) | scripts/handoff_check |
+| Slew | at most 0.32 ns | 0 pins over, worst 0.2864 ns at SS and 0.2984 ns at FF | 0 pins over, worst 0.2736 ns at SS and 0.2631 ns at FF | 0 pins over, worst 0.2692 ns at SS and 0.2726 ns at FF | signoff electrical |
+| Insertion delay at SS | at most 350 ps | core 313.7, rx 82.4, tx 84.3 ps | core 291.6, rx 82.4, tx 85.4 ps | core 299.2, rx 84.9, tx 86.1 ps | scripts/clock_report |
+| Skew among unscheduled flops | at most 80 ps | core 59.3, rx 9.2, tx 12.2, ring 5.4 ps | core 58.0, rx 10.1, tx 12.8, ring 27.8 ps, spare flops included | core 76.9, rx 11.5, tx 12.5, ring 19.1 ps, spare flops included | scripts/clock_report |
+| Scheduled offsets | within 150 ps, 40 ps of plan | -25.0, -34.4, +12.6 ps against -50, -50, 0 | -29.8, -42.9, -8.4 ps against -50, -50, 0 | -35.4, -37.9, +0.3 ps against -50, -50, 0 | scripts/clock_report, *Oshogbo-RTM skew schedule* |
+| Hold buffers | under 8% of cell area | 1.40% | 1.17% | 1.48% | scripts/clock_report |
+| SLVT share | at most 25% of cells | 2.05% | 1.35% | 1.75% | scripts/clock_report |
+| Routing | no violation | 0 router violations, 0 opens, 0 shorts, 0 DRC markers judged, LVS clean | the same | 0 violations after the repair stage (1 corner spacing marker before it), LVS clean | signoff routing, drc, lvs |
+| Scan chains | one clock each, at most 1,000 flops | 16 chains, longest 588 | 16 chains, longest 588, 186 spare flops off the chains | 16 chains, longest 583, 186 spare flops off the chains | scripts/scan_shift |
+| Static IR drop | 2% per rail | 1.61% VSS, 1.48% VDD (estimate) | 1.62% VSS, 1.48% VDD (estimate) | 1.62% VSS, 1.48% VDD (estimate) | signoff ir |
+| Power, typical corner | reported | 107.0 mW, 71.4 mW of it the register files (estimate) | 107.4 mW, 71.5 mW of it the register files (estimate) | 107.6 mW, 71.5 mW of it the register files (estimate) | signoff power |
+| Control outputs known after reset | no unknown | all known on the final netlist | all known on the final netlist | all known on the final netlist | scripts/reset_xcheck |
+| Spare cells | about 1.5% of standard-cell area, every cell within about 15 um | none | 71 clusters, 1,322 cells, 1.59%, every cell within 14.9 um | 71 clusters, 1,322 cells, 1.58%, every cell within 14.8 um | scripts/check_floorplan |
+| Revision register | 0x00000100, each bit from a tie cell | none | 16 bits traced from their tie cells, partners 0.16 um away | 0x00000200, 16 bits traced from their tie cells | scripts/check_floorplan |
+| Hand-off views | timed again in plain STA | 12 figures (2 modes, 3 corners, setup and hold) within 0.01 ps of sign-off | 12 figures within 0.01 ps of sign-off | 12 figures within 0.004 ps of sign-off | scripts/handoff_check |
+| Delivered views | equal to the ones that the release run builds | not delivered | LEF, 3 Liberty models and 2 SDC files equal (6 of 6) | 6 of 6 equal in the candidate's second sign-off run | signoff rebuilt |
+| Locked limits | compared with the locked copy | not compared in the release run (N/A lock) | 2 of 2 items pass | 3 of 3 items pass | signoff lock |
 
 ## Open
 
-- Release 1.4's layout has not been run to sign-off. The views in `views/`
-  and the figures in `runs/signoff.csv` are release 1.2's, so the rebuilt
-  and record checks fail until a release-candidate run of release 1.4
-  delivers its views and records its figures (`SIGNOFF_ARGS=--record`).
+- Release 1.4 has had no release run: its candidate block was judged after
+  three mends made between the run's steps (run record Release 1.4
+  candidate). The next step is one `make signoff` on a clean clone.
+- The ECO's split put a weak RVT buffer (`BUFx4f`) on a root-count net, and
+  its route cost 79 ps of setup that the swap stage won back with 114 cells
+  to SLVT. The split sizes its buffer by the load count, not by the load's
+  capacitance or the path's slack; it was not changed in this run.
+- The core_clk skew among unscheduled flops is 76.9 ps against the 80 ps
+  limit.
 - The longest block takes 204 core cycles against 200 at P = 6, and 208 at
   P = 10 (`signoff/pending`). The mean is 194.
 - After a TX restart the fill falls to 4 to 6 blocks at every P from 6 to 10
@@ -186,12 +197,12 @@ estimates.
   run. The fill after a relock was not measured. The TX restart
   repair (F11) fails on release 1.3's RTL only in the fill-word unit bench,
   since no top-level run at P = 6 shows the defect.
-- CI takes about 35 minutes, against the 20 aimed at: the flow through
+- CI takes about 30 minutes (30 min 39 s on the last code commit), against the 20 aimed at: the flow through
   global placement takes most of it, beside the sign-off command's source
   checks.
 - The drc check covers 65 of the die's 325 windows, as every run does, and
-  the rtl check left 1,024 of 25,947 compare points of release 1.2 to
-  random cycles.
+  the rtl check left 1,024 of 25,947 compare points of release 1.2 and
+  238 of 25,758 of release 1.4's candidate to random cycles.
 - The test plan's known gaps are listed in the specification, section
   Verification plan. The LEF abstract has no antenna data, because the
   kit's cell and technology LEFs carry none.
