@@ -370,7 +370,10 @@ Release 1.3 findings
        at four times the patience. The flat synthesis
        maps their unchanged XOR trees differently.
      - medium
-     - Open as a ``tool:`` row in signoff/pending. Every register that the
+     - Open for release 1.3 only, as a ``tool:`` row that left
+       signoff/pending with release 1.3's configuration, which stays outside
+       the build. Release 1.4 is laid out anew, and its equiv passes (run
+       record Release 1.4 candidate). In release 1.3, every register that the
        change touches was decided equal, and ``scripts/eco_cone_check``
        shows that no edited cell lies in the input cone of any undecided
        register, so their logic is release 1.2's, which release 1.2's equiv
@@ -465,7 +468,9 @@ Release 1.4 findings
      - ``constraints/common.sdc`` derates the checks by 10% with
        ``-cell_check``, so the flow and the views carry it.
      - ``scripts/check_regfile_derate``, which fails on the old constraints
-       and on release 1.2's views
+       and on release 1.2's views, and ``scripts/handoff_check``'s worst
+       setup at SS and hold at FF at the register file pins in both modes
+       (run record Release run of release 1.4)
    * - F15
      - The latency bound was held on the mean of a run below the nominal fill.
        Every block at the nominal fill must meet it, and the longest took 206

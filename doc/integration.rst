@@ -279,7 +279,11 @@ release-candidate run. ``make signoff`` builds the views again before its
 sign-off run, which checks that they equal the delivered files, since the
 sign-off configuration lists them under ``[[rebuilt]]``. The delivered
 views are release 1.4's and come from its release-candidate run (run record
-Release 1.4 candidate). Release 1.3's views in ``views/lock_lost`` come from
+Release 1.4 candidate). Release 1.4's release run (commit 94ac55f, run
+record Release run of release 1.4) built the same block and views again:
+the same netlist, GDS without its dates and SPEF without its ``*DATE`` line,
+and delivered views equal, so every figure of release 1.4's block in these
+notes holds for it. Release 1.3's views in ``views/lock_lost`` come from
 its candidate run, and its release run (commit 94e7615) built them again,
 equal. Each delivered file begins with a comment that names
 ``scripts/handoff`` as its generator and holds no date, host or path.

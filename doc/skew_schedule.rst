@@ -44,7 +44,8 @@ Routed offsets are the project's clock report on the final block of release
 1.4's release-candidate run (run record Release 1.4 candidate), with the
 routed block's extracted parasitics at SS. Every group lands within 40 ps of
 its plan: the codeword buffer 14.6 ps from it, the elastic buffer 12.1 ps and
-the FIFO pins 0.3 ps. Release 1.2's release run gave -29.8, -42.9 and
+the FIFO pins 0.3 ps. Release 1.4's release run (commit 94ac55f, run record
+Release run of release 1.4) gives the same offsets. Release 1.2's release run gave -29.8, -42.9 and
 -8.4 ps (run record Release run of release 1.2, commit a263882), and release
 1.1's third release candidate -25.0, -34.4 and +12.6 ps (commit 95c4406).
 The delay step puts one SLVT BUFx4 in front of each register file of the

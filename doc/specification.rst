@@ -875,7 +875,7 @@ net can take, so the M6 straps are not doubled there or elsewhere. The third
 pass had them every 2.7 um and dropped 1.08%; the third release-candidate
 run (commit 95c4406), at 5.4 um, drops 1.61% on VSS and 1.48% on VDD, and
 release 1.2's release run (commit a263882) and release 1.4's
-release-candidate run 1.62% and 1.48% (estimates on the typical-only
+release-candidate and release runs 1.62% and 1.48% (estimates on the typical-only
 register file views).
 
 RTL freeze
@@ -1470,7 +1470,9 @@ goal open, after a route repair stage mended one corner spacing marker that
 its first sign-off found: setup +7.3 ps at SS in func, hold +7.0 ps at FF,
 worst slew 0.2726 ns, core_clk insertion 299.2 ps with 76.9 ps of skew, and
 at the register file pins setup +82.9 ps at SS and hold +9.5 ps at FF
-against their derated 55 ps. Its release run is still to come. Slack through
+against their derated 55 ps. Its release run, one ``make signoff`` on a
+clean clone at commit 94ac55f with no step by hand (run record Release run
+of release 1.4), gives the same verdict and the same figures. Slack through
 the register files, their power and the IR drop rest on the typical-only
 register file views and are estimates.
 

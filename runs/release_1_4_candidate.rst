@@ -244,3 +244,5 @@ The release run, one ``make signoff`` on a clean clone of the commit that
 delivers these views, with no step by hand. This record's block was judged
 after three mends made in the clone between its steps, so it is a
 candidate, not a release.
+The release run was made afterwards at commit 94ac55f and gave the same
+block, views and figures (run record Release run of release 1.4).

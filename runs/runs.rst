@@ -47,6 +47,7 @@ release_1_3_candidate       6        ECO, sign-off    +17.9     0           +8.5
 release_1_3                 6        ECO, sign-off    +17.9     0           +8.5    -         0      11,483 um2
 release_1_4_sources         6        swap             +7.3      0           +7.0    0         0      11,546 um2
 release_1_4_candidate       6        repair           +7.3      0           +7.0    0         0      11,546 um2
+release_1_4                 6        repair           +7.3      0           +7.0    0         0      11,546 um2
 ==========================  =======  ===============  ========  ==========  ======  ========  =====  ============
 
 Hold is the worst hold slack over both corners (the fast corner binds).
@@ -101,3 +102,8 @@ on the repaired block with its views delivered; slack and hold are
 sign-off's, and its DRC count is the sign-off routing check's, which found
 one marker on the swap block and none after the repair (run record Release
 1.4 candidate).
+The release_1_4 row is release 1.4's release run, one ``make signoff`` on a
+clean clone at 94ac55f from synthesis through the repair stage to the
+checked views, with no step by hand; slack and hold are sign-off's, its DRC
+count is the sign-off routing check's, and every figure equals the
+release_1_4_candidate row's (run record Release run of release 1.4).

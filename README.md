@@ -1,12 +1,13 @@
 # Oshogbo-RTM
 
-Release 1.4 is in progress: a new layout from RTL with six repairs of
-release 1.3 (*Oshogbo-RTM design review*, findings F9 to F15). Its
-release-candidate run gives `SIGNOFF OPEN` with one open item, a missed
-target: the longest block takes 204 core cycles against the bound of 200.
-Its release run has not been made. Release 1.2 is the last signed-off
-release (run record Release run of release 1.2). Release 1.3 is not signed
-off.
+Release 1.4 is the current release: a new layout from RTL with six repairs
+of release 1.3 (*Oshogbo-RTM design review*, findings F9 to F15). Its
+release run, one `make signoff` on a clean clone at commit 94ac55f (run
+record Release run of release 1.4), gives `SIGNOFF OPEN` with one open
+item, a missed target: the longest block takes 204 core cycles against the
+bound of 200. Release 1.4 is therefore not signed off. Release 1.2 is the
+last signed-off release (run record Release run of release 1.2). Release
+1.3 is not signed off.
 
 Oshogbo-RTM is one direction of a 64GFC Fibre Channel retimer lane. It takes
 64-bit words from the host-side SerDes, finds the RS(544,514) codeword
@@ -18,7 +19,7 @@ with ten register-file macros, in OpenROAD-flow-scripts with the project's
 own floorplan, power grid, scan and clock hooks, and delivered as a hard
 block with its hand-off views.
 
-![Release 1.4, final block of its release-candidate run: cells shaded by unit, register files, keep-out and pin edges](runs/release_1_4_candidate.png)
+![Release 1.4, final block of its release run: cells shaded by unit, register files, keep-out and pin edges](runs/release_1_4.png)
 
 The documents are the [*Oshogbo-RTM design specification*](doc/specification.rst),
 [*Oshogbo-RTM interface*](doc/interface.rst) for the ports and registers, the
@@ -26,8 +27,9 @@ The documents are the [*Oshogbo-RTM design specification*](doc/specification.rst
 [*Oshogbo-RTM integration notes*](doc/integration.rst) and the
 [*Oshogbo-RTM skew schedule*](doc/skew_schedule.rst). The run records are
 under [*Runs*](runs/runs.rst). The documents and the delivered views in
-`views/` describe release 1.4, the views and the figures in
-`runs/signoff.csv` from its release-candidate run.
+`views/` describe release 1.4. The views and the figures in
+`runs/signoff.csv` come from its release-candidate run, and its release run
+built the same views and figures again (rebuilt 6 of 6, record 18 of 18).
 
 ## Status
 
@@ -86,8 +88,22 @@ sign-off run gives
 
     SIGNOFF OPEN oshogbo_rtm (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, levels, faults, record
 
-The open item is the latency goal in `signoff/pending`. The release run,
-one `make signoff` on a clean clone with no step by hand, is still to come.
+The open item is the latency goal in `signoff/pending`.
+
+Release 1.4's release run (run record Release run of release 1.4) is one
+`make signoff` on a clean clone at commit 94ac55f, with an empty `build/`,
+at eight threads pinned to CPUs 0 to 7, from a folder whose parent holds the
+locked files, with no step by hand. It took 2 h 55 min, the flow through the
+repair stage 2 h 19 min, and gives
+
+    SIGNOFF OPEN oshogbo_rtm (not signed off): 29 passed; open: goals; not applicable: frozen, antenna, levels, faults
+
+with the lock (3 of 3), rebuilt (6 of 6) and record (18 of 18) checks
+passing; `scripts/check_targets`, `scripts/handoff_check` and
+`scripts/check_regfile_derate` pass. Its block, views and figures equal the
+candidate's: the same netlist, GDS without its dates and SPEF without its
+`*DATE` line, and 110 of the 111 sign-off figures (the other a time). The
+one open item is the latency goal in `signoff/pending`.
 
 ### Earlier releases
 
@@ -137,14 +153,14 @@ review or a failing test in its commit message: the revision register
 
 ## Targets and results
 
-The release 1.4 column comes from its release-candidate run (run record Release 1.4 candidate), which is not signed off: its sign-off run is `SIGNOFF OPEN` on the latency goal. The other columns are the figures of the signed-off releases. The release 1.2 column comes from its release run, one
+The release 1.4 column comes from its release run, one `make signoff` on a clean clone at commit 94ac55f (run record Release run of release 1.4), which is not signed off: its sign-off run is `SIGNOFF OPEN` on the latency goal. Its figures equal those of its release-candidate run. The other columns are the figures of the signed-off releases. The release 1.2 column comes from its release run, one
 `make signoff` on a clean clone at commit a263882, and the release 1.1 column from the third
 release-candidate run, the same on commit 95c4406: their sign-off runs,
 `scripts/check_targets` and `scripts/handoff_check` on their final blocks. The unit bench and `make sizes` rows name their own runs. Slack,
 power and IR drop rest on the typical-only register file views, so they are
 estimates.
 
-| Target | Requirement | Release 1.1 | Release 1.2 | Release 1.4 candidate | Run |
+| Target | Requirement | Release 1.1 | Release 1.2 | Release 1.4 | Run |
 | --- | --- | --- | --- | --- | --- |
 | Latency, RX port to TX port | at most 200 core cycles | 193, the mean of a run below the nominal fill | 193, the mean of a run below the nominal fill | 194 mean; longest block 204, missed | signoff bench, test=workload |
 | Core cycles a codeword carried | at most 91 | 91 at P = 6 | 91 at P = 6 | 91 at P = 6 | signoff bench, test=capacity |
@@ -166,22 +182,19 @@ estimates.
 | Scheduled offsets | within 150 ps, 40 ps of plan | -25.0, -34.4, +12.6 ps against -50, -50, 0 | -29.8, -42.9, -8.4 ps against -50, -50, 0 | -35.4, -37.9, +0.3 ps against -50, -50, 0 | scripts/clock_report, *Oshogbo-RTM skew schedule* |
 | Hold buffers | under 8% of cell area | 1.40% | 1.17% | 1.48% | scripts/clock_report |
 | SLVT share | at most 25% of cells | 2.05% | 1.35% | 1.75% | scripts/clock_report |
-| Routing | no violation | 0 router violations, 0 opens, 0 shorts, 0 DRC markers judged, LVS clean | the same | 0 violations after the repair stage (1 corner spacing marker before it), LVS clean | signoff routing, drc, lvs |
+| Routing | no violation | 0 router violations, 0 opens, 0 shorts, 0 DRC markers judged, LVS clean | the same | 0 router violations, 0 opens, 0 shorts, 0 DRC markers judged, LVS clean, after the repair stage routes again the two nets of one corner spacing marker that the router left | signoff routing, drc, lvs |
 | Scan chains | one clock each, at most 1,000 flops | 16 chains, longest 588 | 16 chains, longest 588, 186 spare flops off the chains | 16 chains, longest 583, 186 spare flops off the chains | scripts/scan_shift |
 | Static IR drop | 2% per rail | 1.61% VSS, 1.48% VDD (estimate) | 1.62% VSS, 1.48% VDD (estimate) | 1.62% VSS, 1.48% VDD (estimate) | signoff ir |
 | Power, typical corner | reported | 107.0 mW, 71.4 mW of it the register files (estimate) | 107.4 mW, 71.5 mW of it the register files (estimate) | 107.6 mW, 71.5 mW of it the register files (estimate) | signoff power |
 | Control outputs known after reset | no unknown | all known on the final netlist | all known on the final netlist | all known on the final netlist | scripts/reset_xcheck |
 | Spare cells | about 1.5% of standard-cell area, every cell within about 15 um | none | 71 clusters, 1,322 cells, 1.59%, every cell within 14.9 um | 71 clusters, 1,322 cells, 1.58%, every cell within 14.8 um | scripts/check_floorplan |
 | Revision register | 0x00000100, each bit from a tie cell | none | 16 bits traced from their tie cells, partners 0.16 um away | 0x00000200, 16 bits traced from their tie cells | scripts/check_floorplan |
-| Hand-off views | timed again in plain STA | 12 figures (2 modes, 3 corners, setup and hold) within 0.01 ps of sign-off | 12 figures within 0.01 ps of sign-off | 12 figures within 0.004 ps of sign-off | scripts/handoff_check |
-| Delivered views | equal to the ones that the release run builds | not delivered | LEF, 3 Liberty models and 2 SDC files equal (6 of 6) | 6 of 6 equal in the candidate's second sign-off run | signoff rebuilt |
+| Hand-off views | timed again in plain STA | 12 figures (2 modes, 3 corners, setup and hold) within 0.01 ps of sign-off | 12 figures within 0.01 ps of sign-off | 12 figures within 0.01 ps of sign-off | scripts/handoff_check |
+| Delivered views | equal to the ones that the release run builds | not delivered | LEF, 3 Liberty models and 2 SDC files equal (6 of 6) | 6 of 6 equal | signoff rebuilt |
 | Locked limits | compared with the locked copy | not compared in the release run (N/A lock) | 2 of 2 items pass | 3 of 3 items pass | signoff lock |
 
 ## Open
 
-- Release 1.4 has had no release run: its candidate block was judged after
-  three mends made between the run's steps (run record Release 1.4
-  candidate). The next step is one `make signoff` on a clean clone.
 - The ECO's split put a weak RVT buffer (`BUFx4f`) on a root-count net, and
   its route cost 79 ps of setup that the swap stage won back with 114 cells
   to SLVT. The split sizes its buffer by the load count, not by the load's
@@ -202,7 +215,7 @@ estimates.
   checks.
 - The drc check covers 65 of the die's 325 windows, as every run does, and
   the rtl check left 1,024 of 25,947 compare points of release 1.2 and
-  238 of 25,758 of release 1.4's candidate to random cycles.
+  238 of 25,758 of release 1.4 to random cycles.
 - The test plan's known gaps are listed in the specification, section
   Verification plan. The LEF abstract has no antenna data, because the
   kit's cell and technology LEFs carry none.
