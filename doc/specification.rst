@@ -383,7 +383,8 @@ bottom sinks below 8. The lowest fill over a whole codeword sees the bottom in
 every phase.
 
 Because the fill moves in pairs, the decisions hold the lowest fill between
-``eb_low`` - 1 and ``eb_high`` + 1, which is 8 and 12 with the reset values.
+``eb_low`` - 1 and ``eb_high`` + 1 once forwarding has settled, which is 8 and
+12 with the reset values.
 The nominal fill, the mean in the worst phase with the lowest fill at 8, is
 therefore 16 blocks, which the latency budget uses. The highest fill is about
 ``eb_high`` + 1 + 16.8, which is 29 blocks with the reset values. With
@@ -395,7 +396,7 @@ action. The table shows what happens when you write the thresholds.
 Setting                               Effect
 ====================================  ==========================================
 ``eb_low`` below 9                    stored as 9, which keeps the fill at 8 or
-                                      more
+                                      more once forwarding has settled
 ``eb_high`` below 11                  stored as 11
 ``eb_high`` above 11                  about 1.25 cycles more latency in the
                                       worst phase for each block
@@ -576,13 +577,14 @@ first bit of the 257b block that carries it on ``tx_data``, in core_clk periods
 of 0.9411 ns. The bound is the specification's 200 core cycles (188 ns) for
 every block with the elastic buffer at its nominal fill. The workload run
 measures every block with tx_clk 200 ppm above rx_clk and the reset values of
-``eb_low`` and ``eb_high``, so the lowest fill sits at its floor of 8 and the
-mean fill is the nominal 16. Its window opens at the first insertion, and the
-RX line starts 145 ns late, which puts the parity gaps of the written and read
-streams in the phase with the largest swing. It prints the mean as ``FIGURE
-latency_cycles`` and the longest block as ``FIGURE latency_max_cycles``. The
-worst phase moves whenever a pipeline on either side of the elastic buffer
-changes length, so the RX start must then be swept over a codeword again.
+``eb_low`` and ``eb_high``, so once forwarding has settled the lowest fill sits
+at its floor of 8 and the mean fill is the nominal 16. Its window opens at the
+first insertion, and the RX line starts 145 ns late, which puts the parity gaps
+of the written and read streams in the phase with the largest swing. It prints
+the mean as ``FIGURE latency_cycles`` and the longest block as ``FIGURE
+latency_max_cycles``. The worst phase moves whenever a pipeline on either side
+of the elastic buffer changes length, so the RX start must then be swept over a
+codeword again.
 
 The table gives each stage at P = 6 as planned and as built, with the source
 of the as-built figure.
