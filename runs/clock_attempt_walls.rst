@@ -70,9 +70,9 @@ clkbuf_0_core_clk                 BUFx24   2       12.6     53         41       
 clkbuf_1_1__f_core_clk            BUFx24   2       42.5     239        140        30.7     44.9     143.3    161.3
 clkbuf_leaf_3_core_clk            BUFx16f  4       16.2     54         39         43.7     3.0      27.7     208.1
 syndromes output clock gate       ICGx1    1       2.9      9          3          29.6     0.5      38.9     238.2
-clkbuf_0_..._output_clk           BUFx24   2       11.9     47         37         33.4     5.6      24.2     277.2
+clkbuf_0\_..._output_clk          BUFx24   2       11.9     47         37         33.4     5.6      24.2     277.2
 clkbuf_1_0__f_..._output_clk      BUFx24   12      57.6     222        120        34.8     23.9     86.7     335.9
-clkbuf_leaf_5_..._output_clk      BUFx16f  16      11.5     52         13         36.5     2.9      21.7     375.3
+clkbuf_leaf_5\_..._output_clk     BUFx16f  16      11.5     52         13         36.5     2.9      21.7     375.3
 ================================  =======  ======  =======  =========  =========  =======  =======  =======  ==========
 
 The pin buffer moved the load off the assumed BUFx4 (4.3 ps in place of

@@ -14,16 +14,16 @@ current flow exists yet. The sign-off figures for the comparison come from
 ``signoff run --only timing -D results=.../base`` on the same block, which
 fails hold and slew there as that block did before its ECO.
 
-=====  ======  ====================  =====================
+=====  ======  =====================  ====================
 Mode   Corner  Setup, STA / sign-off  Hold, STA / sign-off
-=====  ======  ====================  =====================
+=====  ======  =====================  ====================
 func   SS      1.45 / 1.45 ps         -0.39 / -0.39 ps
 func   TT      242.91 / 242.91 ps     -17.57 / -17.57 ps
 func   FF      372.10 / 372.10 ps     -26.74 / -26.74 ps
 shift  SS      550.91 / 550.91 ps     -0.39 / -0.39 ps
 shift  TT      664.70 / 664.70 ps     -17.57 / -17.57 ps
 shift  FF      725.72 / 725.72 ps     -26.74 / -26.74 ps
-=====  ======  ====================  =====================
+=====  ======  =====================  ====================
 
 Every figure agrees to 0.005 ps. The first shift SDC held ``scan_en`` at its
 port, and OpenSTA then passes no rising edge through the thirteen clock gates
